@@ -1,0 +1,471 @@
+Rename block interface
+======================
+
+The rename block takes decoded groups of up to eight integer instructions,
+renames every source and destination to a local register of the cluster that
+executes it, and hands each cluster up to four renamed operations and four
+copy halves a cycle. This page gives everything that is visible at the ports
+of ``rename_top`` and ``rename_tile`` and at the ring registers. Bit vectors
+that carry one field for several slots, lanes or clusters are packed with
+element 0 in the least significant bits: field ``f`` of element ``i`` with
+width ``w`` is ``f[w*i +: w]``.
+
+Terms
+-----
+
+=================  ==========================================================
+term               meaning
+=================  ==========================================================
+slot               position 0 to 7 of an instruction in its decode group
+cluster            execution cluster 0 to 7, and the tile that serves it
+tag                local register number 0 to 63 inside one cluster
+home               the cluster that renamed the register's latest writer
+copy bitmap        8 bits, bit ``c`` set when cluster ``c`` holds the latest
+                   value of the register; the home bit is always set
+version            one value of an architectural register, named by its
+                   writer
+checkpoint         saved rename state after a branch, slots 0 to
+                   ``CHECKPOINTS`` - 1, IDs 4 bits wide
+=================  ==========================================================
+
+x0 is never renamed. A destination of x0 means "no destination", and a source
+of x0 needs no register and no copy (its tag output is 0).
+
+Top level ports
+---------------
+
+All ports are on ``clk`` unless the table says otherwise. Every data input
+of the top is registered next to its pin, and ``dec_ready`` and
+``ring_out_*`` come from registers. The dispatch outputs come from the tiles'
+output registers through the top's clear gates (see Timing). The clocks, the
+resets, ``test_mode``, ``scan_*`` and the forwarded shift clocks are not
+registered.
+
+Decode
+~~~~~~
+
+=================  =====  ====  ==============================================
+port               width  dir   meaning
+=================  =====  ====  ==============================================
+``dec_valid``      1      in    a group is offered
+``dec_ready``      1      out   the block takes the group offered in this
+                                cycle (a register output)
+``dec_slot_valid`` 8      in    slot ``i`` holds an instruction; any mask
+``dec_src1``       8x5    in    first source register
+``dec_src2``       8x5    in    second source register
+``dec_dst``        8x5    in    destination register, 0 for none
+``dec_cluster``    8x3    in    steering cluster
+``dec_branch``     8x1    in    the instruction is a conditional branch or
+                                jump that can mispredict
+=================  =====  ====  ==============================================
+
+A transfer happens in a cycle with ``dec_valid`` and ``dec_ready`` both high.
+A group with no valid slot is taken and has no effect. ``dec_ready`` is low
+while the core reset is active and for at least two cycles after it ends,
+from the cycle after a restore is presented until the top is reloaded,
+while ``CTRL.hold`` is set, and whenever both the group register and the skid
+are full.
+
+Dispatch outputs
+~~~~~~~~~~~~~~~~
+
+Each cluster ``c`` has four operation lanes and four copy lanes, packed as
+element ``4*c + lane``. Operation lanes carry the cluster's instructions of
+one accepted group part in slot order from lane 0 upwards. Copy lane ``j``
+carries half of copy ``j`` of the group part: the home cluster drives the send
+half and the consuming cluster the receive half, in the same cycle.
+
+======================  ======  ===============================================
+port                    width   meaning
+======================  ======  ===============================================
+``disp_op_valid``       32x1    lane carries an operation
+``disp_op_slot``        32x3    slot of the operation in its decode group
+``disp_op_src1_tag``    32x6    tag that the first source reads
+``disp_op_src2_tag``    32x6    tag that the second source reads
+``disp_op_dst_valid``   32x1    the operation writes a register
+``disp_op_dst_tag``     32x6    newly allocated tag of the destination
+``disp_op_old_map``     32x8    copy bitmap of the overwritten version, 0 with
+                                no destination
+``disp_op_ckpt_valid``  32x1    the operation is a branch with a checkpoint
+``disp_op_ckpt_id``     32x4    its checkpoint ID
+``disp_cpy_valid``      32x1    lane carries a copy half
+``disp_cpy_recv``       32x1    1: receive half, 0: send half
+``disp_cpy_tag``        32x6    send: tag read; receive: tag allocated
+``disp_cpy_slot``       32x3    slot of the first instruction that reads it
+======================  ======  ===============================================
+
+The dispatch block pairs the two halves of copy ``j`` by lane and enters the
+copy into the reorder buffer ahead of the instruction at ``disp_cpy_slot``.
+The operation lanes of all clusters together, ordered by slot, are the group
+part in program order. A group that the top cuts leaves in two or more parts,
+in consecutive or later cycles, each part's slots above the previous part's.
+
+Commit, restore and release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =================================================
+port                   width  meaning
+=====================  =====  =================================================
+``cmt_count``          8x3    tags that cluster ``c`` frees this cycle, 0 to 4
+``restore_valid``      1      a branch mispredicted
+``restore_id``         4      its checkpoint ID
+``release_valid``      2      a branch resolved correctly, two ports
+``release_id``         2x4    its checkpoint ID
+=====================  =====  =================================================
+
+Ring, test, clocks and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ====  ===================================================
+port                width  dir   meaning
+==================  =====  ====  ===================================================
+``clk``             1      in    core clock, 1.05 GHz
+``ring_clk``        1      in    ring clock, 100 MHz, asynchronous to ``clk``
+``test_clk``        1      in    shift clock source, 800 MHz, shift mode only
+``rst_n``           1      in    core reset, active low, asynchronous
+``ring_rst_n``      1      in    ring reset, active low, asynchronous
+``ring_in_data``    8      in    ring byte from the ring master (``ring_clk``)
+``ring_in_start``   1      in    first byte of a frame
+``ring_out_data``   8      out   ring byte back to the ring master
+``ring_out_start``  1      out   first byte of a frame
+``test_mode``       1      in    1 in shift and capture
+``scan_en``         1      in    1 in shift
+``scan_run``        1      in    shift clocks run while high (``test_clk``)
+``scan_in``         92     in    chain inputs
+``scan_out``        92     out   chain outputs
+``scan_clk``        4      out   the four shift clocks, forwarded
+==================  =====  ====  ===================================================
+
+Chains 0 to 11 belong to the top and run on shift phase 0. Chains
+``12 + 10*k`` to ``21 + 10*k`` belong to tile ``k`` and run on phase
+``k mod 4``. The RTL ties ``scan_out`` low. Scan is stitched after the
+floorplan.
+
+Renaming rules
+--------------
+
+Within a group part, instructions are renamed in slot order. A source looks
+for the latest earlier instruction of the whole decode group that writes its
+register (its producer), including instructions of earlier parts.
+
+* A source of x0 reads tag 0 and needs nothing.
+* A source whose producer is in the same part and in the same cluster reads
+  the producer's new tag.
+* A source whose producer is in the same part and in another cluster needs a
+  copy from the producer's cluster.
+* Any other source reads the global map. It reads locally when its cluster's
+  bit of the copy bitmap is set, and otherwise needs a copy from the home
+  cluster.
+
+Sources that need the same version of the same register in the same cluster
+share one copy. Copies are numbered 0 to 3 in the order of their first reader
+(slot, then source 1 before source 2). A copy allocates a tag in the consuming
+cluster, and from that point that cluster holds the version.
+
+A destination renamed in cluster ``d`` allocates a tag in ``d``, makes ``d``
+the home and sets the copy bitmap to ``d`` alone. Every cluster that held the
+overwritten version, ``d`` included, pushes its tag into its release queue,
+and ``disp_op_old_map`` carries the overwritten copy bitmap.
+
+Cut rules
+~~~~~~~~~
+
+The top accepts the valid instructions of the held group in slot order, and
+stops before the first instruction that would
+
+1. need a fifth copy in this part,
+2. bring the part's copies above the copy cap (never applied to the first
+   valid instruction of the held group, which needs at most two copies),
+3. be a fifth operation of one cluster in this part,
+4. be the third branch of this part,
+5. be a branch with no free checkpoint left for it, or
+6. allocate in a tile whose free count, less the part's earlier allocations
+   there, is zero.
+
+The rest stays in the top and is offered to the same rules in the next cycle,
+with the map as updated by the accepted part. The free count of rule 6 is the
+top's and never exceeds what the tile can allocate when the part reaches it.
+
+Checkpoints
+~~~~~~~~~~~
+
+Every accepted branch takes a free checkpoint, at most two in one part; the
+first branch of the part takes the lowest free ID. The checkpoint holds the
+rename state right after the branch, the branch's own destination included
+and later instructions of the part excluded.
+
+``restore_valid`` with ID ``k`` reloads the global map, the top's allocation
+counts and every tile's partial map and release-queue tail from checkpoint
+``k``, returns to each tile's free list every tag allocated after branch
+``k``, and frees checkpoint ``k`` and every younger checkpoint. The core must
+never send a release for a checkpoint that a restore freed, nor a restore for
+a checkpoint younger than one already restored.
+
+``release_valid[p]`` with ID ``k`` frees checkpoint ``k`` when its branch
+resolved correctly. The two ports are independent.
+
+Timing
+~~~~~~
+
+=========================================  ======================================
+event in cycle t                           outcome
+=========================================  ======================================
+transfer, whole group accepted at once     dispatch outputs in cycle t+5
+restore presented                          top reloaded at the end of t+1, every
+                                           tile at the end of t+2; no dispatch
+                                           valid in cycles t+1 to t+3; the
+                                           first new group can dispatch in t+7
+release presented                          checkpoint free for a branch renamed
+                                           from cycle t+2 on
+commit frees presented                     tags allocatable again in the tile
+                                           within 4 cycles
+=========================================  ======================================
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+========================================  =====================================
+case                                      outcome
+========================================  =====================================
+restore and a transfer in one cycle       the transfer is dropped, together
+                                          with every group still in the top or
+                                          the tiles
+restore and release of one checkpoint     the restore wins; the release has no
+                                          effect
+restore of k and release of an older one  both take effect
+two releases of one checkpoint            it is freed once
+release of a free checkpoint              no effect
+commit frees in a restore cycle           applied; a restore never takes back a
+                                          free
+two restores in consecutive cycles        applied in order; the second must be
+                                          for an older checkpoint
+copy-cap write in mid-traffic             takes effect from the first part that
+                                          RN2 renames after the write is
+                                          acknowledged on the ring
+core reset (``rst_n``) alone              the core domain returns to its reset
+                                          state: maps, free lists, checkpoints,
+                                          counters, ``CAP`` = 4, ``CTRL``; no
+                                          group, commit, restore or release is
+                                          taken until ``dec_ready`` rises; ring
+                                          accesses are refused (status bit 1)
+                                          and a pending one is cancelled; the
+                                          ring keeps passing frames
+ring reset (``ring_rst_n``) alone         the ring nodes clear; ``ring_out_*``
+                                          is 0 and ``ring_in_*`` is ignored;
+                                          a request already seen by the core
+                                          domain completes there; the core
+                                          domain and ``CAP`` are unchanged
+transfer in the first cycle after reset   not taken: ``dec_ready`` is still low;
+                                          the group stays offered
+========================================  =====================================
+
+Contract with dispatch and retire
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The two halves of copy ``j`` leave in the same cycle on copy lane ``j`` of
+  their clusters and are paired by lane.
+* A copy enters the reorder buffer ahead of the instruction at its
+  ``disp_cpy_slot`` and commits like an instruction that frees nothing.
+* When an instruction with a destination commits, retire adds one to
+  ``cmt_count`` of every cluster set in its ``disp_op_old_map``. Counts are in
+  program order and at most 4 a cluster a cycle.
+* The dispatch block ignores nothing: the block itself clears the dispatch
+  valid bits in the three cycles after a restore.
+* Restore and release follow the rules under Checkpoints.
+
+Tile ports
+----------
+
+``rename_tile`` serves cluster ``cluster_id``. Every input from the spine is
+registered at the tile's south edge (RN3), and every dispatch output comes
+from a register (RN4).
+
+Group broadcast
+~~~~~~~~~~~~~~~
+
+All fields are per slot, slot ``i`` packed as element ``i``.
+
+==================  ======  ======================================================
+port                width   meaning
+==================  ======  ======================================================
+``grp_valid``       8x1     slot accepted in this part
+``grp_cluster``     8x3     its cluster
+``grp_dst``         8x5     destination register, 0 for none
+``grp_old_map``     8x8     copy bitmap of the overwritten version
+``grp_old_prod``    8x4     [3]: overwritten version was written in this part,
+                            [2:0]: by this slot
+``grp_src1``        8x5     first source register
+``grp_src2``        8x5     second source register
+``grp_src1_sel``    8x5     where the first source's tag comes from
+``grp_src2_sel``    8x5     where the second source's tag comes from
+==================  ======  ======================================================
+
+Source select, 5 bits: ``[4:3]`` = 0 reads the partial map at the start of
+the part, 1 takes the new tag of slot ``[2:0]``, 2 takes the received tag of
+copy ``[1:0]``, 3 gives tag 0 (x0).
+
+Copy list
+~~~~~~~~~
+
+==================  ======  ======================================================
+port                width   meaning
+==================  ======  ======================================================
+``cpy_valid``       4x1     copy ``j`` exists
+``cpy_reg``         4x5     architectural register copied
+``cpy_home``        4x3     sending cluster
+``cpy_dest``        4x3     receiving cluster
+``cpy_prod``        4x4     [3]: the version was written in this part, [2:0]: by
+                            this slot; the sender then sends that slot's new tag
+``cpy_slot``        4x3     slot of the first reader
+==================  ======  ======================================================
+
+Checkpoint and free count
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  =====  ===============================================
+port                     width  meaning
+=======================  =====  ===============================================
+``ckpt_take_valid``      2      branch ``b`` of the part takes a checkpoint
+``ckpt_take_id``         2x4    its ID
+``ckpt_take_slot``       2x3    its slot
+``ckpt_restore_valid``   1      restore, driven from the top's RS0 register
+``ckpt_restore_id``      4      the checkpoint to restore
+``free_count``           3      tags to free from the release queue, 0 to 4
+=======================  =====  ===============================================
+
+The group broadcast, copy list and take fields of one part arrive in the same
+cycle. ``ckpt_restore_*`` arrives one cycle after the restore was presented
+at the top, and the tile reloads at the end of the next cycle. A part that
+reaches RN4 in the reload cycle is dropped by the tile.
+
+Dispatch, ring, test, clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile drives its own cluster's lanes with the names and widths of the top's
+dispatch outputs for one cluster (``disp_op_valid`` 4x1 and so on). The ring
+bytes enter on ``ring_in_data`` and ``ring_in_start`` at the west edge and
+leave on ``ring_out_data`` and ``ring_out_start`` at the east edge. Other
+ports: ``clk``, ``ring_clk``, ``shift_clk`` (its shift phase), ``rst_n`` and
+``ring_rst_n`` (synchronous, already synchronized and registered in the top),
+``cluster_id`` (3), ``test_mode``, ``scan_en``, ``scan_in`` (10),
+``scan_out`` (10, tied low in the RTL).
+
+Tile internal rules
+~~~~~~~~~~~~~~~~~~~
+
+At reset the tile of cluster ``c`` holds each register ``r`` (1 to 31) with
+``r mod 8 = c`` in tag ``r div 8``. Every other tag is free: 61 in tile 0 and
+60 in the others.
+
+In RN4, for each slot of the part in order, the tile
+
+* reads source tags as the select says; for kind 0 from the map at the start
+  of the part,
+* for a destination in its own cluster takes the next free tag and writes the
+  map entry valid,
+* for a destination in another cluster clears the map entry,
+* when its bit of ``grp_old_map`` is set, pushes the tag that held the
+  overwritten version into the release queue: the new tag of slot
+  ``grp_old_prod[2:0]`` when that slot is in its cluster, the received tag of
+  the copy of that version to this cluster when there is one, and otherwise
+  the map entry at the start of the part.
+
+For each copy the sender reads the tag of the copied version (the new tag of
+``cpy_prod`` if set, else its map entry) and the receiver takes a free tag
+and writes the map entry valid, ordered just before the copy's first reader.
+``free_count`` pops that many tags from the head of the release queue into
+the free list.
+
+Register ring
+-------------
+
+The ring carries one byte and a start bit a ``ring_clk`` cycle, through node 0
+(the top), then tiles 0 to 7 (nodes 1 to 8), and back out of the top. Each
+node delays the ring by one register stage. A frame is 11 bytes:
+
+=====  =========================================================================
+byte   content
+=====  =========================================================================
+0      start bit set; [7]: 1 write, 0 read; [6:4]: 0; [3:0]: node
+1      register address
+2-5    write data, least significant byte first (0 in a read)
+6-9    read data, inserted by the addressed node (0 in a write)
+10     status, inserted by the addressed node
+=====  =========================================================================
+
+Status bits: [0] done, [1] refused because the core domain is in reset, [2]
+no register at this address, [3] refused because an earlier access to this
+node is still pending. A frame for a node that does not exist comes back with
+status 0. A start bit always begins a new frame, and frames may follow each
+other without a gap.
+
+Every register lives in the ``clk`` domain. The node asks for a read after
+byte 1 and for a write after byte 5, through a request and acknowledge
+handshake with two-flop synchronizers. Read data is held stable while the
+acknowledge is high. An access that has not finished when byte 10 passes is
+reported without the done bit.
+
+Registers
+~~~~~~~~~
+
+Every register is 32 bits. Counters count only while ``CTRL.count`` is set
+and wrap.
+
+========  ==============  ======  ======  ============================================
+node      address, name   access  reset   content
+========  ==============  ======  ======  ============================================
+all       0x00 ``ID``     RO      node    node number in [3:0]
+all       0x01 ``CTRL``   RW      0x1     [0] count: counters run; [1] clear: write 1
+                                          to clear every counter of the node, reads 0;
+                                          [2] hold (node 0 only): ``dec_ready`` low
+0         0x02 ``CAP``    RW      4       copy cap; a write of 0 stores 1, and one
+                                          above 4 stores 4
+0         0x03            RO      0       groups: cycles in which RN2 accepted at
+                                          least one instruction
+0         0x04            RO      0       instructions accepted
+0         0x05            RO      0       copies allocated
+0         0x06            RO      0       stall cycles cut by rule 1 or 2 (copies)
+0         0x07            RO      0       stall cycles cut by rule 3 (cluster)
+0         0x08            RO      0       stall cycles cut by rule 4 (branches)
+0         0x09            RO      0       stall cycles cut by rule 5 (checkpoints)
+0         0x0a            RO      0       stall cycles cut by rule 6 (free tags)
+0         0x0b            RO      0       restores
+1 to 8    0x02            RO      0       operations renamed
+1 to 8    0x03            RO      0       copies sent
+1 to 8    0x04            RO      0       copies received
+1 to 8    0x05            RO      0       tags allocated
+1 to 8    0x06            RO      0       tags freed by commit
+1 to 8    0x07            RO      0       restores
+1 to 8    0x08 ``FREE``   RO      61, 60  tags in the free list now
+========  ==============  ======  ======  ============================================
+
+A write to a read-only register completes with status done and changes
+nothing. A stall cycle is one in which the held group was cut; it counts
+under the rule that cut it.
+
+Clocks, modes and test
+----------------------
+
+==========  =============  ==========  ========================================
+mode        ``test_mode``  ``scan_en``  clocks
+==========  =============  ==========  ========================================
+func        0              0           ``clk``, ``ring_clk``
+shift       1              1           ``test_clk`` into the divider, phases
+capture     1              0           ``clk`` (and ``ring_clk``)
+==========  =============  ==========  ========================================
+
+The divider is a ring of four flops on ``test_clk`` that passes one token.
+Phase ``p`` is high while flop ``p`` holds the token, so each phase is a 5 ns
+clock with a 1.25 ns high time, 1.25 ns after the phase before it. The
+divider is held in reset, with no token, unless ``test_mode`` and ``scan_en``
+are both high. ``scan_run``, synchronized to ``test_clk``, lets a new token
+enter flop 0 when flop 3 holds the last one or the ring is empty. When
+``scan_run`` falls, the last token finishes its round, so every phase gives
+the same number of pulses and all four rest low afterwards. The forwarded
+``scan_clk[p]`` is phase ``p``.
+
+Shift protocol: with ``clk`` and ``ring_clk`` held low, raise ``scan_en``;
+raise ``scan_run``; shift; lower ``scan_run``; wait until all four
+``scan_clk`` are low for one full divider period (four ``test_clk`` cycles);
+lower ``scan_en``; only then release ``clk`` and ``ring_clk``. The clock muxes
+then only switch between inputs that are low.
