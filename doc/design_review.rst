@@ -1,0 +1,218 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work. Each
+row below is a fault shown by a concrete case worked step by step through the
+plan, with the fix that went into ``doc/plan.rst`` (or the reason for none)
+and the test or run that covers it. Rows R1 to R12 come from that review. Rows
+R13 to R18 were found later, in a second reading of the plan against the
+interface, and each of them changed the architecture. The bench runs are
+those of the top-level testbench, named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run that covers it
+   * - R1
+     - serious
+     - A restore reloaded the top's free counts from the snapshot, so commit
+       frees that arrived after the branch, or in the restore cycle, were
+       lost. With about 20 cycles from rename to resolve a tile lost about 20
+       counts per mispredict, its count ran down to nothing while its real
+       free list was large, and rename hung.
+     - Separate allocation and free counters for each tile. A checkpoint
+       saves only the allocation counters, so a restore never takes back a
+       free.
+     - ``+test=directed``, with frees during a branch window and in the
+       restore cycle, then a drain after which ``FREE`` of every tile matches
+       the top's count. Also ``+test=random``.
+   * - R2
+     - serious
+     - Sources looked at the copy bitmap from before the group. With x7 in
+       clusters 3 and 1, slot 2 (cluster 5) writes x7 and slot 6 (cluster 1)
+       reads the stale copy in cluster 1.
+     - The latest earlier writer in the group decides, and only a source
+       without one reads the map. Copies are shared by register, version and
+       cluster.
+     - ``+test=directed`` with both variants of the case, and
+       ``+test=random`` (seeds 1 and 2) with dense dependences in the group.
+   * - R3
+     - serious
+     - Checkpoints 2 and 5 live, tag 41 allocated after branch 5. Restore 5
+       returns 41 but vector 2 keeps it, so a later restore 2 frees 41 while
+       it is in use and two values share it.
+     - A restore of ``k`` clears vector ``k``'s bits from every other
+       allocation vector.
+     - ``+test=directed``, with the younger branch restored first and then
+       the older, and an assertion that every tag is in exactly one place.
+       Also ``+test=random``.
+   * - R4
+     - serious
+     - Stale copies kept their tags until the next local write. With four
+       copies a group into the same four clusters a tile ran out of tags and
+       the rate fell to about 6 a cycle.
+     - Eager release. Every holder of the old value pushes its tag into a
+       release queue, the renamed operation carries the old copy bitmap, and
+       commit frees are a count for each cluster. The partial map grows to 20
+       read ports.
+     - ``+test=workload`` with the copies sent to the same four clusters
+       every group, printing ``FIGURE renamed_per_cycle``, which must be at
+       least 8.
+   * - R5
+     - moderate
+     - Checkpoints were freed when their branch committed, so a branch that
+       resolved early but committed late held its checkpoint. With commits
+       lagging 18 cycles the rate fell to 7.1 a cycle.
+     - A correctly resolved branch releases its checkpoint by ID on the
+       ``release_*`` ports, two a cycle in any order, and an age matrix
+       orders the checkpoints for restores.
+     - ``+test=workload`` with a commit lag longer than the checkpoint count
+       and the unresolved branches below it.
+   * - R6
+     - serious
+     - Copy cap 1 and an instruction at slot 0 with two remote sources. The
+       cut fell at slot 0 and the group was held for ever.
+     - The copy cap never cuts the first valid instruction of the held group.
+       Written values outside 1 to 4 are clamped.
+     - ``+test=ring``, with cap 1 written in mid-traffic and two remote
+       sources at slot 0, and writes of 0 and 7 read back as 1 and 4.
+   * - R7
+     - serious
+     - The Johnson divider rests with two phases high. When ``scan_en`` rose,
+       the clock muxes in four tiles switched from low to high and clocked
+       their flops while the enable was still settling, which destroyed the
+       captured response.
+     - All phases rest low while ``scan_en`` is low and start from their own
+       falling edge. The divider is non-scan and held in reset outside shift.
+       The tester parks the clocks low at every ``scan_en`` change. R14 and
+       R17 complete this fix.
+     - Scan shift simulation on the netlist through the clock muxes, capture,
+       shift and capture again, with an assertion that no mux output pulses
+       while ``scan_en`` changes (not built yet).
+   * - R8
+     - moderate
+     - A decode transfer in the same cycle as a restore was renamed on the
+       restored map, though it came from the mispredicted path.
+     - The group of the restore's own cycle is dropped, and RS0 empties RN0,
+       the skid and RN1.
+     - ``+test=directed`` with a transfer in the restore cycle. The outcome
+       is stated in the interface.
+   * - R9
+     - moderate
+     - The copy cap lived in both clock domains, so after a reset of one
+       domain alone the ring read 4 while RN2 still cut at 2, or the reverse.
+     - The cap lives only in the ``clk`` domain and the ring reaches it
+       through the handshake.
+     - ``+test=reset_core`` and ``+test=reset_ring``, each in mid-traffic
+       with the cap at 2, checking the value read back and the copies a
+       group.
+   * - R10
+     - serious
+     - In a 24 um spine the top's checkpoint wires, the spine word and the
+       counts came to about 1,145 east-west nets at the edge of the storage,
+       against about 615 usable M4 and M6 tracks.
+     - The top's checkpoint storage sits on both sides of the global map,
+       split by register, and the spine is about 40 um, sized from its wire
+       count. The second write bus of R15 takes most of the new margin (see
+       plan, "Top").
+     - The first top placement and global route, with its congestion map and
+       zero overflow on M4 and M6 in the spine, recorded in ``runs/`` (not
+       built yet).
+   * - R11
+     - moderate
+     - One checkpoint a group cut every group at its second branch, so code
+       with branches at slots 3 and 7 renamed 4 a cycle.
+     - Superseded by R15. The first answer was none, to save the second set
+       of snapshot write ports, but the block now takes two checkpoints a
+       part.
+     - ``+test=two_branch``, as for R15.
+   * - R12
+     - moderate
+     - With the restore passed through the spine word register, the tiles
+       reloaded in ``t+3`` and a third cycle of dispatch outputs carried
+       dropped groups.
+     - RS0 drives the tiles' restore inputs directly, beside the spine word.
+       The top clears dispatch valid in ``t+1`` and ``t+2``, and the tile
+       drops the part of its reload cycle.
+     - ``+test=directed``, checking that no dispatch valid is set in ``t+1``
+       to ``t+3`` after a restore and that every tile has reloaded by
+       ``t+2``.
+   * - R13
+     - serious
+     - A restore of ``k`` freed only the younger checkpoints. If the core
+       never released the mispredicted branch's own checkpoint, each
+       mispredict leaked a slot and 16 mispredicts hung the block. If it did
+       release it later, the release could free a slot already reused.
+     - The restore frees ``k`` with every younger checkpoint, and the core
+       never releases a checkpoint that a restore freed.
+     - ``+test=mispredicts``, with more than 16 mispredicts in a row, each
+       checkpoint reused, with no hang.
+   * - R14
+     - serious
+     - The Johnson divider always has two phases high, so shift could not end
+       with all phases low and with the same number of pulses on each phase.
+       Either the muxes switched on a high input or a chain lost a bit.
+     - The divider is a ring of four non-scan flops passing one token.
+       ``scan_run``, a new input synchronized to ``test_clk``, admits a new
+       token only while it is high, so the last token completes its round and
+       all phases rest low.
+     - ``+test=shift`` (equal pulse counts, phases 1.25 ns apart in order,
+       all low when ``scan_en`` falls), and the scan shift simulation (not
+       built yet).
+   * - R15
+     - moderate
+     - A full group with two branches renamed at half rate, because only one
+       checkpoint could be taken a part.
+     - Two checkpoints a part. The snapshot write ports are doubled in the
+       top and every tile, each write taking the map version after its own
+       branch. The cut moves to the third branch, and groups with three or
+       more branches still run slower (plan, "Rate").
+     - ``+test=two_branch``, printing ``FIGURE two_branch_renamed_per_cycle``
+       against the requirement of 8.
+   * - R16
+     - serious
+     - A ring access while the core domain was in reset sent a request that
+       was never acknowledged, so the node stayed busy and refused every later
+       access.
+     - The node sees the core reset through a synchronizer, refuses accesses
+       during it with status bit 1 and cancels one already pending. The frame
+       grows to 11 bytes with read data and a status byte.
+     - ``+test=reset_core``, in which an access during the reset is refused
+       and accesses and transfers in the first cycle after it behave as the
+       interface states.
+   * - R17
+     - serious
+     - Only ``clk`` was parked at ``scan_en`` changes. The ring registers are
+       behind clock muxes too, so a high ``ring_clk`` at the change gave them
+       a glitch.
+     - ``clk`` and ``ring_clk`` are both held low from before every
+       ``scan_en`` change until it has settled.
+     - The rule is part of the shift protocol in the interface. The check is
+       in the scan shift simulation (not built yet).
+   * - R18
+     - moderate
+     - The scan ports were timed against divided clocks that did not reach
+       the boundary, and the divider's start can move by one ``test_clk``
+       cycle, so the tester could not know which phase edge a port followed.
+     - The four phases leave the top on ``scan_clk[3:0]``, and each scan port
+       is timed against the phase of its chain.
+     - The ``scan_clk`` outputs, and the top's shift-mode constraints that
+       time every scan port against them (not written yet).
+
+The review also worked through and found sound the reset free counts (61 and
+60), decode to dispatch in 5 cycles and restore in 2, the tile's area and its
+1.8 to 1 outline, the pin counts on both south edges, the spine hop of about
+300 um at the slow corner, the I/O budgets, chains of at most 800 flops,
+shift paths between phases, shift power below functional power, the IR split
+of 0.6% and 1.8%, and the size of each level against the sign-off command's
+capacity. The tile's pin count has since grown with the interface to 664, of
+which 646 are on the south edge, and still fits (plan, "Pins").
+
+None of the bench runs above had been run when this table was written. The
+scan shift simulation, the top's constraints and the first top global route
+are not built yet.

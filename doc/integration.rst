@@ -1,0 +1,211 @@
+Rename block integration notes
+==============================
+
+``rename_top`` is a hardened block of about 612 x 170 um with all 1,919
+signal pins on its south edge, fed with power only from the bump array above
+it. It holds eight copies of the hardened ``rename_tile`` and needs nothing
+from the chip but its clocks, resets, test controls, supplies and the
+interfaces below. The ports and their behaviour are specified in
+``doc/interface.rst``, and the design with its floorplan and clocking in
+``doc/plan.rst``. These notes collect what chip integration has to provide
+and to expect.
+
+
+Clocks
+------
+
+==============  =========  =============================================
+port            frequency  relation and use
+==============  =========  =============================================
+``clk``         1.05 GHz   core clock, in func and capture
+``ring_clk``    100 MHz    asynchronous to ``clk``, in func and capture
+``test_clk``    800 MHz    shift only, feeds the divider in the top
+``scan_clk``    200 MHz    outputs, the four shift phases 1.25 ns apart
+==============  =========  =============================================
+
+No phase relation is needed between ``clk`` and ``ring_clk``. ``test_clk``
+may run at any time, because the divider is held in reset unless
+``test_mode`` and ``scan_en`` are both high. In shift, ``clk`` and
+``ring_clk`` must be held low, and outside shift ``scan_clk`` stays low.
+
+The block's clock trees hold 60 ps of skew inside a tile and 120 ps over the
+block. Its port budgets count from the mean arrival of the clock at its
+registers, so the chip balances its own clock against the block's insertion
+delay, which the timing views carry.
+
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both
+are active low and asynchronous at the pins, and are synchronized inside.
+Every register behind them resets synchronously, so the clock of the domain
+must run while its reset is low. Hold each reset low for at least four rising
+edges of its clock. The synchronizer, the register that carries the reset to
+each tile and the synchronous reset itself take three.
+
+At power-up, assert both resets with the clocks running, ``test_mode`` and
+``scan_en`` low, and release them in either order. ``dec_ready`` rises at
+least two cycles after ``rst_n`` is released. Ring accesses are refused
+(status bit 1) until the core domain is out of reset. Either reset may also
+be applied alone at any time, with the outcome given in interface section
+"Requests that meet". After a scan test, apply both resets before functional
+use, because shift leaves every scan flop in an arbitrary state.
+
+
+Test
+----
+
+The block is full scan with 92 chains, and shift runs on four phases of a
+divided ``test_clk``. ``test_mode`` is high for the whole test, ``scan_en``
+is high in shift, and ``scan_run`` starts and stops the shift clocks. The
+modes are in interface section "Clocks, modes and test".
+
+Each chain has its ``scan_in`` and ``scan_out`` bit and runs on one phase.
+The tester times every scan port against the forwarded ``scan_clk`` of its
+phase, with 2 ns outside the block, and never against ``test_clk``, because
+the divider's start can move by one ``test_clk`` cycle.
+
+==============  ===========  =====  ===============
+chains          partition    phase  boundary clock
+==============  ===========  =====  ===============
+0 to 11         top          0      ``scan_clk[0]``
+12 to 21        tile 0       0      ``scan_clk[0]``
+22 to 31        tile 1       1      ``scan_clk[1]``
+32 to 41        tile 2       2      ``scan_clk[2]``
+42 to 51        tile 3       3      ``scan_clk[3]``
+52 to 61        tile 4       0      ``scan_clk[0]``
+62 to 71        tile 5       1      ``scan_clk[1]``
+72 to 81        tile 6       2      ``scan_clk[2]``
+82 to 91        tile 7       3      ``scan_clk[3]``
+==============  ===========  =====  ===============
+
+No chain is longer than 800 flops. The chain order and the polarity of each
+cell come from the stitched netlist, because ASAP7's scan flop has only an
+inverting output, so patterns are generated from that netlist.
+
+A load and unload runs as follows.
+
+1. With ``clk`` and ``ring_clk`` held low, raise ``scan_en`` and let it settle
+   across the block (the insertion delay of its buffer tree, reported by the
+   layout flow).
+2. Raise ``scan_run``. The first pulse of ``scan_clk[0]`` follows two to
+   three ``test_clk`` cycles later, and each phase then pulses every 5 ns.
+3. Shift. Drive and sample each chain against its phase.
+4. Lower ``scan_run`` while ``scan_clk[0]`` is high for the last wanted
+   pulse. The fall may come anywhere from two ``test_clk`` cycles before
+   that pulse starts to two cycles after, and the middle of the pulse is the
+   safe point. Every phase then gives exactly as many pulses as phase 0.
+5. Wait until all four ``scan_clk`` have been low for a full divider period
+   (four ``test_clk`` cycles).
+6. Lower ``scan_en``, with ``clk`` and ``ring_clk`` still low, and let it
+   settle.
+7. Capture with ``clk`` (and ``ring_clk`` if the ring registers are to
+   capture), and park both low again before ``scan_en`` next rises.
+
+The clock muxes of the block switch between two inputs only while both are
+low, so every rule above that holds a clock low is needed. If one is broken,
+part of the block sees a glitch on its clock, and the load or the captured
+response is corrupted.
+
+
+Dispatch and retire
+-------------------
+
+The contract is in interface sections "Contract with dispatch and retire",
+"Checkpoints", "Timing" and "Requests that meet". A few points matter most
+for the blocks around it.
+
+* The block has no ready input from dispatch. Every valid lane must be taken
+  in its cycle.
+* The two halves of a copy leave in the same cycle on the same copy lane of
+  two clusters, and the dispatch block pairs them by lane.
+* Retire adds one to ``cmt_count`` of every cluster set in a committing
+  instruction's ``disp_op_old_map``, at most four a cluster a cycle, in
+  program order.
+* The branch unit releases a checkpoint when its branch resolves correctly
+  and restores it when the branch mispredicts, never both. It never releases
+  a checkpoint that a restore freed, and after a restore it restores only
+  older checkpoints.
+* Cluster ``k``'s dispatch outputs and ``cmt_count`` bits sit under tile
+  ``k``, so the wires to dispatch and from retire should arrive spread along
+  the edge, not at its centre.
+
+The port budgets leave the outside 430 ps for the decode inputs and
+``dec_ready``, 500 ps for commit, restore and release, and 380 ps for the
+dispatch outputs.
+
+
+Register ring
+-------------
+
+The ring master sends frames of 11 bytes on ``ring_in_data`` and
+``ring_in_start`` with ``ring_clk`` and takes them back on ``ring_out_data``
+and ``ring_out_start``. The frame, the status bits and the registers are in
+interface sections "Register ring" and "Registers". Frames may follow each
+other without a gap, and a returning frame is found by its start bit.
+
+=======  ===================  =========
+node     where                cluster
+=======  ===================  =========
+0        top, spine centre
+1 to 8   tiles 0 to 7         0 to 7
+=======  ===================  =========
+
+Node 0 holds the copy cap ``CAP`` and the ``CTRL.hold`` bit, which holds
+``dec_ready`` low. Every node holds its own event counters.
+
+
+Pins
+----
+
+All top ports are on the south edge in the dispatch block's pin order,
+which is written in ``flow/pnr/pin_order.tcl`` and is frozen with the RTL.
+Under tile ``k`` lie cluster ``k``'s ``cmt_count`` and then its dispatch
+lanes, each operation lane followed by the copy lane of the same number. The
+decode group (slot by slot), restore, release, scan, clock, reset, test and
+ring ports lie under the centre, below tiles 3 and 4.
+
+
+Power
+-----
+
+The block's only feed is a VDD and VSS bump array at 50 um pitch, with the
+two supplies alternating, about 18 bumps a rail over the block. The top's
+grid runs M8 and M9 straps under the bumps, and the tiles' supply pins are M6
+straps that the top joins through M7. The block has no supply pins on its
+edges.
+
+The block's static drop budget is 2.4% of the supply at the workload's power
+(3% at 1.25 times that power), measured from the bumps. It is split 0.6%
+inside a tile and 1.8% in the top, and the same limits hold in shift with
+every scan flop toggling. The drop in the package and in the chip up to the
+bumps is outside this budget. A first estimate of the power is 60 to 85 mW
+in functional mode and about 45 mW in shift. Both are estimates until the
+workload run gives the activity.
+
+
+Hand-off views
+--------------
+
+Every view is built by the Makefile from a clean checkout, and at this stage
+none has been built yet. Timing is signed off at
+the slow corner (0.63 V, 100 C) for setup and at the slow and fast corners
+for hold, with the typical corner alongside.
+
+=================  ===========  =========================  ====================
+view               levels       variants                   state
+=================  ===========  =========================  ====================
+GDS                tile, top                               not built yet
+LEF abstract       tile, top                               not built yet
+Liberty            tile, top    one per corner (SS, TT,    not built yet
+                                FF)
+netlist            tile, top    synthesized and routed     not built yet
+SPEF               tile, top    one per corner             not built yet
+SDC                tile, top    one per mode (func,        tile constraints
+                                shift, capture)            written, top not yet
+=================  ===========  =========================  ====================
+
+No view is signed off yet. The tile's LEF and Liberty views that the layout
+flow writes for the top's own placement are working views, not hand-off
+views, and must not be used for chip timing.

@@ -1,0 +1,588 @@
+Rename block plan
+=================
+
+The rename block renames up to eight integer instructions a cycle for a
+server core with eight execution clusters. Each cluster has its own register
+file of 64 local registers, and a source may only read a register of its own
+cluster. When the latest value of a source lives in another cluster, the block
+allocates a copy that moves the value into the consuming cluster before the
+consumer reads it. The scheme follows the map tables, free lists and branch
+checkpoints of the I-Class introduction ("Decode and Register Renaming") and
+of the VROOM! overview ("Registers" and "4 Renaming Stage"), with the map
+split between the top and the clusters.
+
+The block is one top level, ``rename_top``, and eight identical hardened
+tiles, ``rename_tile``, one for each cluster. The top keeps the global map,
+decides copies and cuts, allocates checkpoints and broadcasts every group part
+along the spine. A tile keeps its cluster's partial map, free list, release
+queue and checkpoints, and drives its cluster's dispatch outputs. Everything
+visible at the ports and at the ring registers is specified in
+``doc/interface.rst``, and this plan refers to its sections by name.
+
+=====  ===============  ================================  ====================
+level  module           instances                         planned cells
+=====  ===============  ================================  ====================
+tile   ``rename_tile``  ``u_tile_0`` to ``u_tile_7``      about 38,000 each
+top    ``rename_top``   1                                 about 35,000 own
+=====  ===============  ================================  ====================
+
+The top instantiates the tile with no parameter override and ties each copy's
+``cluster_id``. ``CHECKPOINTS`` comes from ``rtl/rename_pkg.sv`` (see Size).
+The integration notes are in ``doc/integration.rst`` and the review of this
+plan in ``doc/design_review.rst``.
+
+
+Renaming scheme
+---------------
+
+Maps
+~~~~
+
+The global map in the top has one entry for each of x1 to x31, with a home
+cluster (3 bits) and a copy bitmap (8 bits). The home is the cluster that
+renamed the latest writer, and bit ``c`` of the bitmap is set when cluster
+``c`` holds the latest value. The home bit is always set. The partial map in
+a tile has an entry for each of x1 to x31 with a local tag (6 bits) and a
+valid bit, and the valid bit always equals that tile's bit of the copy
+bitmap. x0 is never renamed.
+
+At reset register ``r`` has home ``r mod 8`` and that tile holds it in tag
+``r div 8``. Every other tag is free, which gives 61 free tags in tile 0 and
+60 in the others.
+
+Sources and copies
+~~~~~~~~~~~~~~~~~~
+
+A source first looks for the latest earlier writer of its register in the
+same decode group, its producer. A producer in the same part and the same
+cluster gives its new tag directly. A producer in the same part but another
+cluster means a copy from the producer's cluster. Only a source without such a
+producer reads the global map, and it reads locally when its own cluster's
+bit is set, and otherwise needs a copy from the home cluster.
+
+The producer rule matters. Take x7 held in clusters 3 and 1. Slot 2 renames a
+write of x7 in cluster 5, and slot 6 in cluster 1 reads x7. The map from
+before the group still shows cluster 1 as a holder, but the value that slot 6
+wants is the one slot 2 writes, so slot 6 needs a copy from cluster 5.
+
+Sources that need the same version of a register in the same cluster share
+one copy. A part carries at most four copies, fewer when the copy cap
+(``CAP``) is lower. Copy ``j`` has a send half, in which the home tile reads
+the tag, and a receive half, in which the consuming tile allocates a tag and
+writes its map entry. Both halves leave on copy lane ``j`` of their clusters
+in the same cycle and the dispatch block pairs them. There is no path from
+tile to tile. A copy enters the reorder buffer ahead of its first reader and
+commits like an instruction, so a tag is never freed while a copy that reads
+it still waits.
+
+Destinations and eager release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A destination renamed in cluster ``d`` makes ``d`` the home and sets the
+bitmap to ``d`` alone. Tile ``d`` allocates a tag, and every tile that held
+the old value, ``d`` included, clears or rewrites its entry and pushes the old
+tag into its release queue. The renamed operation carries the old bitmap
+(``disp_op_old_map``), so retire knows which clusters free one tag when the
+instruction commits. In the example above, the write of x7 in cluster 5
+pushes the old tags of clusters 1 and 3, and its old bitmap has bits 1 and 3
+set.
+
+Releasing every stale copy at once keeps each tile down to current values and
+tags in flight. Without it a tile that had received copies kept them until
+the next local write, and with four copies a group into the same four
+clusters a tile ran short of tags and the rate fell to about 6 a cycle
+(review item R4).
+
+Release queue
+~~~~~~~~~~~~~
+
+Each tile pushes old tags in program order and retire frees them in program
+order, as a count for each cluster of up to four a cycle (``cmt_count``). The
+count pops that many tags from the head of the queue into the free list. The
+queue has 64 entries of 6 bits, one for every tag, and cannot overflow
+because a tag in it is neither free nor mapped. A checkpoint saves the tail,
+and a restore moves the tail back, which drops the pushes of the squashed
+instructions while their old tags become mapped again.
+
+Free counts
+~~~~~~~~~~~
+
+The top counts allocations and commit frees for each tile in two separate
+7-bit counters, and the free count is the reset count plus frees less
+allocations. A checkpoint saves only the allocation counters, so a restore
+never takes back a free (review item R1). A commit free presented in cycle
+``t`` can count for parts that RN2 accepts from ``t+2`` on, and the tile has
+the tag in its free list by then.
+
+The cut
+~~~~~~~
+
+The top takes the held group in slot order and stops before the first
+instruction that breaks one of the six cut rules of interface section "Cut
+rules" (copies, copy cap, four operations a cluster, the third branch, no free
+checkpoint, no free tag). The rest stays in the top and is offered again in
+the next cycle against the updated map. The copy cap never cuts the first
+valid instruction of the held group, which needs at most two copies, so a cap
+of 1 cannot hold a group for ever (review item R6). The other rules clear at
+the first slot as branches resolve and instructions commit.
+
+Checkpoints and restore
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every accepted branch takes a checkpoint, up to two in one part, from
+``CHECKPOINTS`` slots that are allocated in any order. Each checkpoint holds
+the state right after its own branch, so the branch's destination is in it
+and the later instructions of the part are not. The top saves the global map
+and the allocation counters. Each tile saves its partial map, its release
+queue tail, and a 64-bit allocation vector that collects every tag allocated
+after the branch.
+
+We take two checkpoints a part, not one. The snapshot write ports are doubled
+in the top and in every tile, and each write takes the map version after its
+own branch slot. One checkpoint a part cut every group at its second branch,
+so code with branches at slots 3 and 7 renamed 4 a cycle. With two, groups
+with two branches keep 8 a cycle and the cut moves to the third branch
+(review items R11 and R15).
+
+An age matrix orders the live checkpoints. When a checkpoint is taken its row
+records every checkpoint live at that moment as older, and the second take of
+a part counts the first as older. A correctly resolved branch releases its
+checkpoint by ID on ``release_*``, up to two a cycle in any order, so the
+live checkpoints are the unresolved branches (review item R5).
+
+A restore of checkpoint ``k`` reloads the global map and allocation counters
+in the top and the partial map and release queue tail in every tile. Each
+tile returns allocation vector ``k`` to its free list and clears those bits
+from every other vector, because an older branch can still mispredict later
+and would otherwise free the same tags again (review item R3). For example,
+with checkpoints 2 and 5 live and tag 41 allocated after branch 5, a restore
+of 5 returns tag 41 and removes it from vector 2.
+
+The restore frees checkpoint ``k`` together with every younger checkpoint,
+and the core never releases the checkpoint of a mispredicted branch. If ``k``
+stayed live, a core that never released it would leak one slot per
+mispredict and 16 mispredicts would hang the block, and a core that did
+release it later could free a slot that had been reused (review item R13).
+
+
+Pipeline
+--------
+
+========  ================================  ====================================
+stage     place                             work
+========  ================================  ====================================
+RN0       top, beside the decode pins       group register and a one-group skid,
+                                            so ``dec_ready`` comes from a
+                                            register
+RN1       top                               producer slot of each source, copy
+                                            sharing, operations per cluster,
+                                            branch slots
+RN2       top                               global-map loop: lookup, copy
+                                            allocation, cut, map update,
+                                            checkpoint allocation, spine word
+                                            register
+RN3       tile                              spine word registered along the
+                                            south edge
+RN4       tile                              partial-map loop: 20 reads (8
+                                            sources, 8 old destinations, 4 copy
+                                            sends), allocations, release queue
+                                            pushes, map and snapshot writes,
+                                            dispatch output registers
+========  ================================  ====================================
+
+A group transferred in cycle ``t`` is renamed by RN2 in ``t+2`` and by RN4 in
+``t+4``, and appears on the dispatch outputs in ``t+5``, inside the limit of 7
+cycles. The spine is one register-to-register hop from RN2 to RN3 with no
+stage of its own. Both loops close in one cycle. In RN2 the destinations and
+copies of one part are visible to the sources of the next, and in RN4 one
+part's map writes and allocations are visible to the next part's reads. The
+free list keeps eight free tags ready in registers, so allocation stays off
+the map loop.
+
+Restore timing
+~~~~~~~~~~~~~~
+
+A restore presented in cycle ``t`` is registered in the top (RS0). RS0 drives
+the tiles' restore inputs directly, beside the spine word and not through it,
+so the tiles are one cycle behind the top instead of two (review item R12).
+
+========  ======================================================================
+cycle     what happens
+========  ======================================================================
+``t``     ``restore_valid`` is presented. A transfer in this cycle is dropped
+          (review item R8).
+``t+1``   RS0 reloads the top at the end of the cycle, discards what RN2
+          renames in this cycle and empties RN0, the skid and RN1. The top
+          clears the dispatch valid bits. ``dec_ready`` is low.
+``t+2``   Every tile reloads at the end of the cycle and drops the part that
+          reaches RN4 in it. The top clears the dispatch valid bits.
+          ``dec_ready`` is high again unless something else holds it.
+``t+3``   The tile's output registers hold no valid lane, because the part of
+          the reload cycle was dropped.
+``t+7``   The first group transferred after the restore (in ``t+2``) can
+          appear on the dispatch outputs.
+========  ======================================================================
+
+The clears in ``t+1`` and ``t+2`` use registered copies of the restore in the
+top, next to the dispatch pins. The restore reaches every tile and the top
+within 2 cycles, against the limit of 4.
+
+Rate
+~~~~
+
+The block sustains eight instructions a cycle on the workload of the
+requirements (a branch in every group, four copies a group) while the
+unresolved branches stay below ``CHECKPOINTS``. Two branches in a group also
+run at 8. A third branch in a part cuts it, so a group with more branches
+takes more cycles.
+
+==================  ==============  =========================
+branches a group    cycles a group  instructions a cycle
+==================  ==============  =========================
+0 to 2              1               8
+3 or 4              2               4
+5 or 6              3               about 2.7
+7 or 8              4               2
+==================  ==============  =========================
+
+The table assumes that nothing else cuts the group. For example, a group
+with branches at slots 1, 4 and 6 leaves as slots 0 to 5 and then slots 6 and
+7. This is the one known shortfall against the rate of the requirements (see
+Open items).
+
+
+Register ring
+-------------
+
+The ring carries one byte and a start bit each ``ring_clk`` cycle through
+nine nodes, node 0 in the top and node ``k+1`` in tile ``k``, from west to
+east and back through the top. A frame is 11 bytes, with the node and
+register address, write data, read data and a status byte that the addressed
+node inserts. The frame and the register map are in interface sections
+"Register ring" and "Registers". Node 0 holds the copy cap ``CAP``, ``CTRL``
+and the top's counters, and every tile node holds its own counters and its
+``FREE`` count.
+
+Every register lives in the ``clk`` domain, and the node reaches it through a
+request and acknowledge handshake with two-flop synchronizers. A read is
+requested after byte 1 and its data is due in byte 6, five ring cycles later.
+The request takes about 3 ns to cross into ``clk`` and be answered, and the
+acknowledge two ring cycles to cross back, so the access finishes in about
+three of the five ring cycles. A write is requested after byte 5 and reported
+in byte 10, with the same margin.
+
+Because ``CAP`` lives only in the ``clk`` domain, a core reset returns it to 4
+and a ring reset leaves it as it was (review item R9). While the core
+domain is in reset, a node refuses every access with status bit 1 and cancels
+one already pending. The node sees the core reset through a synchronizer. A
+request into a domain held in reset would never be acknowledged, and the node
+would then stay busy and refuse everything after it (review item R16).
+
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
+enters the top asynchronously, goes through a reset synchronizer on its own
+clock (asserted at once, released after two edges), and reaches each tile
+through one register of the top placed under that tile. Inside the tiles and
+the top both resets are synchronous, because ASAP7 has no scan flop with an
+asynchronous reset, so the clocks must run while a reset is held.
+
+Either reset can be applied alone. The outcome of each, and of an access in
+the first cycle after it ends, is given in interface section "Requests that
+meet". In short, a core reset returns maps, free lists, checkpoints, counters,
+``CAP`` and ``CTRL`` to their reset values, holds ``dec_ready`` low for at
+least two cycles after it ends and makes the ring refuse accesses, while the
+ring keeps passing frames. A ring reset clears the nodes and leaves the core
+domain running, and a request that the core domain has already seen completes
+there.
+
+
+Clocks and test
+---------------
+
+Clocks
+~~~~~~
+
+==============  ========================  ========  =======================
+clock           source                    period    used in
+==============  ========================  ========  =======================
+``clk``         top pin, a tree along     0.952 ns  func, capture
+                the spine to every tile
+``ring_clk``    top pin, asynchronous     10 ns     func, capture
+``test_clk``    top pin, divider only     1.25 ns   shift
+phase 0 to 3    the divider in the top    5 ns      shift
+==============  ========================  ========  =======================
+
+The top and tiles 0 and 4 shift on phase 0, tiles 1 and 5 on phase 1, tiles
+2 and 6 on phase 2 and tiles 3 and 7 on phase 3. Neighbouring tiles are on
+different phases, so the shift current is spread over the die and over the
+period. The modes (func, shift, capture) and their settings of ``test_mode``
+and ``scan_en`` are in interface section "Clocks, modes and test".
+
+Clock muxes
+~~~~~~~~~~~
+
+Each partition has two clock muxes behind the ``rn_clock_mux`` wrapper, one
+for its core registers (``clk`` or its phase) and one for its ring registers
+(``ring_clk`` or its phase). Both select the phase while ``test_mode`` and
+``scan_en`` are high. The mux is a plain AND-OR gate and is only correct if
+both of its inputs are low whenever the select changes. Every rule below
+exists to keep it so.
+
+Shift clock divider
+~~~~~~~~~~~~~~~~~~~
+
+The divider (``rn_shift_divider``) is a ring of four non-scan flops on
+``test_clk`` that passes one token, and phase ``p`` is high while flop ``p``
+holds it. It is held empty in reset unless ``test_mode`` and ``scan_en`` are
+both high, so all four phases rest low outside shift. A new token enters only
+while ``scan_run`` is high, after a two-flop synchronizer on ``test_clk``.
+When ``scan_run`` falls the last token finishes its round, so every phase has
+given the same number of pulses and all four rest low before ``scan_en`` may
+fall. The first plan used a two-stage Johnson counter, which always has two
+phases high and cannot stop cleanly (review items R7 and R14).
+
+The four phases also leave the top on ``scan_clk[3:0]``. The start of the
+divider can move by one ``test_clk`` cycle with the synchronizer, so the
+tester times each scan port against the forwarded phase of its chain and not
+against ``test_clk`` (review item R18).
+
+Shift protocol
+~~~~~~~~~~~~~~
+
+The protocol is given in interface section "Clocks, modes and test". Both
+``clk`` and ``ring_clk`` are held low from before every change of ``scan_en``
+until it has settled, because the ring registers are behind clock muxes as
+well as the core registers (review item R17). ``scan_run`` rises only after
+``scan_en`` and falls before it, and ``scan_en`` falls only after the four
+phases have been low for one full divider period.
+
+Scan
+~~~~
+
+The divider and the reset synchronizer flops are non-scan flops
+(``DFFASRHQNx1``) and stay off the chains. Every other register is a scan
+flop (``SDFH``) with a synchronous reset. Clock gates are ``ICG`` cells behind
+the ``rn_clock_gate`` wrapper, with the test enable on ``scan_en``, so every
+gated register shifts.
+
+There are 92 chains, 10 in each tile and 12 in the top, each at most 800
+flops long. At 16 checkpoints that is about 660 flops a chain in a tile and
+about 725 in the top. A chain stays inside one partition and so on one phase,
+and no shift path crosses phases. Chains are stitched by placement after a
+first global placement. Where a chain passes between the core and ring
+registers of a partition, which sit behind different clock muxes, the
+stitcher places a ``DLLx1`` lockup latch. The scan shift simulation runs
+capture, shift and capture again through the clock muxes and every chain end
+to end.
+
+The clock trees meet 60 ps of skew inside a tile and 120 ps over the block, in
+each mode and in each shift phase.
+
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+A tile holds about 6,600 flops at 16 checkpoints, of which about 5,100 are
+checkpoint storage and 400 the release queue. At about 0.36 um2 for a scan
+flop and 0.09 um2 for other cells, its 38,000 cells cover about 5,200 um2. At
+62% utilization the core is about 8,400 um2, which at 1.8 to 1 is about 68 um
+wide and 122 um tall. The second snapshot write port adds about one select
+cell per stored bit, roughly 5,000 cells or 460 um2 at 16 checkpoints, which
+would make the core about 71 x 128 um and the die about 636 x 176 um. The
+first synthesis fixes these figures, and the sizing rule below brings the
+area back by lowering ``CHECKPOINTS`` if needed.
+
+The spine word registers (RN3) and the dispatch output registers lie in a band
+along the south edge next to the pins. The partial map, read muxes and free
+list are in the middle, and the checkpoint storage fills the north half, which
+only snapshots and restores touch. The tile routes on M1 to M6.
+
+Top
+~~~
+
+The tiles sit in one row above the spine, tile 0 at the west, with 8 um
+channels that carry only the ring and supply straps. The die width is eight
+tiles and seven channels (544 + 56 um) plus about 6 um at each side, about
+612 um. The tiles block M1 to M6, M7 runs north and south and M8 and M9 carry
+power, so every east-west wire of the top runs inside the spine. The height is
+the tile (122 um), the spine (40 um) and about 4 um at each edge, about
+170 um.
+
+The spine's centre, under tiles 3 and 4, holds RN0 to RN2, the global map,
+the checkpoint control, the divider and ring node 0. The top's checkpoint
+storage lies on both sides of the global map within about 100 um, split by
+architectural register, so its snapshot and restore wires stay short. The
+release-count registers of cluster ``k`` sit under tile ``k``, next to that
+cluster's ``cmt_count`` and dispatch pins, and each tile's outputs drop
+straight down on M5 and M7 to the pins below it. The top's own cells, about
+8,700 flops (most of them checkpoint storage) and 26,000 others, cover about
+5,500 um2. That is under a quarter of the spine, so the spine is sized by its
+wires and its spare area takes decap cells. The top routes signals on M1 to
+M7.
+
+The spine's busiest place is the edge of the global map, where the storage
+wires leave it. One side carries about the following east-west nets.
+
+====================================================  =====
+nets at one edge of the global map                    count
+====================================================  =====
+spine word (group, copy list, checkpoint take and     425
+restore)
+checkpoint storage, half the map and counters, two    600
+write buses and one restore bus
+scan chains, resets and test controls of four tiles   90
+commit counts of four clusters toward the centre      12
+ring                                                  9
+total                                                 1,136
+====================================================  =====
+
+In 40 um, M4 (48 nm pitch) and M6 (64 nm pitch) give about 1,460 tracks, and
+about three quarters of them, some 1,090, can be used. The second write bus
+therefore uses up the margin that the 40 um spine had. We keep 40 um for the
+first placement and let the first global route decide (review item R10). If
+it overflows, the tiles' scan pins can move under their tiles, which saves 80
+nets a side, or the spine can grow to about 44 um and the die to about
+612 x 174 um.
+
+Pins
+~~~~
+
+Every tile port except the ring bytes sits on the south edge, 646 of its 664
+pins, in the spine's bit order, so each spine wire drops straight onto its
+pin. ``ring_in_*`` enters on the west edge and ``ring_out_*`` leaves on the
+east edge. On a 68 um edge, pins on every second track of M3 and M5 give about
+1,650 places, so the edge is about 40% full.
+
+Every top port sits on the south edge in the dispatch block's pin order.
+Cluster ``k``'s dispatch outputs and ``cmt_count`` (191 pins) lie under tile
+``k``, and the decode, restore, release, ring, clock, reset, test and scan
+ports (391 pins) lie under tiles 3 and 4. Both orders are written in
+``flow/pnr/pin_order.tcl`` and are frozen with the RTL. On the tile the group
+broadcast runs slot by slot, so each slot's fields sit under that slot's
+spine wires.
+
+
+Power
+-----
+
+A tile's grid runs from the M1 and M2 rails up to M6, and its supply pins are
+M6 straps across the whole tile. The top's grid runs M8 and M9 straps under a
+VDD and VSS bump array at 50 um pitch, with the two alternating, and the bumps
+are the only feed. M7 straps join the M8 straps to the tiles' M6 straps and to
+the spine's own grid.
+
+The limit of 3% static drop at 1.25 times the workload's power is 2.4% at the
+workload's power, because the drop of a linear grid scales with the current.
+We give 0.6% to the tile, measured from its M6 pins, and 1.8% to the top,
+measured from the bumps to every cell and every tile pin. The two shares add
+because the tile's drop sits on top of the top's. The same limits hold in
+shift mode with every scan flop toggling.
+
+A first estimate of the workload's power is 60 to 85 mW, and of shift power
+about 45 mW. Both are estimates, to be replaced by the power of the workload
+run. At 85 mW the block draws about 0.82 W/mm2. The die has room for about
+36 bumps, 18 a rail, so each rail has one bump for about 5,000 um2 and
+carries about 4 mW a bump. The closing notes of the sign-off command give,
+for ASAP7 at 1.6 W/mm2 with each rail's bumps 50 um apart (also about 4 mW a
+bump), 2.7% of drop with one feed point a bump and 1.3% with feed points
+spread under a 16 um pad. The top's 1.8% therefore holds only if the feed
+points follow the bump pads onto the M9 straps, and the grid is sized for
+that from the first floorplan.
+
+
+Timing budgets
+--------------
+
+At the slow corner the period of 952 ps leaves 922 ps after 30 ps of
+uncertainty, and about 870 ps for the loops after 5% derating.
+
+================================  ========  ===================================
+path                              budget    derivation
+================================  ========  ===================================
+RN2 and RN4 loops                 870 ps    952 less 30 ps, less 5%
+spine hop, top side               450 ps    clock to output and about 300 um
+                                            of buffered wire from the spine's
+                                            centre to the far tile's pins
+spine hop, tile side              350 ps    922 less 450 less 120 ps of block
+                                            skew, from the pin to RN3 in the
+                                            south band
+tile output register to top pin   450 ps    952 less 380 outside, less 30,
+                                            less 5%, less about 60 ps of clock
+                                            arrival at the tile's registers
+of which inside the tile          200 ps    clock to output and the drive to
+                                            the tile's south pin
+of which in the top               250 ps    about 50 um down on M5 and M7, the
+                                            restore clear gate and the pin
+                                            buffer
+decode inputs to RN0              470 ps    952 less 430 outside, less 30,
+                                            less 5%, registered within 30 um
+commit, restore, release inputs   400 ps    952 less 500 outside, less 30,
+                                            less 5%, registered within 30 um
+ring ports                        5 ns      half of the 10 ns ``ring_clk``
+scan ports in shift               2 ns      of the 5 ns phase, against the
+                                            forwarded ``scan_clk``
+================================  ========  ===================================
+
+The tile's constraints turn these into an input delay of 450 ps on its spine
+ports and an output delay of 720 ps (952 less 200 less 30) on its dispatch
+ports. The spine hop is about 300 um because the spine's centre lies 306 um
+from the die's west edge and tile 0's westmost pins about 6 um from it.
+``dec_ready`` comes from a register and meets its 430 ps like the decode
+inputs. The clock trees must hold the 120 ps of block skew assumed on the
+spine hop.
+
+
+Size
+----
+
+The checkpoint count ``CHECKPOINTS`` (4 to 16) is the sizing parameter, set
+in ``rtl/rename_pkg.sv`` and planned at 16. Each checkpoint costs a tile
+about 320 flops (the partial map of 217 bits, the 64-bit allocation vector
+and the queue tail) and the top about 420 (the global map of 341 bits, the
+allocation counters and its row of the age matrix). One checkpoint is
+therefore about 3,000 flops across the block, plus their write selects and
+restore muxes.
+
+``CHECKPOINTS`` is set within its range to the value whose placed cell count
+(eight tiles and the top's own cells) comes nearest 340,000. Each level must
+also pass the sign-off size check against its planned cells in
+``signoff/rename_tile.limits.toml`` and ``signoff/rename_top.limits.toml``.
+The figures below are filled in by the flow.
+
+================================  ==============  ==============  ==============
+figure                            tile            top (own)       block
+================================  ==============  ==============  ==============
+planned cells at 16 (estimate)    38,000          35,000          339,000
+synthesized cells at 16           to be measured  to be measured  to be measured
+placed cells at 16                to be measured  to be measured  to be measured
+placed cells per checkpoint       to be measured  to be measured  to be measured
+``CHECKPOINTS`` chosen                                            to be measured
+================================  ==============  ==============  ==============
+
+``CHECKPOINTS`` stays at 16 until these figures are measured. The planned
+counts are estimates from before the second snapshot write port, which adds
+about 5,000 cells a tile. At 16 checkpoints we therefore expect the block to
+come out above 340,000, and the rule will then lower ``CHECKPOINTS``. The
+sustained rate holds while the unresolved branches stay below the chosen
+count.
+
+
+Open items
+----------
+
+* Groups with three or more branches rename at a lower rate (see Rate), 4 a
+  cycle for three or four branches and less beyond. This is the one known
+  shortfall against the rate of eight a cycle in the requirements. A third
+  write port would cost another select per stored bit in every tile and the
+  top, which the size plan spends on checkpoint depth instead.
+* The spine has no margin left for wires with the second write bus (see Top).
+  The first global route decides between the 40 um spine and a remedy.
+* The cell counts, the chosen ``CHECKPOINTS``, the tile outline and the power
+  are estimates until the first synthesis, placement and workload run.
+* The scan shift simulation is not built yet.
