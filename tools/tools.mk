@@ -1,0 +1,101 @@
+# Command lines of the team's tools, included by the root Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Thread counts are fixed so that runs repeat.
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 2
+EQUIV_THREADS ?= 2
+
+# Synthesis settings, read by tools/synth.tcl
+SYNTH_VT ?= RVT LVT SLVT
+SYNTH_EFFORT ?= medium
+export SYNTH_THREADS SYNTH_VT SYNTH_EFFORT
+
+# A constraint or source line that synthesis would drop or guess at stops the
+# run. Two guesses are expected: assertions are never built (GUESS-109), and
+# the tiles' pin times at the top are estimated, since the top is built
+# before the tile has a timing view (GUESS-236).
+SYNTH = $(GATESYN) --no-guess --allow GUESS-109,GUESS-236 tools/synth.tcl
+PNR = $(LAYPNR) -threads $(PNR_THREADS) -exit
+SIM = $(POPPY) sim
+VERILATE = $(POPPY) verilate
+EQUIV = $(EQCHECK)
+
+SYNTH_DIR ?= build/synth
+SYNTH_NETLISTS := $(SYNTH_DIR)/rename_tile.v $(SYNTH_DIR)/rename_top.v
+
+RTL_COMMON := rtl/rename_pkg.sv $(wildcard rtl/common/*.sv)
+RTL_TILE := $(wildcard rtl/tile/*.sv)
+RTL_TOP := $(wildcard rtl/top/*.sv)
+
+# File list of a level from its design JSON; a pattern that matches no file
+# stops the build.
+define design_files
+python3 -c 'import glob, json, sys; \
+patterns = json.load(open(sys.argv[1]))["files"]; \
+found = [sorted(glob.glob(pattern)) for pattern in patterns]; \
+missing = [pattern for pattern, files in zip(patterns, found) if not files]; \
+missing and sys.exit("no file matches " + ", ".join(missing)); \
+print("\n".join(name for files in found for name in files))' designs/$(1).json
+endef
+
+# Synthesis of level $(1), with the modules in $(2) kept as black boxes
+define synthesize
+@mkdir -p $(SYNTH_DIR)
+$(call design_files,$(1)) > $(SYNTH_DIR)/$(1).f
+SYNTH_BLACKBOX="$(2)" $(SYNTH) $(1) $(SYNTH_DIR)/$(1).f $@ > $(SYNTH_DIR)/$(1).log 2>&1 \
+  || { tail -n 30 $(SYNTH_DIR)/$(1).log; rm -f $@; exit 1; }
+@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(SYNTH_DIR)/$(1).log
+endef
+
+$(SYNTH_DIR)/rename_tile.v: designs/rename_tile.json $(RTL_COMMON) $(RTL_TILE) \
+    tools/synth.tcl flow/constraints/rename_tile.sdc
+	$(call synthesize,rename_tile)
+
+$(SYNTH_DIR)/rename_top.v: designs/rename_top.json $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP) \
+    tools/synth.tcl flow/constraints/rename_top.sdc
+	$(call synthesize,rename_top,rename_tile)
+
+# Equivalence of netlist $(2) with the RTL of level $(1), checked in folder
+# $(3) with the clocks $(4); the modules in $(5) are black boxes in both. The
+# checker refuses paths through a link and inputs in its own folder, so it
+# runs in the real folder with its inputs one below.
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+
+define prove_equal
+@rm -rf $(3) && mkdir -p $(3)/in
+$(call design_files,$(1)) > $(3)/in/sources.f
+$(GATESYN) ref --top $(1) $(addprefix --blackbox ,$(5)) $(addprefix --lib ,$(EQUIV_LIBS)) \
+  --findings $(3)/in/ref.found -o $(3)/in/ref.v -f $(3)/in/sources.f > $(3)/ref.log 2>&1 \
+  || { tail -n 20 $(3)/ref.log; exit 1; }
+cp $(2) $(3)/in/net.v
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(1)'"; \
+  echo "verilog_design2_top: '$(1)'"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: dont_care"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(4),'$(clock)'))]"; \
+  echo "control_rule: off"; \
+  echo "budget_wall_s: 3600"; \
+  echo "threads: $(EQUIV_THREADS)"; \
+  echo "report_json: 'report.json'"; } > $(3)/job.yaml
+cd $$(realpath $(3)) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -n 5 run.log; exit 1; }
+grep -o 'Verdict: .*' $(3)/run.log | tee $@
+endef
+
+comma := ,
+
+$(SYNTH_DIR)/rename_tile.equiv: $(SYNTH_DIR)/rename_tile.v
+	$(call prove_equal,rename_tile,$<,$(SYNTH_DIR)/rename_tile.equiv.d,clk ring_clk shift_clk)
+
+$(SYNTH_DIR)/rename_top.equiv: $(SYNTH_DIR)/rename_top.v
+	$(call prove_equal,rename_top,$<,$(SYNTH_DIR)/rename_top.equiv.d,clk ring_clk test_clk,rename_tile)
