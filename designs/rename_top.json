@@ -1,0 +1,34 @@
+{
+  "top": "rename_top",
+  "files": ["rtl/rename_pkg.sv", "rtl/common/*.sv", "rtl/tile/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.952, "target_ns": 0.952},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "test_clk", "period_ns": 1.25, "target_ns": 1.25}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "rename_tb",
+    "files": ["model/*.sv", "tb/*.sv"],
+    "inc": [],
+    "plusargs": [
+      "+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=directed",
+      "+test=mispredicts", "+test=two_branch", "+test=ring", "+test=reset_core", "+test=reset_ring",
+      "+test=shift"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/*.sv",
+  "macros": ["rename_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/pnr/kit.tcl", "sdc": ["flow/constraints/rename_top.sdc"]},
+  "goal": {"figure": "bench_renamed_per_cycle", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": ["I-Class introduction, Decode and Register Renaming", "VROOM! overview, Registers and 4 Renaming Stage"]
+  }
+}

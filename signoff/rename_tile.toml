@@ -1,0 +1,96 @@
+include = "signoff/rename_tile.limits.toml"
+design = "designs/rename_tile.json"
+
+[files]
+synth = "build/synth/rename_tile.v"
+def = "build/rename_tile/2_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rename_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rename_tile.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/rename_tile.sdc"]
+
+# Port budgets, split with the top along the spine (runs/synthesis.rst)
+[[timing.port]]
+name = ["grp_*", "cpy_*", "ckpt_*", "free_count", "rst_n"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["disp_*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.720]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_rst_n"]
+modes = ["func", "capture"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func", "capture"]
+reason = "the tester reads scan_out in shift alone, so the clock of the flop that ends a chain does not matter outside shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_in_reset"]
+reason = "ring access request, its acknowledge and the core reset seen by the ring node, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_write_data"]
+reason = "held from the request until the acknowledge falls, and read in the core domain only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_read_data", "u_ring_node.held_exists", "u_ring_node.held_refused"]
+reason = "held in the core domain until the next request, and loaded by the ring domain only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["cluster_id"]
+reason = "tied to the cluster's number in the top"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitch puts where a chain passes between the core and ring registers"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"

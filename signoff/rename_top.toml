@@ -1,0 +1,84 @@
+include = "signoff/rename_top.limits.toml"
+design = "designs/rename_top.json"
+
+[files]
+synth = "build/synth/rename_top.v"
+def = "build/rename_top/2_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rename_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rename_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/rename_top.sdc"]
+
+# In shift the scan enable masks functional data, which the flops' default
+# setup arc still times against phase 0.
+[[timing.port]]
+name = ["dec_*", "cmt_*", "restore_*", "release_*", "ring_*", "disp_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Outside shift the tester holds scan_in and ignores scan_out.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[macro]]
+name = "rename_tile"
+lef = "build/rename_tile/views/rename_tile.lef"
+lib = { slow = "build/rename_tile/views/rename_tile_SS.lib", typical = "build/rename_tile/views/rename_tile_TT.lib", fast = "build/rename_tile/views/rename_tile_FF.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func", "capture"]
+reason = "the tester reads scan_out in shift alone, so the clock of the flop that ends a chain does not matter outside shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous resets, each through the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_in_reset"]
+reason = "ring access request, its acknowledge and the core reset seen by the ring node, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_write_data"]
+reason = "held from the request until the acknowledge falls, and read in the core domain only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_read_data", "u_ring_node.held_exists", "u_ring_node.held_refused"]
+reason = "held in the core domain until the next request, and loaded by the ring domain only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_run"]
+modes = ["shift"]
+reason = "asynchronous tester pin, through the shift divider's two-flop synchronizer on test_clk"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitch puts where a chain passes between the core and ring registers"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
