@@ -127,8 +127,8 @@ module rename_top
   logic [CLUSTERS-1:0][2:0] commit_count;
   logic                     restore_q;
   logic [3:0]               restore_id_q;
-  logic [BRANCHES-1:0]      release_valid_q;
-  logic [BRANCHES-1:0][3:0] release_id_q;
+  logic [CHECKPOINTS-1:0]   release_hot_q;
+  logic [CHECKPOINTS-1:0]   release_hot;
   logic [CLUSTERS-1:0]      restore_echo;
   logic [CLUSTERS-1:0]      dispatch_clear;
 
@@ -136,8 +136,20 @@ module rename_top
     commit_count <= inputs_open ? cmt_count : '0;
     restore_q <= inputs_open & restore_valid;
     restore_id_q <= restore_id;
-    release_valid_q <= inputs_open ? release_valid : '0;
-    release_id_q <= release_id;
+    release_hot_q <= inputs_open ? release_hot : '0;
+  end
+
+  // Releases decoded ahead of their register, so that RN2 can take a
+  // released checkpoint in the next cycle
+  always_comb begin
+    release_hot = '0;
+    for (int k = 0; k < CHECKPOINTS; k++) begin
+      for (int p = 0; p < BRANCHES; p++) begin
+        if (release_valid[p] && release_id[4*p +: 4] == 4'(k)) begin
+          release_hot[k] = 1'b1;
+        end
+      end
+    end
   end
 
   // Dispatch valid bits are cleared in the two cycles after a restore, one
@@ -340,8 +352,7 @@ module rename_top
     .free_two      (free_two),
     .restore_valid (restore_q),
     .restore_id    (restore_id_q),
-    .release_valid (release_valid_q),
-    .release_id    (release_id_q)
+    .release_hot   (release_hot_q)
   );
 
   rn_top_snapshot u_snapshot (

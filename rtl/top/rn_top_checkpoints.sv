@@ -16,12 +16,12 @@ module rn_top_checkpoints
 
   input  logic                         restore_valid,
   input  logic [3:0]                   restore_id,
-  input  logic [BRANCHES-1:0]          release_valid,
-  input  logic [BRANCHES-1:0][3:0]     release_id
+  input  logic [CHECKPOINTS-1:0]       release_hot
 );
 
   // older[a][b], kept for a < b only: checkpoint a was taken before b
   logic [CHECKPOINTS-1:0]                  free;
+  logic [CHECKPOINTS-1:0]                  available;
   logic [CHECKPOINTS-1:0][CHECKPOINTS-1:0] older;
   logic [CHECKPOINTS-1:0][CHECKPOINTS-1:0] younger_than;
 
@@ -30,7 +30,9 @@ module rn_top_checkpoints
   logic [CHECKPOINTS-1:0] rest_free;
   logic [CHECKPOINTS-1:0] taken;
   logic [CHECKPOINTS-1:0] restored;
-  logic [CHECKPOINTS-1:0] released;
+
+  // A checkpoint released in the cycle before is free to take now
+  assign available = free | release_hot;
 
   // Lowest two free IDs
   always_comb begin
@@ -38,13 +40,13 @@ module rn_top_checkpoints
     second_hot = '0;
     take_id = '0;
     for (int k = CHECKPOINTS - 1; k >= 0; k--) begin
-      if (free[k]) begin
+      if (available[k]) begin
         first_hot = CHECKPOINTS'(1) << k;
         take_id[0] = 4'(k);
       end
     end
 
-    rest_free = free & ~first_hot;
+    rest_free = available & ~first_hot;
     for (int k = CHECKPOINTS - 1; k >= 0; k--) begin
       if (rest_free[k]) begin
         second_hot = CHECKPOINTS'(1) << k;
@@ -60,7 +62,7 @@ module rn_top_checkpoints
   always_comb begin
     logic [CHECKPOINTS-1:0] one;
     logic [CHECKPOINTS-1:0] two;
-    one = free;
+    one = available;
     two = '0;
     for (int width = 1; width < CHECKPOINTS; width = width * 2) begin
       for (int k = 0; k + width < CHECKPOINTS; k = k + 2 * width) begin
@@ -72,21 +74,14 @@ module rn_top_checkpoints
     free_two = two[0];
   end
 
-  // Frees and takes. RN2 takes nothing in a restore cycle, and an ID being
-  // released is live, so no ID is taken and freed in one cycle.
+  // Frees and takes. RN2 takes nothing in a restore cycle.
   always_comb begin
     taken = (take_valid[0] ? first_hot : '0) | (take_valid[1] ? second_hot : '0);
     restored = '0;
-    released = '0;
     for (int k = 0; k < CHECKPOINTS; k++) begin
       if (restore_valid && restore_id == 4'(k)) begin
         restored = younger_than[k] & ~free;
         restored[k] = 1'b1;
-      end
-      for (int p = 0; p < BRANCHES; p++) begin
-        if (release_valid[p] && release_id[p] == 4'(k)) begin
-          released[k] = 1'b1;
-        end
       end
     end
   end
@@ -95,7 +90,7 @@ module rn_top_checkpoints
     if (!rst_n) begin
       free <= '1;
     end else begin
-      free <= (free & ~taken) | restored | released;
+      free <= (available & ~taken) | restored;
     end
   end
 
