@@ -136,8 +136,11 @@ if {$mode eq "shift"} {
 }
 
 # Test controls in the layout flow
-# They are constant in every sign-off mode. Timing them on the shift clock
-# gives scan_en its buffer tree.
+# test_mode and scan_en are constant in every sign-off mode by case
+# analysis. In the layout flow they stay free so that both the functional
+# and the scan inputs of the flops are timed, but their own paths are not:
+# the shift protocol changes them only while every clock rests low. Their
+# fanout still gets a buffer tree from the slew and fanout repair.
 if {$mode eq "flow"} {
-  budget $shift input 2500 [get_ports {test_mode scan_en}]
+  set_false_path -from [get_ports {test_mode scan_en}]
 }

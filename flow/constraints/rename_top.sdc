@@ -187,10 +187,26 @@ if {$mode eq "shift"} {
 }
 
 # Test controls in the layout flow
-# They are constant in every sign-off mode. Timing them from the edge of
-# phase 0 gives scan_en its buffer tree, and lets the divider's reset end
-# within one test_clk period.
+# test_mode and scan_en are constant in every sign-off mode by case
+# analysis. In the layout flow they stay free so that both the functional
+# and the scan inputs of the flops are timed, but their own paths are not:
+# the shift protocol changes them only while every clock rests low. Their
+# fanout still gets a buffer tree from the slew and fanout repair.
 if {$mode eq "flow"} {
-  set shift [at_mean_arrival shift_clk_0]
-  budget $shift input 0 [get_ports {test_mode scan_en}]
+  set_false_path -from [get_ports {test_mode scan_en}]
+}
+
+# Paths between shift phases in the layout flow
+# Every chain lies within one partition and so within one phase, and in
+# shift every flop takes its scan input. A path from one phase to another
+# therefore carries functional data that shift never captures. Sign-off's
+# shift mode holds scan_en at 1 and needs no such exception.
+if {$mode eq "flow"} {
+  foreach launch {0 1 2 3} {
+    foreach capture {0 1 2 3} {
+      if {$launch != $capture} {
+        set_false_path -from [get_clocks shift_clk_$launch] -to [get_clocks shift_clk_$capture]
+      }
+    }
+  }
 }

@@ -47,6 +47,11 @@ scan_stitch $scan_chains
 
 estimate_parasitics -placement
 repair_design
+
+# The spine word crosses up to 300 um to the outer tiles, and slew repair
+# alone leaves slow buffer chains there, so setup is repaired before the tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement
