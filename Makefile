@@ -25,12 +25,16 @@ VIEWS := $(TILE)/views
 FLOW := flow/pnr
 CORNERS := SS FF TT
 
-.PHONY: all layout tile top views pictures check-layout FORCE
+.PHONY: all layout tile top views pictures images check-layout ci FORCE
 all: layout
 layout: tile top
 tile: $(TILE)/2_place.odb views $(TILE)/2_place.png
 top: $(TOP)/3_groute.odb $(TOP)/2_place.png $(TOP)/3_groute_congestion.png
 views: $(VIEWS)/rename_tile.lef $(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(corner).lib)
+# Checks of every landing (the README's test command)
+ci:
+	scripts/ci.sh
+
 pictures: $(TILE)/2_place.png $(TOP)/2_place.png $(TOP)/3_groute_congestion.png
 
 # Stage stamps
@@ -144,3 +148,20 @@ check-top-placed: $(TOP)/2_place.def $(TOP)/3_groute.guide $(VIEWS)/rename_tile.
 	$(call check_layout,rename_top,placed,$<,$(TOP)/3_groute.guide)
 
 FORCE:
+
+# Pictures for the documents, scaled down from the stage pictures and
+# committed under doc/images
+IMAGES := doc/images
+images: $(IMAGES)/rename_tile_place.png $(IMAGES)/rename_top_place.png $(IMAGES)/rename_top_congestion.png
+
+$(IMAGES)/rename_tile_place.png: $(TILE)/2_place.png
+	@mkdir -p $(@D)
+	convert $< -resize 300x -strip $@
+
+$(IMAGES)/rename_top_place.png: $(TOP)/2_place.png
+	@mkdir -p $(@D)
+	convert $< -resize 900x -strip $@
+
+$(IMAGES)/rename_top_congestion.png: $(TOP)/3_groute_congestion.png
+	@mkdir -p $(@D)
+	convert $< -resize 900x -strip $@

@@ -26,7 +26,7 @@
   "model": "model/*.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/pnr/kit.tcl", "sdc": ["flow/constraints/rename_tile.sdc"]},
+  "flow": {"config": "flow/pnr/rename_tile.tcl", "sdc": ["flow/constraints/rename_tile.sdc"]},
   "goal": null,
   "lineage": {
     "kind": "own",

@@ -25,7 +25,7 @@
   "model": "model/*.sv",
   "macros": ["rename_tile"],
   "platform": "asap7",
-  "flow": {"config": "flow/pnr/kit.tcl", "sdc": ["flow/constraints/rename_top.sdc"]},
+  "flow": {"config": "flow/pnr/rename_top.tcl", "sdc": ["flow/constraints/rename_top.sdc"]},
   "goal": {"figure": "bench_renamed_per_cycle", "claimed": null},
   "lineage": {
     "kind": "own",

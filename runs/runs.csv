@@ -10,3 +10,12 @@ synth-08,2026-12-21,bd2adbe+,rename_tile,synthesis,-51,-1581,,,,27621,3836.0,CHE
 synth-09,2026-12-21,bd2adbe+,rename_top,synthesis,-105,-17607,,,,38448,5395.8,CHECKPOINTS = 8 in a scratch copy of the package
 synth-10,2026-12-21,bd2adbe+,rename_tile,synthesis,-65,-2227,,,,31428,4548.3,RTL a26cab457c01; netlist handed to the layout; equal to the RTL
 synth-11,2026-12-21,bd2adbe+,rename_top,synthesis,-126,-67333,,,,47296,6985.7,RTL a26cab457c01; eight tile instances; 11.2% SLVT; equal to the RTL
+place-1,2026-12-21,154b166,rename_tile,place,0,0,,,,34258,,slew repair only
+place-1,2026-12-21,154b166,rename_top,place,-154,-396,,,,59587,,slew repair only
+place-1,2026-12-21,154b166,rename_top,groute,-174,-8800,,M4 430 / M6 108 in the spine,,,,
+place-2,2026-12-21,154b166,rename_top,place,-513,-989,,,,,,setup repair added; scan_en timed on phase 0 in the layout flow
+place-3,2026-12-21,154b166,rename_tile,place,0,0,,,,34258,,test controls untimed in the layout flow
+place-3,2026-12-21,154b166,rename_top,place,0,0,,,,59587,,test controls untimed in the layout flow
+place-3,2026-12-21,154b166,rename_top,groute,-60,-492,,M4 584 / M6 295 in the spine,,,,
+place-4,2026-12-21,ad5da21,rename_top,place,0,0,,,,,,release frees a checkpoint one cycle sooner
+place-4,2026-12-21,ad5da21,rename_top,groute,-81,-589,,1178 tracks (M4 507 / M6 316 in the spine),,,,

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Checks of every landing; prints one line a check and a closing count.
+set -u -o pipefail
+
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+
+# signoff exits 0 on PARTIAL and OPEN too, so the verdict line is read as well
+signoff_check() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [ $status -eq 0 ] || return 1
+  grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
+}
+
+# Each check runs in the background with its log; wait_for collects them.
+declare -A pids
+declare -A starts
+run_check() {
+  local name=$1
+  shift
+  starts[$name]=$SECONDS
+  "$@" > "$out/$name.log" 2>&1 &
+  pids[$name]=$!
+}
+
+passed=0
+failed=0
+failures=()
+wait_for() {
+  local name
+  for name in "$@"; do
+    if wait "${pids[$name]}"; then
+      passed=$((passed + 1))
+      echo "PASS  $name ($((SECONDS - starts[$name])) s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL  $name ($((SECONDS - starts[$name])) s), see $out/$name.log"
+      tail -n 25 "$out/$name.log" | sed 's/^/      /'
+    fi
+  done
+}
+
+# Function checks of both levels, beside the flow
+for level in rename_tile rename_top; do
+  run_check "$level.function" signoff_check "$out/$level.function.verdict" \
+    signoff/$level.toml --only lock,design,bench -j 3 --out "$out/signoff/$level.function"
+done
+
+# Flow at full size through placement, and the top through global routing
+run_check layout bash -c 'make build/synth/rename_tile.v build/synth/rename_top.v && make layout'
+wait_for layout
+run_check check-layout make check-layout
+
+# Constraints and taps on the placed levels
+for level in rename_tile rename_top; do
+  run_check "$level.early" signoff_check "$out/$level.early.verdict" \
+    signoff/$level.toml --early build/$level/2_place.def -j 2 --out "$out/signoff/$level.early"
+done
+
+wait_for check-layout rename_tile.early rename_top.early rename_tile.function rename_top.function
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
