@@ -99,3 +99,11 @@ $(SYNTH_DIR)/rename_tile.equiv: $(SYNTH_DIR)/rename_tile.v
 
 $(SYNTH_DIR)/rename_top.equiv: $(SYNTH_DIR)/rename_top.v
 	$(call prove_equal,rename_top,$<,$(SYNTH_DIR)/rename_top.equiv.d,clk ring_clk test_clk,rename_tile)
+
+# Every tool that the flow calls must be on the path
+.PHONY: tool-check
+tool-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	  $$tool --version 2>&1 | head -n 1; \
+	done
