@@ -6,8 +6,10 @@ row below is a fault shown by a concrete case worked step by step through the
 plan, with the fix that went into ``doc/plan.rst`` (or the reason for none)
 and the test or run that covers it. Rows R1 to R12 come from that review. Rows
 R13 to R18 were found later, in a second reading of the plan against the
-interface, and each of them changed the architecture. The bench runs are
-those of the top-level testbench, named by their ``+test`` argument.
+interface, and each of them changed the architecture. Where the built design
+answers a row in another way than the first fix, the row gives the fix as
+built (R3 and R10). The bench runs are those of the top-level testbench,
+named by their ``+test`` argument, and all ten of them pass.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ those of the top-level testbench, named by their ``+test`` argument.
        free.
      - ``+test=directed``, with frees during a branch window and in the
        restore cycle, then a drain after which ``FREE`` of every tile matches
-       the top's count. Also ``+test=random``.
+       the reference model. Also ``+test=random`` (seeds 1 and 2). All pass.
    * - R2
      - serious
      - Sources looked at the copy bitmap from before the group. With x7 in
@@ -41,16 +43,24 @@ those of the top-level testbench, named by their ``+test`` argument.
        cluster.
      - ``+test=directed`` with both variants of the case, and
        ``+test=random`` (seeds 1 and 2) with dense dependences in the group.
+       All pass.
    * - R3
      - serious
      - Checkpoints 2 and 5 live, tag 41 allocated after branch 5. Restore 5
        returns 41 but vector 2 keeps it, so a later restore 2 frees 41 while
        it is in use and two values share it.
-     - A restore of ``k`` clears vector ``k``'s bits from every other
-       allocation vector.
-     - ``+test=directed``, with the younger branch restored first and then
-       the older, and an assertion that every tag is in exactly one place.
-       Also ``+test=random``.
+     - The free tags sit in a circular queue, allocated in program order,
+       and each checkpoint saves the queue head. A restore moves the head
+       back to the saved head, which returns exactly the tags allocated
+       after the branch. A nested restore only moves it further back, so
+       there are no allocation vectors to clear, and the tail never reaches
+       the saved span because commit never frees a tag allocated after a
+       live branch. The first fix cleared vector ``k``'s bits from every
+       other vector.
+     - The restore runs of the bench: ``+test=directed``, with the younger
+       branch restored first and then the older, ``+test=mispredicts`` and
+       ``+test=random`` (seeds 1 and 2), with the reference model's check
+       that every tag is in exactly one place. All pass.
    * - R4
      - serious
      - Stale copies kept their tags until the next local write. With four
@@ -62,7 +72,7 @@ those of the top-level testbench, named by their ``+test`` argument.
        read ports.
      - ``+test=workload`` with the copies sent to the same four clusters
        every group, printing ``FIGURE renamed_per_cycle``, which must be at
-       least 8.
+       least 8. It passes with 8.000 (``runs/bench.rst``).
    * - R5
      - moderate
      - Checkpoints were freed when their branch committed, so a branch that
@@ -71,8 +81,8 @@ those of the top-level testbench, named by their ``+test`` argument.
      - A correctly resolved branch releases its checkpoint by ID on the
        ``release_*`` ports, two a cycle in any order, and an age matrix
        orders the checkpoints for restores.
-     - ``+test=workload`` with a commit lag longer than the checkpoint count
-       and the unresolved branches below it.
+     - ``+test=workload`` with a commit lag of 18 cycles, longer than the
+       checkpoint count, and the unresolved branches below it. It passes.
    * - R6
      - serious
      - Copy cap 1 and an instruction at slot 0 with two remote sources. The
@@ -80,7 +90,8 @@ those of the top-level testbench, named by their ``+test`` argument.
      - The copy cap never cuts the first valid instruction of the held group.
        Written values outside 1 to 4 are clamped.
      - ``+test=ring``, with cap 1 written in mid-traffic and two remote
-       sources at slot 0, and writes of 0 and 7 read back as 1 and 4.
+       sources at slot 0, and writes of 0 and 7 read back as 1 and 4. It
+       passes.
    * - R7
      - serious
      - The Johnson divider rests with two phases high. When ``scan_en`` rose,
@@ -100,8 +111,8 @@ those of the top-level testbench, named by their ``+test`` argument.
        restored map, though it came from the mispredicted path.
      - The group of the restore's own cycle is dropped, and RS0 empties RN0,
        the skid and RN1.
-     - ``+test=directed`` with a transfer in the restore cycle. The outcome
-       is stated in the interface.
+     - ``+test=directed`` with a transfer in the restore cycle, which
+       passes. The outcome is stated in the interface.
    * - R9
      - moderate
      - The copy cap lived in both clock domains, so after a reset of one
@@ -110,19 +121,22 @@ those of the top-level testbench, named by their ``+test`` argument.
        through the handshake.
      - ``+test=reset_core`` and ``+test=reset_ring``, each in mid-traffic
        with the cap at 2, checking the value read back and the copies a
-       group.
+       group. Both pass.
    * - R10
      - serious
      - In a 24 um spine the top's checkpoint wires, the spine word and the
        counts came to about 1,145 east-west nets at the edge of the storage,
        against about 615 usable M4 and M6 tracks.
      - The top's checkpoint storage sits on both sides of the global map,
-       split by register, and the spine is about 40 um, sized from its wire
-       count. The second write bus of R15 takes most of the new margin (see
-       plan, "Top").
-     - The first top placement and global route, with its congestion map and
-       zero overflow on M4 and M6 in the spine, recorded in ``runs/`` (not
-       built yet).
+       split by register. The spine was sized at about 40 um from its wire
+       count and is 70 um as built, which makes the die 598 x 196 um (plan,
+       "Spine height").
+     - The first top global route at 40 um overflowed by about 63,000 tracks
+       on M4 and 69,000 on M6, so the spine grew to 70 um
+       (``runs/floorplan.rst``). At 70 um, against the capacity that the
+       router holds back for detailed routing, the first route of the
+       synth-11 netlist left 281 tracks on M4 and 54 on M6, and run place-4
+       on the current RTL leaves 507 and 316 (``runs/placement.rst``). Open.
    * - R11
      - moderate
      - One checkpoint a group cut every group at its second branch, so code
@@ -141,7 +155,7 @@ those of the top-level testbench, named by their ``+test`` argument.
        drops the part of its reload cycle.
      - ``+test=directed``, checking that no dispatch valid is set in ``t+1``
        to ``t+3`` after a restore and that every tile has reloaded by
-       ``t+2``.
+       ``t+2``. It passes.
    * - R13
      - serious
      - A restore of ``k`` freed only the younger checkpoints. If the core
@@ -151,7 +165,7 @@ those of the top-level testbench, named by their ``+test`` argument.
      - The restore frees ``k`` with every younger checkpoint, and the core
        never releases a checkpoint that a restore freed.
      - ``+test=mispredicts``, with more than 16 mispredicts in a row, each
-       checkpoint reused, with no hang.
+       checkpoint reused, with no hang. It passes.
    * - R14
      - serious
      - The Johnson divider always has two phases high, so shift could not end
@@ -162,8 +176,8 @@ those of the top-level testbench, named by their ``+test`` argument.
        token only while it is high, so the last token completes its round and
        all phases rest low.
      - ``+test=shift`` (equal pulse counts, phases 1.25 ns apart in order,
-       all low when ``scan_en`` falls), and the scan shift simulation (not
-       built yet).
+       all low when ``scan_en`` falls), which passes, and the scan shift
+       simulation (not built yet).
    * - R15
      - moderate
      - A full group with two branches renamed at half rate, because only one
@@ -172,8 +186,10 @@ those of the top-level testbench, named by their ``+test`` argument.
        top and every tile, each write taking the map version after its own
        branch. The cut moves to the third branch, and groups with three or
        more branches still run slower (plan, "Rate").
-     - ``+test=two_branch``, printing ``FIGURE two_branch_renamed_per_cycle``
-       against the requirement of 8.
+     - ``+test=two_branch``, with each branch released 4 cycles after its
+       dispatch, printing ``FIGURE two_branch_renamed_per_cycle`` against the
+       requirement of 8. It passes with 8.000, because a released
+       checkpoint is free in the next cycle (``runs/bench.rst``).
    * - R16
      - serious
      - A ring access while the core domain was in reset sent a request that
@@ -184,7 +200,7 @@ those of the top-level testbench, named by their ``+test`` argument.
        grows to 11 bytes with read data and a status byte.
      - ``+test=reset_core``, in which an access during the reset is refused
        and accesses and transfers in the first cycle after it behave as the
-       interface states.
+       interface states. It passes.
    * - R17
      - serious
      - Only ``clk`` was parked at ``scan_en`` changes. The ring registers are
@@ -201,8 +217,10 @@ those of the top-level testbench, named by their ``+test`` argument.
        cycle, so the tester could not know which phase edge a port followed.
      - The four phases leave the top on ``scan_clk[3:0]``, and each scan port
        is timed against the phase of its chain.
-     - The ``scan_clk`` outputs, and the top's shift-mode constraints that
-       time every scan port against them (not written yet).
+     - The ``scan_clk`` outputs, and the top's shift-mode constraints, which
+       time every scan port against the phase of its chain. The early
+       sign-off runs passed their constraint checks in all three modes at
+       both levels (``runs/synthesis.rst``).
 
 The review also worked through and found sound the reset free counts (61 and
 60), decode to dispatch in 5 cycles and restore in 2, the tile's area and its
@@ -213,6 +231,9 @@ of 0.6% and 1.8%, and the size of each level against the sign-off command's
 capacity. The tile's pin count has since grown with the interface to 664, of
 which 646 are on the south edge, and still fits (plan, "Pins").
 
-None of the bench runs above had been run when this table was written. The
-scan shift simulation, the top's constraints and the first top global route
-are not built yet.
+All ten bench runs pass on the RTL of commit ad5da21 (``runs/bench.rst``):
+``workload``, ``random`` with seeds 1 and 2, ``reset_core``,
+``reset_ring``, ``ring``, ``directed``, ``mispredicts``, ``two_branch`` and
+``shift``. The scan shift simulation is
+not built yet, so rows R7, R14 and R17 are covered only in part, and the
+spine overflow of row R10 is still open.

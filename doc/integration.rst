@@ -1,14 +1,14 @@
 Rename block integration notes
 ==============================
 
-``rename_top`` is a hardened block of about 612 x 170 um with all 1,919
+``rename_top`` is a hardened block of 598.212 x 196.020 um with all 1,919
 signal pins on its south edge, fed with power only from the bump array above
-it. It holds eight copies of the hardened ``rename_tile`` and needs nothing
-from the chip but its clocks, resets, test controls, supplies and the
-interfaces below. The ports and their behaviour are specified in
-``doc/interface.rst``, and the design with its floorplan and clocking in
-``doc/plan.rst``. These notes collect what chip integration has to provide
-and to expect.
+it. It holds eight copies of the hardened ``rename_tile`` (65.988 x 117.180
+um each) and needs nothing from the chip but its clocks, resets, test
+controls, supplies and the interfaces below. The ports and their behaviour
+are specified in ``doc/interface.rst``, and the design with its floorplan and
+clocking in ``doc/plan.rst``. These notes collect what chip integration has
+to provide and to expect.
 
 
 Clocks
@@ -28,10 +28,10 @@ may run at any time, because the divider is held in reset unless
 ``test_mode`` and ``scan_en`` are both high. In shift, ``clk`` and
 ``ring_clk`` must be held low, and outside shift ``scan_clk`` stays low.
 
-The block's clock trees hold 60 ps of skew inside a tile and 120 ps over the
-block. Its port budgets count from the mean arrival of the clock at its
-registers, so the chip balances its own clock against the block's insertion
-delay, which the timing views carry.
+The block's clock trees must hold 60 ps of skew inside a tile and 120 ps over
+the block, and are not built yet. Its port budgets count from the mean
+arrival of the clock at its registers, so the chip balances its own clock
+against the block's insertion delay, which the timing views carry.
 
 
 Resets
@@ -80,9 +80,11 @@ chains          partition    phase  boundary clock
 82 to 91        tile 7       3      ``scan_clk[3]``
 ==============  ===========  =====  ===============
 
-No chain is longer than 800 flops. The chain order and the polarity of each
-cell come from the stitched netlist, because ASAP7's scan flop has only an
-inverting output, so patterns are generated from that netlist.
+No chain is longer than 800 flops. In the first placement the longest chain
+of a tile holds 534 flops and the longest of the top 754. The chain order and
+the polarity of each cell come from the stitched netlist, because ASAP7's
+scan flop has only an inverting output, so patterns are generated from that
+netlist.
 
 A load and unload runs as follows.
 
@@ -127,6 +129,9 @@ for the blocks around it.
   and restores it when the branch mispredicts, never both. It never releases
   a checkpoint that a restore freed, and after a restore it restores only
   older checkpoints.
+* A released checkpoint can be taken again in the next cycle. Groups with
+  two branches keep 8 a cycle at 16 checkpoints when each branch is
+  released within 4 cycles of its dispatch (plan, "Rate").
 * Cluster ``k``'s dispatch outputs and ``cmt_count`` bits sit under tile
   ``k``, so the wires to dispatch and from retire should arrive spread along
   the edge, not at its centre.
@@ -159,20 +164,33 @@ Node 0 holds the copy cap ``CAP`` and the ``CTRL.hold`` bit, which holds
 Pins
 ----
 
-All top ports are on the south edge in the dispatch block's pin order,
-which is written in ``flow/pnr/pin_order.tcl`` and is frozen with the RTL.
+All 1,919 top ports are on the south edge in the dispatch block's pin
+order, which is written in ``flow/pnr/pin_order.tcl`` and is frozen with the
+RTL.
+
+==============================  =====  ==================================  ==============
+group                           pins   place                               pin step
+==============================  =====  ==================================  ==============
+cluster ``k``, 0 to 7           191    under tile ``k``                    0.336 um on M5
+decode, restore, release,       391    between the groups of clusters 3    0.179 um
+scan, clock, reset, test, ring         and 4, below tiles 3 and 4
+==============================  =====  ==================================  ==============
+
 Under tile ``k`` lie cluster ``k``'s ``cmt_count`` and then its dispatch
 lanes, each operation lane followed by the copy lane of the same number. The
-decode group (slot by slot), restore, release, scan, clock, reset, test and
-ring ports lie under the centre, below tiles 3 and 4.
+groups of clusters 3 and 4 take the centre group's step of 0.179 um instead
+of 0.336 um, so the three fit under tiles 3 and 4. The decode group runs
+slot by slot.
 
 
 Power
 -----
 
-The block's only feed is a VDD and VSS bump array at 50 um pitch, with the
-two supplies alternating, about 18 bumps a rail over the block. The top's
-grid runs M8 and M9 straps under the bumps, and the tiles' supply pins are M6
+The block's only feed is a VDD and VSS bump array at 50 um pitch, centred
+on the die, with the two supplies alternating. It has 11 columns at
+x = 49.106 + 50 i um and 3 rows at y = 48.010 + 50 j um, with VDD where
+i + j is even (17 bumps) and VSS elsewhere (16). The top's grid runs M8 and
+M9 straps 1.6 um wide under the bumps, and the tiles' supply pins are M6
 straps that the top joins through M7. The block has no supply pins on its
 edges.
 
@@ -188,24 +206,35 @@ workload run gives the activity.
 Hand-off views
 --------------
 
-Every view is built by the Makefile from a clean checkout, and at this stage
-none has been built yet. Timing is signed off at
-the slow corner (0.63 V, 100 C) for setup and at the slow and fast corners
-for hold, with the typical corner alongside.
+None of the views has been built for hand-off, and none is signed off. The
+layout so far reaches placement in the tile and global routing in the top,
+and what it writes exists only as build output under ``build/``. Timing is
+to be signed off at the slow corner (0.63 V, 100 C) for setup and at the
+slow and fast corners for hold, with the typical corner alongside.
 
-=================  ===========  =========================  ====================
+=================  ===========  =========================  ==========================
 view               levels       variants                   state
-=================  ===========  =========================  ====================
-GDS                tile, top                               not built yet
-LEF abstract       tile, top                               not built yet
-Liberty            tile, top    one per corner (SS, TT,    not built yet
-                                FF)
-netlist            tile, top    synthesized and routed     not built yet
-SPEF               tile, top    one per corner             not built yet
-SDC                tile, top    one per mode (func,        tile constraints
-                                shift, capture)            written, top not yet
-=================  ===========  =========================  ====================
+=================  ===========  =========================  ==========================
+GDS                tile, top                               not built
+LEF abstract       tile, top                               tile written from the
+                                                           placed tile, as a build
+                                                           output only
+Liberty            tile, top    one per corner (SS, TT,    tile written from the
+                                FF)                        placed tile with ideal
+                                                           clocks, as a build output
+                                                           only
+netlist            tile, top    synthesized and routed     synthesized netlists built
+                                                           and proved equal to the
+                                                           RTL, routed not built
+placed DEF         tile, top                               built (tile placed, top
+                                                           placed and globally
+                                                           routed), as build outputs
+                                                           only
+SPEF               tile, top    one per corner             not built
+SDC                tile, top    one per mode (func,        written for both levels in
+                                shift, capture)            ``flow/constraints``
+=================  ===========  =========================  ==========================
 
-No view is signed off yet. The tile's LEF and Liberty views that the layout
-flow writes for the top's own placement are working views, not hand-off
-views, and must not be used for chip timing.
+The tile's LEF and Liberty views serve the top's own placement. They come
+from the placed tile with ideal clocks and no parasitics, must be written
+again from the routed tile, and must not be used for chip timing.

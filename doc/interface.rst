@@ -44,20 +44,20 @@ registered.
 Decode
 ~~~~~~
 
-=================  =====  ====  ==============================================
-port               width  dir   meaning
-=================  =====  ====  ==============================================
-``dec_valid``      1      in    a group is offered
-``dec_ready``      1      out   the block takes the group offered in this
-                                cycle (a register output)
-``dec_slot_valid`` 8      in    slot ``i`` holds an instruction; any mask
-``dec_src1``       8x5    in    first source register
-``dec_src2``       8x5    in    second source register
-``dec_dst``        8x5    in    destination register, 0 for none
-``dec_cluster``    8x3    in    steering cluster
-``dec_branch``     8x1    in    the instruction is a conditional branch or
-                                jump that can mispredict
-=================  =====  ====  ==============================================
+==================  =====  ====  ==============================================
+port                width  dir   meaning
+==================  =====  ====  ==============================================
+``dec_valid``       1      in    a group is offered
+``dec_ready``       1      out   the block takes the group offered in this
+                                 cycle (a register output)
+``dec_slot_valid``  8      in    slot ``i`` holds an instruction; any mask
+``dec_src1``        8x5    in    first source register
+``dec_src2``        8x5    in    second source register
+``dec_dst``         8x5    in    destination register, 0 for none
+``dec_cluster``     8x3    in    steering cluster
+``dec_branch``      8x1    in    the instruction is a conditional branch or
+                                 jump that can mispredict
+==================  =====  ====  ==============================================
 
 A transfer happens in a cycle with ``dec_valid`` and ``dec_ready`` both high.
 A group with no valid slot is taken and has no effect. ``dec_ready`` is low
@@ -215,8 +215,8 @@ restore presented                          top reloaded at the end of t+1, every
                                            tile at the end of t+2; no dispatch
                                            valid in cycles t+1 to t+3; the
                                            first new group can dispatch in t+7
-release presented                          checkpoint free for a branch renamed
-                                           from cycle t+2 on
+release presented                          checkpoint free for a branch that RN2
+                                           accepts from cycle t+1 on
 commit frees presented                     tags allocatable again in the tile
                                            within 4 cycles
 =========================================  ======================================
@@ -376,6 +376,15 @@ and writes the map entry valid, ordered just before the copy's first reader.
 ``free_count`` pops that many tags from the head of the release queue into
 the free list.
 
+The free list is a queue. A part's allocations take tags from its head in
+program order, with a copy receive just before its first reader, and tags
+popped from the release queue join at its tail. The order of the queue is
+not part of the interface, so a testbench checks only that every allocated
+tag was free. A checkpoint saves the partial map, the release-queue tail and
+the free-list head after its branch. A restore reloads all three, so the
+tags allocated after the branch are free again and the release queue drops
+the pushes of the squashed instructions.
+
 Register ring
 -------------
 
@@ -446,13 +455,13 @@ under the rule that cut it.
 Clocks, modes and test
 ----------------------
 
-==========  =============  ==========  ========================================
+==========  =============  ===========  ========================================
 mode        ``test_mode``  ``scan_en``  clocks
-==========  =============  ==========  ========================================
-func        0              0           ``clk``, ``ring_clk``
-shift       1              1           ``test_clk`` into the divider, phases
-capture     1              0           ``clk`` (and ``ring_clk``)
-==========  =============  ==========  ========================================
+==========  =============  ===========  ========================================
+func        0              0            ``clk``, ``ring_clk``
+shift       1              1            ``test_clk`` into the divider, phases
+capture     1              0            ``clk`` (and ``ring_clk``)
+==========  =============  ===========  ========================================
 
 The divider is a ring of four flops on ``test_clk`` that passes one token.
 Phase ``p`` is high while flop ``p`` holds the token, so each phase is a 5 ns

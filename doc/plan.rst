@@ -19,17 +19,18 @@ queue and checkpoints, and drives its cluster's dispatch outputs. Everything
 visible at the ports and at the ring registers is specified in
 ``doc/interface.rst``, and this plan refers to its sections by name.
 
-=====  ===============  ================================  ====================
-level  module           instances                         planned cells
-=====  ===============  ================================  ====================
-tile   ``rename_tile``  ``u_tile_0`` to ``u_tile_7``      about 38,000 each
-top    ``rename_top``   1                                 about 35,000 own
-=====  ===============  ================================  ====================
+=====  ===============  ============================  =============  ============
+level  module           instances                     planned cells  placed cells
+=====  ===============  ============================  =============  ============
+tile   ``rename_tile``  ``u_tile_0`` to ``u_tile_7``  38,000 each    34,258 each
+top    ``rename_top``   1                             35,000 own     59,587 own
+=====  ===============  ============================  =============  ============
 
 The top instantiates the tile with no parameter override and ties each copy's
-``cluster_id``. ``CHECKPOINTS`` comes from ``rtl/rename_pkg.sv`` (see Size).
-The integration notes are in ``doc/integration.rst`` and the review of this
-plan in ``doc/design_review.rst``.
+``cluster_id``. ``CHECKPOINTS`` comes from ``rtl/rename_pkg.sv`` and is 16.
+The placed counts come from placement run place-3, before the clock tree
+(see Size). The integration notes are in ``doc/integration.rst`` and the review
+of this plan in ``doc/design_review.rst``.
 
 
 Renaming scheme
@@ -42,9 +43,14 @@ The global map in the top has one entry for each of x1 to x31, with a home
 cluster (3 bits) and a copy bitmap (8 bits). The home is the cluster that
 renamed the latest writer, and bit ``c`` of the bitmap is set when cluster
 ``c`` holds the latest value. The home bit is always set. The partial map in
-a tile has an entry for each of x1 to x31 with a local tag (6 bits) and a
-valid bit, and the valid bit always equals that tile's bit of the copy
-bitmap. x0 is never renamed.
+a tile has an entry for each of x1 to x31 with a local tag (6 bits). x0 is
+never renamed.
+
+Each partial-map entry also has a valid bit, which equals the tile's bit of
+the copy bitmap. Only an RTL assertion reads it, to check that every local
+read and every copy send finds a valid entry. Nothing in the logic uses the
+bit, so synthesis removes those flops, 31 in the map and 31 in each
+checkpoint, and the netlist stores tags alone.
 
 At reset register ``r`` has home ``r mod 8`` and that tile holds it in tag
 ``r div 8``. Every other tag is free, which gives 61 free tags in tile 0 and
@@ -93,16 +99,39 @@ the next local write, and with four copies a group into the same four
 clusters a tile ran short of tags and the rate fell to about 6 a cycle
 (review item R4).
 
+Free list
+~~~~~~~~~
+
+Each tile keeps its free tags in a circular queue of 64 entries of 6 bits.
+Allocation takes tags from the head, and commit frees join at the tail, up
+to four a cycle. A part allocates in program order, with each copy receive
+just before its first reader and each destination at its own slot, so the
+tags allocated after any branch are one run of queue positions that starts
+at the head as it stood after that branch. The eight tags at the head wait
+in prefetch registers that are refilled every cycle, so RN4 takes its tags
+from registers and never waits on the queue.
+
+The head and the tail count modulo 128, so a full queue differs from an
+empty one, and the tile's ``FREE`` register reads their difference. At reset
+the queue holds tags 4 to 63 in order, followed in tile 0 by tag 0.
+
+We first planned a 64-bit free bitmap, from which RN4 picked the eight
+lowest free tags, and a 64-bit allocation vector for each checkpoint. In
+synthesis at the slow corner the pick alone took 958 to 1,061 ps, more than
+the whole period, and the vectors cost 1,024 flops a tile at 16 checkpoints.
+The queue needs neither.
+
 Release queue
 ~~~~~~~~~~~~~
 
 Each tile pushes old tags in program order and retire frees them in program
 order, as a count for each cluster of up to four a cycle (``cmt_count``). The
-count pops that many tags from the head of the queue into the free list. The
-queue has 64 entries of 6 bits, one for every tag, and cannot overflow
-because a tag in it is neither free nor mapped. A checkpoint saves the tail,
-and a restore moves the tail back, which drops the pushes of the squashed
-instructions while their old tags become mapped again.
+count pops that many tags from the head of the release queue and pushes them
+at the tail of the free queue. The release queue also has 64 entries of 6
+bits, one for every tag, and cannot overflow because a tag in it is neither
+free nor mapped. A checkpoint saves the tail, and a restore moves the tail
+back, which drops the pushes of the squashed instructions while their old
+tags become mapped again.
 
 Free counts
 ~~~~~~~~~~~
@@ -110,9 +139,14 @@ Free counts
 The top counts allocations and commit frees for each tile in two separate
 7-bit counters, and the free count is the reset count plus frees less
 allocations. A checkpoint saves only the allocation counters, so a restore
-never takes back a free (review item R1). A commit free presented in cycle
-``t`` can count for parts that RN2 accepts from ``t+2`` on, and the tile has
-the tag in its free list by then.
+never takes back a free (review item R1). A part's allocations enter the
+counter one cycle late, and the cut reads a free count of at most eight,
+enough for one part, formed from registers, so no sum waits for the cut.
+
+A commit free presented in cycle ``t`` can count for parts that RN2 accepts
+from ``t+2`` on. Such a part reaches RN4 in ``t+4``, the first cycle in
+which the tile has the tag in its prefetch registers. An assertion in the
+tile checks that a part never allocates more tags than the prefetch holds.
 
 The cut
 ~~~~~~~
@@ -134,8 +168,7 @@ Every accepted branch takes a checkpoint, up to two in one part, from
 the state right after its own branch, so the branch's destination is in it
 and the later instructions of the part are not. The top saves the global map
 and the allocation counters. Each tile saves its partial map, its release
-queue tail, and a 64-bit allocation vector that collects every tag allocated
-after the branch.
+queue tail and its free-queue head.
 
 We take two checkpoints a part, not one. The snapshot write ports are doubled
 in the top and in every tile, and each write takes the map version after its
@@ -148,15 +181,23 @@ An age matrix orders the live checkpoints. When a checkpoint is taken its row
 records every checkpoint live at that moment as older, and the second take of
 a part counts the first as older. A correctly resolved branch releases its
 checkpoint by ID on ``release_*``, up to two a cycle in any order, so the
-live checkpoints are the unresolved branches (review item R5).
+live checkpoints are the unresolved branches (review item R5). The top
+decodes each release into a one-hot vector of checkpoints ahead of its input
+register, so a checkpoint released in cycle ``t`` is free for a branch that
+RN2 accepts in ``t+1``.
 
 A restore of checkpoint ``k`` reloads the global map and allocation counters
-in the top and the partial map and release queue tail in every tile. Each
-tile returns allocation vector ``k`` to its free list and clears those bits
-from every other vector, because an older branch can still mispredict later
-and would otherwise free the same tags again (review item R3). For example,
-with checkpoints 2 and 5 live and tag 41 allocated after branch 5, a restore
-of 5 returns tag 41 and removes it from vector 2.
+in the top, and the partial map, release-queue tail and free-queue head in
+every tile. Moving the head back returns exactly the tags allocated after
+branch ``k``, because they are the queue positions from the saved head to the
+present head and still hold their tags. The tail never reaches those
+positions, because commit never frees a tag that was allocated after a live
+branch. A later restore of an older branch only moves the head further back,
+so nested restores need no clearing and no tag is returned twice (review
+item R3). For example, take checkpoints 2 and 5 live and tag 41 allocated
+after branch 5. A restore of 5 moves the head back to before tag 41, and a
+later restore of 2 moves it back again to the head saved at branch 2. After
+each of them tag 41 sits in the queue once.
 
 The restore frees checkpoint ``k`` together with every younger checkpoint,
 and the core never releases the checkpoint of a mispredicted branch. If ``k``
@@ -174,13 +215,15 @@ stage     place                             work
 RN0       top, beside the decode pins       group register and a one-group skid,
                                             so ``dec_ready`` comes from a
                                             register
-RN1       top                               producer slot of each source, copy
-                                            sharing, operations per cluster,
-                                            branch slots
-RN2       top                               global-map loop: lookup, copy
-                                            allocation, cut, map update,
-                                            checkpoint allocation, spine word
-                                            register
+RN1       top                               producer slot of each source and
+                                            destination, copy sharing, copy
+                                            need of the first source of each
+                                            sharing group, slot pairs in one
+                                            cluster, branch slots
+RN2       top                               global-map loop: cut, copy
+                                            numbering, map update, checkpoint
+                                            allocation and snapshots, spine
+                                            word register
 RN3       tile                              spine word registered along the
                                             south edge
 RN4       tile                              partial-map loop: 20 reads (8
@@ -198,6 +241,19 @@ copies of one part are visible to the sources of the next, and in RN4 one
 part's map writes and allocations are visible to the next part's reads. The
 free list keeps eight free tags ready in registers, so allocation stays off
 the map loop.
+
+RN1 decides for the first source of each sharing group whether it needs a
+copy, so that every count of the cut in RN2 starts from registers. A source
+with a producer in its group needs one when the producer is in another
+cluster. A source without a producer needs one unless its cluster's bit is
+set in the map as it will stand after the whole held group. RN1 builds that
+bit from the map register and the held slots that survive the group,
+because a new group enters RN2 only in the cycle in which the held group
+goes through whole. No earlier part of the new group can change the answer
+either. That would take a writer of the register, which would be the
+source's producer, or an earlier source of its sharing group, which shares
+its copy. RN2 then only numbers the copies up to the cut and picks the map
+step at the cut.
 
 Restore timing
 ~~~~~~~~~~~~~~
@@ -230,11 +286,20 @@ within 2 cycles, against the limit of 4.
 Rate
 ~~~~
 
-The block sustains eight instructions a cycle on the workload of the
-requirements (a branch in every group, four copies a group) while the
-unresolved branches stay below ``CHECKPOINTS``. Two branches in a group also
-run at 8. A third branch in a part cuts it, so a group with more branches
-takes more cycles.
+The block sustains eight instructions a cycle while the live checkpoints
+stay within ``CHECKPOINTS``. A checkpoint counts as live from the cycle in
+which RN2 accepts its branch to the cycle after its release, when RN2 can
+take it again. The workload of the requirements (a branch in every group,
+four copies a group) takes one checkpoint a cycle, so with each branch
+released 8 cycles after its dispatch 12 checkpoints are live.
+
+With two checkpoint writes a part, groups with two branches also rename at
+8 a cycle, and they take two checkpoints a cycle. RN2 to dispatch is 3
+cycles, so a branch released 4 cycles after its dispatch (7 after RN2) keeps
+its checkpoint live for 8 cycles, and 16 checkpoints are live at 8 a cycle.
+A branch that resolves later holds its checkpoint longer, and at 16
+checkpoints the cut then waits at rule 5 for one to be freed. A third branch
+in a part cuts it, so a group with more branches takes more cycles.
 
 ==================  ==============  =========================
 branches a group    cycles a group  instructions a cycle
@@ -249,6 +314,22 @@ The table assumes that nothing else cuts the group. For example, a group
 with branches at slots 1, 4 and 6 leaves as slots 0 to 5 and then slots 6 and
 7. This is the one known shortfall against the rate of the requirements (see
 Open items).
+
+Two bench runs measure the rate, each over a window of steady traffic. The
+figures are those of the bench runs on commit ad5da21 (``runs/bench.rst``).
+Before the release was decoded ahead of its register, a checkpoint stayed
+live for 9 cycles in the two-branch run, and that run renamed 7.104 a cycle.
+
+====================  ==================================  ========  ========
+bench run             traffic                             required  measured
+====================  ==================================  ========  ========
+``+test=workload``    a branch at slot 7 and four copies  8         8.000
+                      in every group, release 8 cycles
+                      after dispatch
+``+test=two_branch``  branches at slots 3 and 7 of every  8         8.000
+                      group, release 4 cycles after
+                      dispatch
+====================  ==================================  ========  ========
 
 
 Register ring
@@ -369,14 +450,21 @@ the ``rn_clock_gate`` wrapper, with the test enable on ``scan_en``, so every
 gated register shifts.
 
 There are 92 chains, 10 in each tile and 12 in the top, each at most 800
-flops long. At 16 checkpoints that is about 660 flops a chain in a tile and
-about 725 in the top. A chain stays inside one partition and so on one phase,
-and no shift path crosses phases. Chains are stitched by placement after a
-first global placement. Where a chain passes between the core and ring
-registers of a partition, which sit behind different clock muxes, the
-stitcher places a ``DLLx1`` lockup latch. The scan shift simulation runs
-capture, shift and capture again through the clock muxes and every chain end
-to end.
+flops long. At 16 checkpoints the tile's 5,336 flops make chains of at most
+534 flops, and the top's 9,048 scan flops chains of at most 754. A chain
+stays inside one partition and so on one phase, and no shift path crosses
+phases.
+
+The layout swaps every flop for a scan flop of the same threshold flavour
+after the floorplan, and stitches the chains after a first global placement.
+The flops of each clock domain are ordered along a serpentine across the
+core, the domains are joined, and the sequence is cut into chains of equal
+length. A domain is the clock mux that a flop's clock comes from, so the core
+and ring registers of a partition are two domains on one phase. The one
+place in each partition where a chain passes between them gets a ``DLLx1``
+lockup latch on the core clock. No chain ends on the first stage of a
+synchronizer. The scan shift simulation runs capture, shift and capture
+again through the clock muxes and every chain end to end.
 
 The clock trees meet 60 ps of skew inside a tile and 120 ps over the block, in
 each mode and in each shift phase.
@@ -388,49 +476,90 @@ Floorplan
 Tile
 ~~~~
 
-A tile holds about 6,600 flops at 16 checkpoints, of which about 5,100 are
-checkpoint storage and 400 the release queue. At about 0.36 um2 for a scan
-flop and 0.09 um2 for other cells, its 38,000 cells cover about 5,200 um2. At
-62% utilization the core is about 8,400 um2, which at 1.8 to 1 is about 68 um
-wide and 122 um tall. The second snapshot write port adds about one select
-cell per stored bit, roughly 5,000 cells or 460 um2 at 16 checkpoints, which
-would make the core about 71 x 128 um and the die about 636 x 176 um. The
-first synthesis fixes these figures, and the sizing rule below brings the
-area back by lowering ``CHECKPOINTS`` if needed.
+The first synthesis of the tile (run synth-10) gives 31,428 cells in
+4,548 um2, with 5,336 flops. Of the flops, 3,184 are checkpoint storage
+(16 checkpoints of 199 bits), 450 the free queue with its prefetch and
+pointers, and 482 the release queue. The outline follows from the cell area
+at 62% utilization and a core 1.8 times as tall as it is wide, rounded to
+whole sites (0.054 um) and rows (0.270 um).
 
-The spine word registers (RN3) and the dispatch output registers lie in a band
-along the south edge next to the pins. The partial map, read muxes and free
-list are in the middle, and the checkpoint storage fills the north half, which
-only snapshots and restores touch. The tile routes on M1 to M6.
+==========================  ============================================
+quantity                    value
+==========================  ============================================
+core area at 62%            4,548.3 / 0.62 = 7,336 um2
+core width                  sqrt(7,336 / 1.8) = 63.84 um, so 1,182 sites
+                            (63.828 um)
+core height                 1.8 x 63.828 = 114.89 um, so 426 rows
+                            (115.020 um)
+utilization                 4,548.3 / (63.828 x 115.020) = 61.95%
+core margin                 1.08 um (four rows) on every side
+die                         65.988 x 117.180 um
+==========================  ============================================
+
+We had estimated a core of about 68 x 122 um from 5,200 um2 of cells.
+The netlist came out 13% smaller, with 5,336 flops against the 6,600
+planned, since the allocation vectors (1,024 flops) are gone and synthesis
+removes the stored valid bits (527).
+
+Unguided, timing-driven placement puts the dispatch registers along the
+south edge and the RN3 registers low in the tile. The partial map and the
+checkpoint storage share the middle, and the free list and release queue sit
+in the north. Holding the checkpoint storage in the north 30% of the core
+raised the wire length by 41% for no gain in slack (``runs/floorplan.rst``),
+so the tile is placed without regions. Signals route on M2 to M6 and clocks
+on M4 to M6, and M1 is left to the cells' pins and rails.
 
 Top
 ~~~
 
-The tiles sit in one row above the spine, tile 0 at the west, with 8 um
-channels that carry only the ring and supply straps. The die width is eight
-tiles and seven channels (544 + 56 um) plus about 6 um at each side, about
-612 um. The tiles block M1 to M6, M7 runs north and south and M8 and M9 carry
-power, so every east-west wire of the top runs inside the spine. The height is
-the tile (122 um), the spine (40 um) and about 4 um at each edge, about
-170 um.
+The tiles sit in one row above the spine, tile 0 at the west, with channels
+that carry only the ring and the supply straps. They stand on a grid of
+0.432 um in x and 8.64 um in y, the least common multiples of the site and
+the M3 and M5 pitches and of the row and the M4 and M6 pitches, so every copy
+of a tile pin lands on a track of the top.
+
+==========================  ==========================================================
+quantity                    value
+==========================  ==========================================================
+tile pitch                  0.432 x ceil((65.988 + 8) / 0.432) = 74.304 um
+channel                     74.304 - 65.988 = 8.316 um
+side margins                6.048 um
+die width                   2 x 6.048 + 7 x 74.304 + 65.988 = 598.212 um
+spine                       70 um asked
+tile row                    at 8.64 x ceil((70 + 1.08) / 8.64) = 77.760 um
+spine rows                  1.08 to 74.52 um, which leaves a 3.24 um band without
+                            cells under the tiles for the wires to their pins
+die height                  77.760 + 117.180 + 1.08 = 196.020 um
+==========================  ==========================================================
+
+The tiles block M1 to M6, M7 runs north and south and M8 and M9 carry power,
+so every east-west wire of the top runs inside the spine. Rows exist only in
+the spine, because a row in a channel would be too short for its taps.
 
 The spine's centre, under tiles 3 and 4, holds RN0 to RN2, the global map,
 the checkpoint control, the divider and ring node 0. The top's checkpoint
-storage lies on both sides of the global map within about 100 um, split by
-architectural register, so its snapshot and restore wires stay short. The
-release-count registers of cluster ``k`` sit under tile ``k``, next to that
-cluster's ``cmt_count`` and dispatch pins, and each tile's outputs drop
-straight down on M5 and M7 to the pins below it. The top's own cells, about
-8,700 flops (most of them checkpoint storage) and 26,000 others, cover about
-5,500 um2. That is under a quarter of the spine, so the spine is sized by its
-wires and its spare area takes decap cells. The top routes signals on M1 to
+storage lies on both sides of the global map, split by architectural
+register, so its snapshot and restore wires stay short. The release-count
+registers of cluster ``k`` sit under tile ``k``, next to that cluster's
+``cmt_count`` and dispatch pins, and each tile's outputs drop straight down
+on M5 and M7 to the pins below it. The top's own logic synthesizes to
+47,296 cells and 9,058 flops in 6,986 um2 (run synth-11), and placement
+grows it to 59,587 cells in 8,664 um2, mostly repeaters along the spine.
+That fills about 20% of the spine's rows, so the spine is sized by its wires
+and its spare area can take decap cells. The top routes signals on M2 to
 M7.
 
-The spine's busiest place is the edge of the global map, where the storage
-wires leave it. One side carries about the following east-west nets.
+Spine height
+~~~~~~~~~~~~
+
+The spine's busiest place is the centre, where the global map and its
+checkpoint storage meet the spine word. We first counted about 1,136
+east-west nets at one edge of the global map, against about 1,090 usable
+tracks of M4 and M6 in a 40 um spine, on the assumption that the top's own
+logic would stay within about 100 um of the centre.
 
 ====================================================  =====
-nets at one edge of the global map                    count
+nets at one edge of the global map (estimate)         count
 ====================================================  =====
 spine word (group, copy list, checkpoint take and     425
 restore)
@@ -442,40 +571,63 @@ ring                                                  9
 total                                                 1,136
 ====================================================  =====
 
-In 40 um, M4 (48 nm pitch) and M6 (64 nm pitch) give about 1,460 tracks, and
-about three quarters of them, some 1,090, can be used. The second write bus
-therefore uses up the margin that the 40 um spine had. We keep 40 um for the
-first placement and let the first global route decide (review item R10). If
-it overflows, the tiles' scan pins can move under their tiles, which saves 80
-nets a side, or the spine can grow to about 44 um and the die to about
-612 x 174 um.
+The top's netlist has about 35% more cells than planned, and timing-driven
+placement spreads the global map, its checkpoint storage and their read
+multiplexers over the middle 230 um of the spine. At 40 um the first global
+route overflowed by about 63,000 tracks on M4 and 69,000 on M6 over that
+whole stretch, and a denser or sparser placement did not help. We raised the
+spine in steps (``runs/floorplan.rst``, "Spine height"). At 60 um the
+overflow fell to about 1,400 tracks on M4, and at 70 um to a few local spots
+inside the central logic, which 10 um more would only cut by a third. The
+spine is therefore 70 um, and the die 598 x 196 um instead of the planned
+612 x 170 um.
+
+The overflow counts the tracks demanded above the capacity that the global
+router offers after holding back 25% to 32% of each layer for detailed
+routing. At 70 um the first global route of the synth-11 netlist left 281
+tracks on M4 and 54 on M6 in the spine's centre by that count, and none
+against the full track count (``runs/floorplan.rst``). With setup repair in
+placement, run place-4 on the current RTL leaves 507 tracks on M4 and 316 on
+M6 in the spine, and no gcell edge is short of real tracks
+(``runs/placement.rst``). Its congestion map shows two causes. The top's own
+logic is packed into the middle third of the spine next to the decode pins,
+and every spine net fans out along the south edges of all eight tiles. Zero
+overflow is not reached yet, and this stays open until the top routes
+(review item R10).
 
 Pins
 ~~~~
 
 Every tile port except the ring bytes sits on the south edge, 646 of its 664
 pins, in the spine's bit order, so each spine wire drops straight onto its
-pin. ``ring_in_*`` enters on the west edge and ``ring_out_*`` leaves on the
-east edge. On a 68 um edge, pins on every second track of M3 and M5 give about
-1,650 places, so the edge is about 40% full.
+pin. The group broadcast comes first, slot by slot, so each slot's fields
+sit under that slot's spine wires. The clocks, resets, ``cluster_id`` and
+scan ports follow near the middle of the edge, then the copy list, the
+checkpoint fields, the free count and the dispatch outputs lane by lane. The
+pins step 0.098 um apart and alternate between M3 and M5, so each layer has
+a pin every 0.196 um. ``ring_in_*`` enters on M4 on the west edge and
+``ring_out_*`` leaves at the same heights on the east edge, so the ring
+crosses each channel straight.
 
-Every top port sits on the south edge in the dispatch block's pin order.
-Cluster ``k``'s dispatch outputs and ``cmt_count`` (191 pins) lie under tile
-``k``, and the decode, restore, release, ring, clock, reset, test and scan
-ports (391 pins) lie under tiles 3 and 4. Both orders are written in
-``flow/pnr/pin_order.tcl`` and are frozen with the RTL. On the tile the group
-broadcast runs slot by slot, so each slot's fields sit under that slot's
-spine wires.
+Every top port sits on the south edge in the dispatch block's pin order,
+1,919 pins in all. Cluster ``k``'s dispatch outputs and ``cmt_count`` (191
+pins) lie under tile ``k``, 0.336 um apart on M5, in the order of the tile's
+dispatch pins above them. The decode, restore, release, ring, clock, reset,
+test and scan ports (391 pins) lie between the groups of clusters 3 and 4,
+and those three groups share a step of 0.179 um. Both orders are written in
+``flow/pnr/pin_order.tcl`` and are frozen with the RTL.
 
 
 Power
 -----
 
-A tile's grid runs from the M1 and M2 rails up to M6, and its supply pins are
-M6 straps across the whole tile. The top's grid runs M8 and M9 straps under a
-VDD and VSS bump array at 50 um pitch, with the two alternating, and the bumps
-are the only feed. M7 straps join the M8 straps to the tiles' M6 straps and to
-the spine's own grid.
+A tile's grid climbs from the M1 and M2 rails through M5 straps (0.12 um)
+to M6 straps (0.288 um), both in pairs every 5.4 um, and the M6 straps run
+across the whole tile as its supply pins. The top's grid runs M8 and M9
+straps 1.6 um wide under a VDD and VSS bump array at 50 um pitch, with the
+two alternating, and the bumps are the only feed. M7 straps in pairs every
+10.8 um join the M8 straps to the tiles' M6 straps and to the spine's own
+grid, whose M6 straps stay inside the spine to leave M6 to the spine word.
 
 The limit of 3% static drop at 1.25 times the workload's power is 2.4% at the
 workload's power, because the drop of a linear grid scales with the current.
@@ -486,14 +638,14 @@ shift mode with every scan flop toggling.
 
 A first estimate of the workload's power is 60 to 85 mW, and of shift power
 about 45 mW. Both are estimates, to be replaced by the power of the workload
-run. At 85 mW the block draws about 0.82 W/mm2. The die has room for about
-36 bumps, 18 a rail, so each rail has one bump for about 5,000 um2 and
-carries about 4 mW a bump. The closing notes of the sign-off command give,
-for ASAP7 at 1.6 W/mm2 with each rail's bumps 50 um apart (also about 4 mW a
-bump), 2.7% of drop with one feed point a bump and 1.3% with feed points
-spread under a 16 um pad. The top's 1.8% therefore holds only if the feed
-points follow the bump pads onto the M9 straps, and the grid is sized for
-that from the first floorplan.
+run. At 85 mW the block draws about 0.72 W/mm2 over its 0.117 mm2. The die
+holds 33 bumps in 11 columns and 3 rows (17 VDD, 16 VSS), so each rail has
+one bump for about 5,000 um2 and carries about 3.6 mW a bump. The closing
+notes of the sign-off command give, for ASAP7 at 1.6 W/mm2 with each rail's
+bumps 50 um apart (about 4 mW a bump), 2.7% of drop with one feed point a
+bump and 1.3% with feed points spread under a 16 um pad. The top's 1.8%
+therefore holds only if the feed points follow the bump pads onto the M9
+straps, and the grid is sized for that from the first floorplan.
 
 
 Timing budgets
@@ -531,7 +683,7 @@ scan ports in shift               2 ns      of the 5 ns phase, against the
 
 The tile's constraints turn these into an input delay of 450 ps on its spine
 ports and an output delay of 720 ps (952 less 200 less 30) on its dispatch
-ports. The spine hop is about 300 um because the spine's centre lies 306 um
+ports. The spine hop is about 300 um because the spine's centre lies 299 um
 from the die's west edge and tile 0's westmost pins about 6 um from it.
 ``dec_ready`` comes from a register and meets its 430 ps like the decode
 inputs. The clock trees must hold the 120 ps of block skew assumed on the
@@ -542,35 +694,38 @@ Size
 ----
 
 The checkpoint count ``CHECKPOINTS`` (4 to 16) is the sizing parameter, set
-in ``rtl/rename_pkg.sv`` and planned at 16. Each checkpoint costs a tile
-about 320 flops (the partial map of 217 bits, the 64-bit allocation vector
-and the queue tail) and the top about 420 (the global map of 341 bits, the
-allocation counters and its row of the age matrix). One checkpoint is
-therefore about 3,000 flops across the block, plus their write selects and
-restore muxes.
+in ``rtl/rename_pkg.sv``. Each checkpoint costs a tile 199 flops (the partial
+map's 186 tag bits, the release-queue tail and the free-queue head) and the
+top about 410 (the global map of 341 bits, the eight allocation counters and
+its part of the age matrix). Synthesized at 8 and at 16 on the same RTL, one
+checkpoint costs 476 cells in a tile and 1,284 in the top, 5,091 over the
+block (``runs/synthesis.rst``, "Checkpoint count").
 
 ``CHECKPOINTS`` is set within its range to the value whose placed cell count
 (eight tiles and the top's own cells) comes nearest 340,000. Each level must
 also pass the sign-off size check against its planned cells in
 ``signoff/rename_tile.limits.toml`` and ``signoff/rename_top.limits.toml``.
-The figures below are filled in by the flow.
 
-================================  ==============  ==============  ==============
-figure                            tile            top (own)       block
-================================  ==============  ==============  ==============
-planned cells at 16 (estimate)    38,000          35,000          339,000
-synthesized cells at 16           to be measured  to be measured  to be measured
-placed cells at 16                to be measured  to be measured  to be measured
-placed cells per checkpoint       to be measured  to be measured  to be measured
-``CHECKPOINTS`` chosen                                            to be measured
-================================  ==============  ==============  ==============
+====================================  ===========  ===========  =============
+figure at 16 checkpoints              tile         top (own)    block
+====================================  ===========  ===========  =============
+planned cells (estimate)              38,000       35,000       339,000
+synthesized cells (synth-10, -11)     31,428       47,296       298,720
+placed cells (place-3)                34,258       59,587       333,651
+synthesized cells per checkpoint      476          1,284        5,091
+placed cells per checkpoint                                     about 5,750
+``CHECKPOINTS`` chosen                                          16
+====================================  ===========  ===========  =============
 
-``CHECKPOINTS`` stays at 16 until these figures are measured. The planned
-counts are estimates from before the second snapshot write port, which adds
-about 5,000 cells a tile. At 16 checkpoints we therefore expect the block to
-come out above 340,000, and the rule will then lower ``CHECKPOINTS``. The
-sustained rate holds while the unresolved branches stay below the chosen
-count.
+The placed counts are those of run place-3 (``runs/placement.rst``, "Placed
+cells"), before the clock tree, and leave out the tap and end-cap cells
+(1,280 a tile and 3,695 in the top). Placement adds 9% to the tile and 26% to
+the top, where most of the added cells are repeaters along the spine. At 16
+the block holds about 333,700 cells, and one checkpoint less would take it
+about 5,750 cells further from 340,000, so ``CHECKPOINTS`` stays at 16, the
+top of its range. The clock tree and hold repair will add cells and bring the
+count closer to 340,000. Note that with the tap and end-cap cells counted the
+block holds about 347,600 cells, and 15 would come nearest.
 
 
 Open items
@@ -581,8 +736,16 @@ Open items
   shortfall against the rate of eight a cycle in the requirements. A third
   write port would cost another select per stored bit in every tile and the
   top, which the size plan spends on checkpoint depth instead.
-* The spine has no margin left for wires with the second write bus (see Top).
-  The first global route decides between the 40 um spine and a remedy.
-* The cell counts, the chosen ``CHECKPOINTS``, the tile outline and the power
-  are estimates until the first synthesis, placement and workload run.
+* The 70 um spine still overflows against the capacity that the global
+  router keeps for detailed routing, by 507 tracks on M4 and 316 on M6 in
+  run place-4 (see Spine height). It is open until the top routes (review
+  item R10).
+* Both levels meet setup at placement with ideal clocks, but the top's
+  global route estimates -81 ps on spine paths into the tiles (run place-4,
+  ``runs/placement.rst``).
+* No clock tree, detailed route or full sign-off run exists yet, so skew,
+  hold, static drop and power are unmeasured, and the power figures remain
+  estimates.
+* ``CHECKPOINTS`` = 16 holds only while tap and end-cap cells stay out of
+  the placed count (see Size).
 * The scan shift simulation is not built yet.
