@@ -62,5 +62,10 @@ report_wns
 report_tns
 report_checks -path_delay max -format full_clock_expanded -digits 1
 
+# Supplies of the scan flops and of the cells that repair added
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
 write_db $::env(BUILD)/2_place.odb
 write_def $::env(BUILD)/2_place.def
