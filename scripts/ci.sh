@@ -46,10 +46,11 @@ wait_for() {
   done
 }
 
-# Function checks of both levels, beside the flow
+# Function checks of both levels (the bench passes, so mutants too),
+# beside the flow
 for level in rename_tile rename_top; do
   run_check "$level.function" signoff_check "$out/$level.function.verdict" \
-    signoff/$level.toml --only lock,design,bench -j 3 --out "$out/signoff/$level.function"
+    signoff/$level.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff/$level.function"
 done
 
 # Flow at full size through placement, and the top through global routing
