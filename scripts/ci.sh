@@ -53,6 +53,9 @@ for level in rename_tile rename_top; do
     signoff/$level.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff/$level.function"
 done
 
+# The ring node's own test
+run_check ring-node bash tests/ring_node/run.sh
+
 # Flow at full size through placement, and the top through global routing
 run_check layout bash -c 'make build/synth/rename_tile.v build/synth/rename_top.v && make layout'
 wait_for layout
@@ -64,7 +67,7 @@ for level in rename_tile rename_top; do
     signoff/$level.toml --early build/$level/2_place.def -j 2 --out "$out/signoff/$level.early"
 done
 
-wait_for check-layout rename_tile.early rename_top.early rename_tile.function rename_top.function
+wait_for ring-node check-layout rename_tile.early rename_top.early rename_tile.function rename_top.function
 
 echo
 if [ $failed -gt 0 ]; then

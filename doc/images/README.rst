@@ -1,0 +1,3 @@
+These pictures are generated: ``make images`` scales them down from the
+pictures that the layout flow draws of each placed level and of the top's
+global route. The run behind them is named in the README's table of results.
