@@ -57,6 +57,52 @@ cap that also applies to the first held instruction (caught by the ring run as
 a group not taken for 300 cycles). Against a port-only stub every run ends at
 its watchdog with BENCH FAIL.
 
+Mutants
+-------
+
+The sign-off command's mutant check passes its bars at both levels on commit
+ae0a262's RTL (``--only mutants``, eight cores): the top's draw took 17
+minutes and the tile's 10. These mutants survived and have no better test
+yet, so each stays open:
+
+=====  ========  ==========================================  ======================================
+level  survivor  fault                                       finding
+=====  ========  ==========================================  ======================================
+top    5         tile 2, a map version taken into a          open: needs restores of every
+                 checkpoint, tag bit 5 stuck at 0            checkpoint with tags that use every bit
+top    8         tile 4, checkpoint 12's saved map, tag      open: the same
+                 bit 0 stuck at 1
+top    15        shift phase 1 into tile 5's core clock      not visible in RTL simulation: the
+                 mux inverted                                chains are stitched only in the layout,
+                                                             so it needs the netlist shift test
+top    22        ring reset synchronizer's first stage       not visible: the interface gives no
+                 stuck at 1                                  release latency for the ring reset
+top    90        release-queue write window of entry 10 in   equivalent: a part pushes at most
+                 tile 2, wrap term stuck at 0                eight tags, so the term is never true
+top    97        node 0 counter bit 17 inverted              open: a clear with counting off and a
+                                                             read of every counter would show it
+top    108       tile 1's CTRL decode for count enable       open: the bench reads counters of
+                 inverted                                    tiles 0, 3 and 6 only
+top    109       tile 7's ring node frame flag stuck at 1    open: needs idle gaps between frames
+                                                             and a check of idle bytes
+tile   0         old-destination producer slot bit 2         open
+                 stuck at 1
+tile   12        a checkpoint clock gate's clock stuck       open
+tile   23        the ring node's core-reset synchronizer     open
+                 output stuck at 0
+tile   99        counter bit 4 stuck at 0                    open
+tile   100       the ring node's refusal hold inverted       open
+tile   102       the ring node's pending flag stuck at 0     open
+tile   110       checkpoint 14's first-take decode           open
+                 inverted
+=====  ========  ==========================================  ======================================
+
+A first set of better tests (all counters and CTRL of every node, idle gaps
+between frames, and a run that restores every checkpoint with the whole map
+held in every tile) made the bench's generated C++ four times larger, and its
+build had not finished after 25 minutes, so it was not taken in. It has to
+be split into smaller procedures before it can stand in CI.
+
 Not covered
 -----------
 
