@@ -99,9 +99,10 @@ tile   110       checkpoint 14's first-take decode           open
 
 A first set of better tests (all counters and CTRL of every node, idle gaps
 between frames, and a run that restores every checkpoint with the whole map
-held in every tile) made the bench's generated C++ four times larger, and its
-build had not finished after 25 minutes, so it was not taken in. It has to
-be split into smaller procedures before it can stand in CI.
+held in every tile) made the largest file of the bench's generated C++ grow
+from 5 MB to 23 MB. One build of it had not finished after about 30 minutes
+and another was stopped after 8, so it was never run and was not taken in. It
+has to be split into smaller procedures before it can stand in CI.
 
 Not covered
 -----------
