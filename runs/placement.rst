@@ -18,6 +18,7 @@ place-1     154b166   0 / 0        -154 / -396   -174 / -8800 430 / 108    slew 
 place-2     154b166   0 / 0        -513 / -989   -523 / -1014 not read     setup repair added
 place-3     154b166   0 / 0        0 / 0         -60 / -492   584 / 295    test controls untimed
 place-4     ad5da21   0 / 0        0 / 0         -81 / -589   507 / 316    release one cycle sooner
+place-5     1791026   0 / 0        0 / 0         -81 / -589   507 / 316    supplies of added cells
 ==========  ========  ===========  ============  ===========  ===========  ==========================
 
 place-1
@@ -83,3 +84,13 @@ aside) and 59,587 in the top, 333,651 in total at ``CHECKPOINTS`` = 16. The
 plan aims at about 340,000, and each checkpoint costs about 5,750 placed cells
 across the block (runs/synthesis.rst), so 16 stays the nearest value within 4
 to 16. SLVT cells are 5.8% of the tile and 9.3% of the top.
+
+place-5
+-------
+
+The sign-off command's grid check found 10,694 supply pins in the tile and
+17,994 in the top on no net: the scan swap and the repairs add cells after the
+power grid connects its cells. The placement script now connects the
+supplies again before it saves. The grid check then passed on both placed
+levels (``--only grid``), and every slack and overflow figure came out as in
+place-4.

@@ -19,3 +19,6 @@ place-3,2026-12-21,154b166,rename_top,place,0,0,,,,59587,,test controls untimed 
 place-3,2026-12-21,154b166,rename_top,groute,-60,-492,,M4 584 / M6 295 in the spine,,,,
 place-4,2026-12-21,ad5da21,rename_top,place,0,0,,,,,,release frees a checkpoint one cycle sooner
 place-4,2026-12-21,ad5da21,rename_top,groute,-81,-589,,1178 tracks (M4 507 / M6 316 in the spine),,,,
+place-5,2026-12-21,1791026,rename_tile,place,0,0,,,,,,supplies of added cells connected; grid check passes
+place-5,2026-12-21,1791026,rename_top,place,0,0,,,,,,supplies of added cells connected; grid check passes
+place-5,2026-12-21,1791026,rename_top,groute,-81,-589,,1178 tracks (M4 507 / M6 316 in the spine),,,,
