@@ -195,8 +195,9 @@ named by their ``+test`` argument, and all ten of them pass.
      - A ring access while the core domain was in reset sent a request that
        was never acknowledged, so the node stayed busy and refused every later
        access.
-     - The node sees the core reset through a synchronizer, refuses accesses
-       during it with status bit 1 and cancels one already pending. The frame
+     - The node sees the core reset through a synchronizer and refuses
+       accesses during it with status bit 1. A request already pending is
+       answered as refused by the core side, so the node never stays busy. The frame
        grows to 11 bytes with read data and a status byte.
      - ``+test=reset_core``, in which an access during the reset is refused
        and accesses and transfers in the first cycle after it behave as the
@@ -220,7 +221,10 @@ named by their ``+test`` argument, and all ten of them pass.
      - The ``scan_clk`` outputs, and the top's shift-mode constraints, which
        time every scan port against the phase of its chain. The early
        sign-off runs passed their constraint checks in all three modes at
-       both levels (``runs/synthesis.rst``).
+       both levels (``runs/synthesis.rst``). Still open: the ports are timed
+       from the phase's mean arrival at the registers, not yet from the
+       ``scan_clk`` pins that the tester sees (``signoff/pending``,
+       ``scan-clock-timing``).
 
 The review also worked through and found sound the reset free counts (61 and
 60), decode to dispatch in 5 cycles and restore in 2, the tile's area and its
