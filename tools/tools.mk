@@ -21,6 +21,8 @@ export SYNTH_THREADS SYNTH_VT SYNTH_EFFORT
 # before the tile has a timing view (GUESS-236).
 SYNTH = $(GATESYN) --no-guess --allow GUESS-109,GUESS-236 tools/synth.tcl
 PNR = $(LAYPNR) -threads $(PNR_THREADS) -exit
+# The same with a thread count of its own: $(call PNR_WITH,THREADS)
+PNR_WITH = $(LAYPNR) -threads $(1) -exit
 SIM = $(POPPY) sim
 VERILATE = $(POPPY) verilate
 EQUIV = $(EQCHECK)
