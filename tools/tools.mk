@@ -23,6 +23,8 @@ SYNTH = $(GATESYN) --no-guess --allow GUESS-109,GUESS-236 tools/synth.tcl
 PNR = $(LAYPNR) -threads $(PNR_THREADS) -exit
 # The same with a thread count of its own: $(call PNR_WITH,THREADS)
 PNR_WITH = $(LAYPNR) -threads $(1) -exit
+# What the layout tool prints for an SDC name that matches nothing
+PNR_UNMATCHED = ^\[WARNING STA-0366\]| not found\.$$
 SIM = $(POPPY) sim
 VERILATE = $(POPPY) verilate
 EQUIV = $(EQCHECK)
@@ -63,9 +65,11 @@ $(SYNTH_DIR)/rename_top.v: designs/rename_top.json $(RTL_COMMON) $(RTL_TILE) $(R
 	$(call synthesize,rename_top,rename_tile)
 
 # Equivalence of netlist $(2) with the RTL of level $(1), checked in folder
-# $(3) with the clocks $(4); the modules in $(5) are black boxes in both. The
-# checker refuses paths through a link and inputs in its own folder, so it
-# runs in the real folder with its inputs one below.
+# $(3) with the clocks $(4); the modules in $(5) are black boxes in both.
+# Output ports in $(6) are taken off both sides, and the job holds the
+# inputs of $(7) (name: value) constant. The checker refuses paths through
+# a link and inputs in its own folder, so it runs in the real folder with
+# its inputs one below.
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
@@ -73,9 +77,9 @@ define prove_equal
 @rm -rf $(3) && mkdir -p $(3)/in
 $(call design_files,$(1)) > $(3)/in/sources.f
 $(GATESYN) ref --top $(1) $(addprefix --blackbox ,$(5)) $(addprefix --lib ,$(EQUIV_LIBS)) \
-  --findings $(3)/in/ref.found -o $(3)/in/ref.v -f $(3)/in/sources.f > $(3)/ref.log 2>&1 \
+  $(addprefix --remove-port ,$(6)) --findings $(3)/in/ref.found -o $(3)/in/ref.v -f $(3)/in/sources.f > $(3)/ref.log 2>&1 \
   || { tail -n 20 $(3)/ref.log; exit 1; }
-cp $(2) $(3)/in/net.v
+$(if $(6),python3 scripts/drop_ports.py $(2) $(3)/in/net.v $(1) $(6),cp $(2) $(3)/in/net.v)
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -87,6 +91,7 @@ cp $(2) $(3)/in/net.v
   echo "coarse_cells: true"; \
   echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(4),'$(clock)'))]"; \
   echo "control_rule: off"; \
+  $(if $(7),echo "constants: {$(7)}";) \
   echo "budget_wall_s: 3600"; \
   echo "threads: $(EQUIV_THREADS)"; \
   echo "report_json: 'report.json'"; } > $(3)/job.yaml
@@ -101,6 +106,14 @@ $(SYNTH_DIR)/rename_tile.equiv: $(SYNTH_DIR)/rename_tile.v
 
 $(SYNTH_DIR)/rename_top.equiv: $(SYNTH_DIR)/rename_top.v
 	$(call prove_equal,rename_top,$<,$(SYNTH_DIR)/rename_top.equiv.d,clk ring_clk test_clk,rename_tile)
+
+# Routed netlists: the chains drive the scan outputs, which the RTL ties
+# low, and shift is held off.
+build/rename_tile/6_final.equiv: build/rename_tile/6_final.v
+	$(call prove_equal,rename_tile,$<,build/rename_tile/equiv.d,clk ring_clk shift_clk,,scan_out,scan_en: 0)
+
+build/rename_top/6_final.equiv: build/rename_top/6_final.v
+	$(call prove_equal,rename_top,$<,build/rename_top/equiv.d,clk ring_clk test_clk,rename_tile,scan_out,scan_en: 0)
 
 # Every tool that the flow calls must be on the path
 .PHONY: tool-check
