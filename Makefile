@@ -16,6 +16,10 @@ TOP_SDC ?= $(CONSTRAINTS)/rename_top.sdc
 -include tools/tools.mk
 
 PNR_THREADS := 4
+# The tree, routing and later stages run on more threads: they are most of
+# the flow's time and run one level at a time.
+LATE_THREADS := 8
+LATE_PNR = $(call PNR_WITH,$(LATE_THREADS))
 OPENROAD ?= openroad
 PYTHON ?= python3
 
@@ -28,14 +32,14 @@ CORNERS := SS FF TT
 .PHONY: all layout tile top views pictures images check-layout ci FORCE
 all: layout
 layout: tile top
-tile: $(TILE)/2_place.odb views $(TILE)/2_place.png
-top: $(TOP)/3_groute.odb $(TOP)/2_place.png $(TOP)/3_groute_congestion.png
+tile: $(TILE)/6_final.gds views $(TILE)/2_place.png
+top: $(TOP)/6_final.gds $(TOP)/2_place.png $(TOP)/4_groute_congestion.png
 views: $(VIEWS)/rename_tile.lef $(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(corner).lib)
 # Checks of every landing (the README's test command)
 ci:
 	scripts/ci.sh
 
-pictures: $(TILE)/2_place.png $(TOP)/2_place.png $(TOP)/3_groute_congestion.png
+pictures: $(TILE)/2_place.png $(TOP)/2_place.png $(TOP)/4_groute_congestion.png
 
 # Stage stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
@@ -46,12 +50,20 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
+# The same for a stage on LATE_THREADS
+define late_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(LATE_PNR)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
 # Runs one layout script with the stage's variables, keeping its log.
-# Arguments: script, log, variables.
+# Arguments: script, log, variables, and "late" for a stage on LATE_THREADS.
 define run_pnr
 	@test -n "$(PNR)" || { echo "PNR is not defined: tools/tools.mk is missing"; exit 1; }
 	@start=$$(date +%s); \
-	env FLOW_DIR=$(FLOW) PNR_THREADS=$(PNR_THREADS) $(3) $(PNR) $(FLOW)/$(1) > $(2) 2>&1 \
+	env FLOW_DIR=$(FLOW) PNR_THREADS=$(if $(4),$(LATE_THREADS),$(PNR_THREADS)) $(3) \
+	  $(if $(4),$(LATE_PNR),$(PNR)) $(FLOW)/$(1) > $(2) 2>&1 \
 	  || { tail -30 $(2); echo "layout: $(1) failed, see $(2)"; exit 1; }; \
 	echo "layout: $(2) in $$(( $$(date +%s) - start )) s"
 endef
@@ -71,6 +83,37 @@ $(TILE)/2_place.sha: FORCE $(TILE)/1_floorplan.odb $(TILE_SDC) $(FLOW)/kit.tcl $
 $(TILE)/2_place.odb $(TILE)/2_place.def &: $(TILE)/2_place.sha
 	$(call run_pnr,place.tcl,$(TILE)/2_place.log,LEVEL=rename_tile SDC=$(TILE_SDC) BUILD=$(TILE))
 
+$(TILE)/3_cts.sha: FORCE $(TILE)/2_place.odb $(TILE_SDC) $(FLOW)/kit.tcl $(FLOW)/stage.tcl \
+    $(FLOW)/rename_tile.tcl $(FLOW)/cts.tcl
+	$(late_stamp)
+
+$(TILE)/3_cts.odb: $(TILE)/3_cts.sha
+	$(call run_pnr,cts.tcl,$(TILE)/3_cts.log,LEVEL=rename_tile SDC=$(TILE_SDC) BUILD=$(TILE),late)
+
+$(TILE)/4_groute.sha: FORCE $(TILE)/3_cts.odb $(TILE_SDC) $(FLOW)/kit.tcl $(FLOW)/stage.tcl \
+    $(FLOW)/rename_tile.tcl $(FLOW)/groute.tcl
+	$(late_stamp)
+
+$(TILE)/4_groute.odb: $(TILE)/4_groute.sha
+	$(call run_pnr,groute.tcl,$(TILE)/4_groute.log,LEVEL=rename_tile SDC=$(TILE_SDC) BUILD=$(TILE),late)
+
+$(TILE)/5_route.sha: FORCE $(TILE)/4_groute.odb $(TILE_SDC) $(FLOW)/kit.tcl $(FLOW)/stage.tcl \
+    $(FLOW)/rename_tile.tcl $(FLOW)/route.tcl
+	$(late_stamp)
+
+$(TILE)/5_route.odb $(TILE)/5_route.def $(TILE)/5_route.v &: $(TILE)/5_route.sha
+	$(call run_pnr,route.tcl,$(TILE)/5_route.log,LEVEL=rename_tile SDC=$(TILE_SDC) BUILD=$(TILE),late)
+
+$(TILE)/6_final.sha: FORCE $(TILE)/5_route.odb $(TILE_SDC) $(FLOW)/kit.tcl $(FLOW)/stage.tcl \
+    $(FLOW)/rename_tile.tcl $(FLOW)/eco.tcl
+	$(late_stamp)
+
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef &: $(TILE)/6_final.sha
+	$(call run_pnr,eco.tcl,$(TILE)/6_final.log,LEVEL=rename_tile SDC=$(TILE_SDC) BUILD=$(TILE),late)
+
+$(TILE)/6_final.gds: $(TILE)/6_final.def $(FLOW)/gds.py
+	$(call stream_gds,$<,$@,rename_tile,)
+
 # Tile views
 # The models are timed without the drivers that the SDC puts on the tile's
 # inputs, since the top drives those pins with its own cells.
@@ -78,14 +121,14 @@ $(VIEWS)/view.sdc: $(TILE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(VIEWS)/views.sha: FORCE $(TILE)/2_place.odb $(VIEWS)/view.sdc $(FLOW)/kit.tcl $(FLOW)/tile_views.tcl
-	$(stamp)
+$(VIEWS)/views.sha: FORCE $(TILE)/6_final.odb $(VIEWS)/view.sdc $(FLOW)/kit.tcl $(FLOW)/stage.tcl $(FLOW)/tile_views.tcl
+	$(late_stamp)
 
 $(VIEWS)/rename_tile.lef $(VIEWS)/rename_tile_SS.lib &: $(VIEWS)/views.sha
-	$(call run_pnr,tile_views.tcl,$(VIEWS)/SS.log,CORNER=SS VIEW_SDC=$(VIEWS)/view.sdc BUILD=$(TILE))
+	$(call run_pnr,tile_views.tcl,$(VIEWS)/SS.log,CORNER=SS VIEW_SDC=$(VIEWS)/view.sdc BUILD=$(TILE),late)
 
 $(VIEWS)/rename_tile_%.lib: $(VIEWS)/views.sha
-	$(call run_pnr,tile_views.tcl,$(VIEWS)/$*.log,CORNER=$* VIEW_SDC=$(VIEWS)/view.sdc BUILD=$(TILE))
+	$(call run_pnr,tile_views.tcl,$(VIEWS)/$*.log,CORNER=$* VIEW_SDC=$(VIEWS)/view.sdc BUILD=$(TILE),late)
 
 # Top
 TOP_VARIABLES = SDC=$(TOP_SDC) TILE_VIEWS=$(VIEWS) BUILD=$(TOP)
@@ -104,12 +147,50 @@ $(TOP)/2_place.sha: FORCE $(TOP)/1_floorplan.odb $(TOP_SDC) $(VIEWS)/rename_tile
 $(TOP)/2_place.odb $(TOP)/2_place.def &: $(TOP)/2_place.sha
 	$(call run_pnr,place.tcl,$(TOP)/2_place.log,LEVEL=rename_top $(TOP_VARIABLES))
 
-$(TOP)/3_groute.sha: FORCE $(TOP)/2_place.odb $(TOP_SDC) $(VIEWS)/rename_tile_SS.lib \
-    $(FLOW)/kit.tcl $(FLOW)/rename_top.tcl $(FLOW)/top_groute.tcl
-	$(stamp)
+$(TOP)/3_cts.sha: FORCE $(TOP)/2_place.odb $(TOP_SDC) $(VIEWS)/rename_tile_SS.lib $(VIEWS)/rename_tile_FF.lib \
+    $(FLOW)/kit.tcl $(FLOW)/stage.tcl $(FLOW)/rename_top.tcl $(FLOW)/cts.tcl
+	$(late_stamp)
 
-$(TOP)/3_groute.odb $(TOP)/3_groute.guide $(TOP)/3_groute_congestion.map &: $(TOP)/3_groute.sha
-	$(call run_pnr,top_groute.tcl,$(TOP)/3_groute.log,$(TOP_VARIABLES))
+$(TOP)/3_cts.odb: $(TOP)/3_cts.sha
+	$(call run_pnr,cts.tcl,$(TOP)/3_cts.log,LEVEL=rename_top $(TOP_VARIABLES),late)
+
+$(TOP)/4_groute.sha: FORCE $(TOP)/3_cts.odb $(TOP_SDC) $(VIEWS)/rename_tile_SS.lib $(VIEWS)/rename_tile_FF.lib \
+    $(FLOW)/kit.tcl $(FLOW)/stage.tcl $(FLOW)/rename_top.tcl $(FLOW)/groute.tcl $(FLOW)/congestion.tcl
+	$(late_stamp)
+
+$(TOP)/4_groute.odb $(TOP)/4_groute.guide $(TOP)/4_groute_congestion.map &: $(TOP)/4_groute.sha
+	$(call run_pnr,groute.tcl,$(TOP)/4_groute.log,LEVEL=rename_top $(TOP_VARIABLES),late)
+
+$(TOP)/5_route.sha: FORCE $(TOP)/4_groute.odb $(TOP_SDC) $(VIEWS)/rename_tile_SS.lib $(VIEWS)/rename_tile_FF.lib \
+    $(FLOW)/kit.tcl $(FLOW)/stage.tcl $(FLOW)/rename_top.tcl $(FLOW)/route.tcl
+	$(late_stamp)
+
+$(TOP)/5_route.odb $(TOP)/5_route.def $(TOP)/5_route.v &: $(TOP)/5_route.sha
+	$(call run_pnr,route.tcl,$(TOP)/5_route.log,LEVEL=rename_top $(TOP_VARIABLES),late)
+
+$(TOP)/6_final.sha: FORCE $(TOP)/5_route.odb $(TOP_SDC) $(VIEWS)/rename_tile_SS.lib $(VIEWS)/rename_tile_FF.lib \
+    $(FLOW)/kit.tcl $(FLOW)/stage.tcl $(FLOW)/rename_top.tcl $(FLOW)/eco.tcl
+	$(late_stamp)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_final.sha
+	$(call run_pnr,eco.tcl,$(TOP)/6_final.log,LEVEL=rename_top $(TOP_VARIABLES),late)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds $(VIEWS)/rename_tile.lef $(FLOW)/gds.py
+	$(call stream_gds,$<,$@,rename_top,$(TILE)/6_final.gds,$(VIEWS)/rename_tile.lef)
+
+# GDS
+# The cells' drawn layouts replace their abstracts. Arguments: DEF, GDS,
+# top cell, GDS of blocks.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_GDS := $(foreach flavor,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+define stream_gds
+	$(KLAYOUT_PYTHON) $(FLOW)/gds.py $(1) $(2) $(CELL_GDS) $(4) --tech $(ASAP7)/KLayout/asap7.lyt --top $(3) \
+	  $(addprefix --lef ,$(CELL_LEFS) $(5)) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	@tail -1 $(2).log
+endef
 
 # Pictures
 $(TILE)/2_place.png: $(TILE)/2_place.def $(FLOW)/picture.tcl
@@ -120,7 +201,7 @@ $(TOP)/2_place.png: $(TOP)/2_place.def $(VIEWS)/rename_tile.lef $(FLOW)/picture.
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=4000 TILE_LEF=$(VIEWS)/rename_tile.lef \
 	  $(OPENROAD) -no_splash -exit $(FLOW)/picture.tcl > $(TOP)/picture.log 2>&1
 
-$(TOP)/3_groute_congestion.png: $(TOP)/3_groute_congestion.map $(FLOW)/congestion_map.py
+$(TOP)/4_groute_congestion.png: $(TOP)/4_groute_congestion.map $(FLOW)/congestion_map.py
 	$(PYTHON) $(FLOW)/congestion_map.py $< $@
 
 # Floorplan and scan targets
@@ -144,8 +225,36 @@ check-tile-placed: $(TILE)/2_place.def
 check-top-floorplan: $(TOP)/1_floorplan.def $(VIEWS)/rename_tile.lef
 	$(call check_layout,rename_top,floorplan,$<,)
 
-check-top-placed: $(TOP)/2_place.def $(TOP)/3_groute.guide $(VIEWS)/rename_tile.lef
-	$(call check_layout,rename_top,placed,$<,$(TOP)/3_groute.guide)
+check-top-placed: $(TOP)/2_place.def $(TOP)/4_groute.guide $(VIEWS)/rename_tile.lef
+	$(call check_layout,rename_top,placed,$<,$(TOP)/4_groute.guide)
+
+# Routed levels
+# One session a sign-off mode: constrained endpoints, SDC names, slack, and
+# in func also blocks, supplies, routed nets and the router's check.
+# Arguments: level, mode, SDC, more variables.
+define check_route
+	@env FLOW_DIR=$(FLOW) PNR_THREADS=$(PNR_THREADS) CHECK_LEVEL=$(1) SIGNOFF_MODE=$(2) CHECK_BUILD=$(BUILD)/$(1) \
+	  CHECK_PENDING=signoff/pending SDC=$(3) $(4) $(PNR) scripts/check_route.tcl \
+	  > $(BUILD)/$(1)/check_route_$(2).log 2>&1; \
+	status=$$?; grep -E '^check_route|^Error' $(BUILD)/$(1)/check_route_$(2).log; \
+	if grep -E '$(PNR_UNMATCHED)' $(BUILD)/$(1)/check_route_$(2).log; then \
+	  echo "check_route $(1) $(2): the SDC names something that is not there"; exit 1; fi; \
+	grep -q '^check_route $(1) $(2): all passed' $(BUILD)/$(1)/check_route_$(2).log || exit 1; exit $$status
+endef
+
+MODES := func shift capture
+.PHONY: check-route $(foreach mode,$(MODES),check-route-tile-$(mode) check-route-top-$(mode))
+check-route: $(foreach mode,$(MODES),check-route-tile-$(mode) check-route-top-$(mode))
+
+$(foreach mode,$(MODES),check-route-tile-$(mode)): check-route-tile-%: $(TILE)/6_final.odb
+	$(call check_route,rename_tile,$*,$(TILE_SDC),)
+
+$(foreach mode,$(MODES),check-route-top-$(mode)): check-route-top-%: $(TOP)/6_final.odb
+	$(call check_route,rename_top,$*,$(TOP_SDC),TILE_VIEWS=$(VIEWS))
+
+# Equivalence of the last netlist of each level with its RTL
+.PHONY: equivalence
+equivalence: $(TILE)/6_final.equiv $(TOP)/6_final.equiv
 
 FORCE:
 
@@ -162,6 +271,7 @@ $(IMAGES)/rename_top_place.png: $(TOP)/2_place.png
 	@mkdir -p $(@D)
 	convert $< -resize 900x -strip $@
 
-$(IMAGES)/rename_top_congestion.png: $(TOP)/3_groute_congestion.png
+$(IMAGES)/rename_top_congestion.png: $(TOP)/4_groute_congestion.png
 	@mkdir -p $(@D)
 	convert $< -resize 900x -strip $@
+include scripts/sim.mk

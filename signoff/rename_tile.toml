@@ -3,7 +3,8 @@ design = "designs/rename_tile.json"
 
 [files]
 synth = "build/synth/rename_tile.v"
-def = "build/rename_tile/2_place.def"
+def = "build/rename_tile/6_final.def"
+gds = "build/rename_tile/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,7 +22,7 @@ sdc = ["flow/constraints/rename_tile.sdc"]
 [[timing.port]]
 name = ["grp_*", "cpy_*", "ckpt_*", "free_count", "rst_n"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.450]
+input_ns = [0.040, 0.450]
 
 [[timing.port]]
 name = ["disp_*"]
@@ -41,8 +42,15 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.700]
-output_ns = [0.0, 0.700]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# The spine keeps its earliest arrival in shift, when the top's RN2
+# registers run on phase 0.
+[[timing.port]]
+name = ["grp_*", "cpy_*", "ckpt_*", "free_count", "rst_n"]
+modes = ["shift"]
+input_ns = [0.040, 2.5]
 
 [[timing.port]]
 name = ["*"]

@@ -3,7 +3,8 @@ design = "designs/rename_top.json"
 
 [files]
 synth = "build/synth/rename_top.v"
-def = "build/rename_top/2_place.def"
+def = "build/rename_top/6_final.def"
+gds = "build/rename_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,8 +30,8 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
 
 [[macro]]
 name = "rename_tile"

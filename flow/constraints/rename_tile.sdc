@@ -62,10 +62,14 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-proc budget {reference way latest ports} {
-  set_${way}_delay {*}$reference -max $latest $ports
-  set_${way}_delay {*}$reference -min 0 $ports
+proc budget {reference way latest ports {earliest 0} {options {}}} {
+  set_${way}_delay {*}$reference -max $latest {*}$options $ports
+  set_${way}_delay {*}$reference -min $earliest {*}$options $ports
 }
+
+# In the layout flow a port can carry a functional and a shift budget, so
+# the second one is added to the first.
+set second [expr {$mode eq "flow" ? "-add_delay" : ""}]
 
 set spine [get_ports {grp_* cpy_* ckpt_* free_count rst_n}]
 set dispatch [get_ports disp_*]
@@ -78,9 +82,13 @@ set ring_outputs [get_ports ring_out_*]
 # and the RN3 registers at the tile's south edge get the rest. Of the
 # 450 ps between a dispatch register and the top's pin the tile keeps
 # 200 ps, and the top's share and the 380 ps outside leave 720 ps.
+# The spine inputs change no sooner than 40 ps after the edge, which is the
+# clock-to-output of the top's RN2 register and its first spine buffer at
+# the fast corner. The top's own hold repair keeps to that, where one delay
+# cell serves all eight tiles, and the flat timing run checks it.
 if {$functional} {
   set core [at_mean_arrival clk]
-  budget $core input 450 $spine
+  budget $core input 450 $spine 40
   budget $core output 720 $dispatch
 }
 
@@ -120,19 +128,22 @@ if {$shifting} {
 
 # Scan ports in func and capture
 # The tester holds scan_in and ignores scan_out outside shift, but the scan
-# flops' unconditional setup arc still times them. The top gives its scan
-# ports 500 ps on clk and keeps 200 ps for the wires to the tile.
-if {$functional && $mode ne "flow"} {
-  budget $core input 700 [get_ports scan_in]
-  budget $core output 700 [get_ports scan_out]
+# flops' unconditional setup and hold arcs still time them. The top gives
+# its scan ports 300 ps on clk and keeps 200 ps for the wires to the tile.
+if {$functional} {
+  budget $core input 500 [get_ports scan_in] 0 $second
+  budget $core output 500 [get_ports scan_out] 0 $second
 }
 
 # Functional ports in shift
 # The scan enable masks functional data, but the flops' unconditional setup
-# arc still times it, so these ports take the scan budget too.
-if {$mode eq "shift"} {
-  budget $shift input 2500 [concat $spine $ring_inputs]
-  budget $shift output 2500 [concat $dispatch $ring_outputs]
+# and hold arcs still time it, so these ports take the scan budget too. The
+# spine is driven by the top's RN2 registers in shift as well, so it keeps
+# its 40 ps.
+if {$shifting} {
+  budget $shift input 2500 $spine 40 $second
+  budget $shift input 2500 $ring_inputs 0 $second
+  budget $shift output 2500 [concat $dispatch $ring_outputs] 0 $second
 }
 
 # Test controls in the layout flow

@@ -87,10 +87,14 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-proc budget {reference way latest ports} {
-  set_${way}_delay {*}$reference -max $latest $ports
-  set_${way}_delay {*}$reference -min 0 $ports
+proc budget {reference way latest ports {options {}}} {
+  set_${way}_delay {*}$reference -max $latest {*}$options $ports
+  set_${way}_delay {*}$reference -min 0 {*}$options $ports
 }
+
+# In the layout flow a port can carry a functional and a shift budget, so
+# the second one is added to the first.
+set second [expr {$mode eq "flow" ? "-add_delay" : ""}]
 
 set decode [get_ports {dec_valid dec_slot_valid dec_src1 dec_src2 dec_dst dec_cluster dec_branch}]
 set retire [get_ports {cmt_* restore_* release_*}]
@@ -169,21 +173,22 @@ if {$shifting} {
 
 # Scan ports in func and capture
 # The tester holds scan_in and ignores scan_out outside shift, but the scan
-# flops' unconditional setup arc still times them, so they take the commit
-# budget on clk.
-if {$functional && $mode ne "flow"} {
-  budget $core input 500 [get_ports scan_in]
-  budget $core output 500 [get_ports scan_out]
+# flops' unconditional setup and hold arcs still time them. The ports get
+# 300 ps, so that the tiles' scan ports keep 500 ps with 200 ps of wire
+# between.
+if {$functional} {
+  budget $core input 300 [get_ports scan_in] $second
+  budget $core output 300 [get_ports scan_out] $second
 }
 
 # Functional ports in shift
 # The scan enable masks functional data, but the flops' unconditional setup
 # arc still times it, so these ports take the scan budget on phase 0, which
 # clocks the top's own registers.
-if {$mode eq "shift"} {
+if {$shifting} {
   set shift [at_mean_arrival shift_clk_0]
-  budget $shift input 2000 $functional_inputs
-  budget $shift output 2000 $functional_outputs
+  budget $shift input 2000 $functional_inputs $second
+  budget $shift output 2000 $functional_outputs $second
 }
 
 # Test controls in the layout flow

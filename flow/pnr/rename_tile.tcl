@@ -16,3 +16,21 @@ set clock_layers M4-M6
 set place_regions {}
 set place_density 0.70
 set scan_chains 10
+
+# Clock trees
+# The tile's skew target is 60 ps; 40 leave 20 for the routed wires.
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_max_skew 40
+set cts_max_slew 45
+# Hold: a margin for the 4 to 6 ps that flat timing finds worse inside a
+# block, and a cap on the buffers under the 7% of cell area allowed
+set hold_margin 8
+set hold_buffer_percent 20
+
+# Global route
+set layer_adjustment 0.25
+set allow_congestion 0
+
+# ECO on the routed tile
+set eco_hold_margin 4

@@ -21,5 +21,22 @@ set place_regions {}
 set place_density 0.60
 set scan_chains 12
 
+# Clock trees
+# The block's skew target is 120 ps and a tile's 60; the top's own
+# registers and the tiles' clock pins are balanced to 40, leaving the rest
+# for the tiles' own trees and the routed wires.
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_max_skew 40
+set cts_max_slew 45
+set hold_margin 5
+set hold_buffer_percent 20
+
 # Global route
+# The spine's overflow against the derated capacity is listed as open, and
+# detailed routing takes the guides as they are.
 set layer_adjustment 0.25
+set allow_congestion 1
+
+# ECO on the routed top
+set eco_hold_margin 2

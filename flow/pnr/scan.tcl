@@ -289,3 +289,162 @@ proc remove_dead {inst} {
     }
   }
 }
+
+# Chain order after the clock tree
+# Flops that share a leaf of the tree shift to one another with almost no
+# skew, while a hop between leaves pays the on-chip variation of both
+# branches and needs hold buffers. Within each run of one domain (between
+# lockup latches) the flops are grouped by the net at their clock pin, the
+# groups keep the order of their mean position on the chain, and the flops
+# inside a group keep theirs. Members, lengths and domains of the chains
+# stay as they were.
+proc scan_pin_sinks {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {[dict exists $seen $current]} {
+      continue
+    }
+    dict set seen $current 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {($pin eq "SI" && [string match SDFH* $master]) ||
+          ($pin eq "D" && [string match scan_lockup_* [$inst getName]]) ||
+          ($pin eq "A" && [string match scan_out_buffer_* [$inst getName]])} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc scan_walk {chain} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  set members {}
+  while {1} {
+    set sinks [scan_pin_sinks $net]
+    if {[llength $sinks] != 1} {
+      error "scan: chain $chain has [llength $sinks] scan sinks after [llength $members] members"
+    }
+    set inst [[lindex $sinks 0] getInst]
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+      return [list $members [lindex $sinks 0]]
+    }
+    lappend members $inst
+    set net [[$inst findITerm [expr {[string match scan_lockup_* [$inst getName]] ? "Q" : "QN"}]] getNet]
+  }
+}
+
+proc scan_reorder {chains} {
+  set moved 0
+  set hops_before 0
+  set hops_after 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign [scan_walk $chain] members tail
+
+    # Runs between lockup latches, with the pin that each run feeds
+    set runs {}
+    set run {}
+    foreach inst $members {
+      if {[string match scan_lockup_* [$inst getName]]} {
+        lappend runs [list $run [$inst findITerm D]]
+        set run {}
+      } else {
+        lappend run $inst
+      }
+    }
+    lappend runs [list $run $tail]
+
+    foreach entry $runs {
+      lassign $entry run consumer
+      if {[llength $run] < 2} {
+        continue
+      }
+      set input [[[lindex $run 0] findITerm SI] getNet]
+      set groups {}
+      set index 0
+      foreach flop $run {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] [list $index $flop]
+        incr index
+      }
+      set ranked {}
+      dict for {leaf entries} $groups {
+        set mean [expr {[tcl::mathop::+ {*}[lmap item $entries {lindex $item 0}]] / double([llength $entries])}]
+        lappend ranked [list $mean [lmap item $entries {lindex $item 1}]]
+      }
+      set order {}
+      foreach group [lsort -real -index 0 $ranked] {
+        lappend order {*}[lindex $group 1]
+      }
+      if {$consumer eq $tail} {
+        set order [keep_sync_first_off_end $order]
+      }
+
+      set previous_leaf ""
+      foreach flop $run {
+        set leaf [[$flop findITerm CLK] getNet]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+          incr hops_before
+        }
+        set previous_leaf $leaf
+      }
+
+      # Stitch again in the new order
+      set net $input
+      set previous_leaf ""
+      foreach flop $order {
+        set si [$flop findITerm SI]
+        set old [$si getNet]
+        if {$old ne $net} {
+          $si disconnect
+          $si connect $net
+          incr moved
+          if {$old ne "NULL"} {
+            remove_dead_buffers $old
+          }
+        }
+        set leaf [[$flop findITerm CLK] getNet]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+          incr hops_after
+        }
+        set previous_leaf $leaf
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_qn"]
+          [$flop findITerm QN] connect $net
+        }
+      }
+      set old [$consumer getNet]
+      if {$old ne $net} {
+        $consumer disconnect
+        $consumer connect $net
+        if {$old ne "NULL"} {
+          remove_dead_buffers $old
+        }
+      }
+    }
+  }
+  puts "scan: $moved scan inputs reconnected, hops between clock leaves $hops_before before, $hops_after after"
+}
+
+# Buffers left driving nothing once a scan input moved
+proc remove_dead_buffers {net} {
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+    return
+  }
+  set driver [output_iterm $net]
+  if {$driver ne "" && [regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+    remove_dead [$driver getInst]
+  } elseif {$driver eq "" && [llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}

@@ -3,13 +3,15 @@
 # loaded every model takes the slow corner's clock-to-output.
 
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/stage.tcl
 
-read_cell_liberty
-read_db $::env(BUILD)/2_place.odb
-read_sdc $::env(VIEW_SDC)
-set_wire_values
+set ::env(SDC) $::env(VIEW_SDC)
+load_stage $::env(BUILD)/6_final.odb [list $corner] 1
 
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD)/views/rename_tile_$corner.spef
+read_spef $::env(BUILD)/views/rename_tile_$corner.spef
 
 file mkdir $::env(BUILD)/views
 if {$corner eq "SS"} {

@@ -1,0 +1,130 @@
+# Holds a routed level to what CI requires: constrained endpoints, SDC
+# names that match, legal blocks, connected supplies, routed nets, a clean
+# router check and slack that is met or listed as open. One session a mode.
+
+set failures 0
+
+proc result {item ok text} {
+  puts [format "check_route %-28s %s  %s" $item [expr {$ok ? "pass" : "FAIL"}] $text]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    error "cannot read $path"
+  }
+  return $path
+}
+
+set level $::env(CHECK_LEVEL)
+set mode $::env(SIGNOFF_MODE)
+set build $::env(CHECK_BUILD)
+set pending_file [need_file $::env(CHECK_PENDING)]
+
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/stage.tcl
+load_stage [need_file $build/6_final.odb] {SS FF} 1
+read_spef [need_file $build/6_final.spef]
+
+# Open rows of signoff/pending, by key
+set open_rows {}
+set pending [open $pending_file]
+while {[gets $pending line] >= 0} {
+  if {[regexp {^([^#\s]\S*)\s} $line -> key]} {
+    lappend open_rows $key
+  }
+}
+close $pending
+
+# Endpoints
+# check_setup returns 1 when it finds nothing, and lists what it finds.
+set clean [check_setup -unconstrained_endpoints]
+check_setup -verbose -unconstrained_endpoints > $build/check_route_$mode.unconstrained
+set listing [open $build/check_route_$mode.unconstrained]
+set found [string trim [read $listing]]
+close $listing
+if {$clean != 1 && $found eq ""} {
+  error "check_setup found gaps but listed none"
+}
+set count [expr {$found eq "" ? 0 : [llength [split $found \n]]}]
+result "$mode/unconstrained" [expr {$clean == 1}] "$count lines of unconstrained endpoints"
+
+# Slack at each corner
+foreach at {SS FF} {
+  set setup [worst_slack -max -corner $at]
+  set hold [worst_slack -min -corner $at]
+  foreach {kind slack} [list setup $setup hold $hold] {
+    set key "$level:slack"
+    set listed [expr {$key in $open_rows}]
+    set ok [expr {$slack >= 0 || $listed}]
+    set note [expr {$slack < 0 && $listed ? ", listed as $key" : ""}]
+    result "$mode/$kind/$at" $ok [format "worst slack %.1f ps%s" $slack $note]
+  }
+}
+
+# Checks of the layout itself, once
+if {$mode eq "func"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+
+  # Blocks
+  set bad_blocks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] &&
+                      [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+    lassign [$inst getOrigin] x y
+    set on_grid [expr {$x % $grid == 0 && $y % $grid == 0}]
+    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+    if {!$inside || !$on_grid || !$fixed || [$inst getOrient] ni {R0 MY}} {
+      lappend bad_blocks [$inst getName]
+    }
+  }
+  result blocks [expr {[llength $bad_blocks] == 0}] "illegal: [llength $bad_blocks] [lrange $bad_blocks 0 4]"
+
+  # Supplies
+  set floating 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr floating
+      }
+    }
+  }
+  result supplies [expr {$floating == 0}] "$floating supply pins on no net"
+
+  # Nets
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  result routed [expr {[llength $unrouted] == 0}] "[llength $unrouted] unrouted nets [lrange $unrouted 0 4]"
+
+  # Router check at the end of the route
+  set report [open [need_file $build/6_final_drc.rpt]]
+  set text [read $report]
+  close $report
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  if {$markers == 0 && [string trim $text] ne ""} {
+    error "cannot read the router report $build/6_final_drc.rpt"
+  }
+  result drc [expr {$markers == 0}] "$markers router violations"
+}
+
+if {$failures} {
+  puts "check_route $level $mode: $failures failed"
+  exit 1
+}
+puts "check_route $level $mode: all passed"
