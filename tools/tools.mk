@@ -66,10 +66,11 @@ $(SYNTH_DIR)/rename_top.v: designs/rename_top.json $(RTL_COMMON) $(RTL_TILE) $(R
 
 # Equivalence of netlist $(2) with the RTL of level $(1), checked in folder
 # $(3) with the clocks $(4); the modules in $(5) are black boxes in both.
-# Output ports in $(6) are taken off both sides, and the job holds the
-# inputs of $(7) (name: value) constant. The checker refuses paths through
-# a link and inputs in its own folder, so it runs in the real folder with
-# its inputs one below.
+# Output ports in $(6) are taken off both sides, the job holds the inputs
+# of $(7) (name: value) constant, and $(8) (name: value) is the reset,
+# held for four cycles, which passes the reset synchronizers. The checker
+# refuses paths through a link and inputs in its own folder, so it
+# runs in the real folder with its inputs one below.
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
@@ -92,6 +93,7 @@ $(if $(6),python3 scripts/drop_ports.py $(2) $(3)/in/net.v $(1) $(6),cp $(2) $(3
   echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(4),'$(clock)'))]"; \
   echo "control_rule: off"; \
   $(if $(7),echo "constants: {$(7)}";) \
+  $(if $(8),echo "reset: {$(8)}"; echo "reset_cycles: 4";) \
   echo "budget_wall_s: 3600"; \
   echo "threads: $(EQUIV_THREADS)"; \
   echo "report_json: 'report.json'"; } > $(3)/job.yaml
@@ -108,12 +110,13 @@ $(SYNTH_DIR)/rename_top.equiv: $(SYNTH_DIR)/rename_top.v
 	$(call prove_equal,rename_top,$<,$(SYNTH_DIR)/rename_top.equiv.d,clk ring_clk test_clk,rename_tile)
 
 # Routed netlists: the chains drive the scan outputs, which the RTL ties
-# low, and shift is held off.
+# low, and shift is held off. The repairs rebuild logic between registers,
+# so registers are matched from the reset.
 build/rename_tile/6_final.equiv: build/rename_tile/6_final.v
-	$(call prove_equal,rename_tile,$<,build/rename_tile/equiv.d,clk ring_clk shift_clk,,scan_out,scan_en: 0)
+	$(call prove_equal,rename_tile,$<,build/rename_tile/equiv.d,clk ring_clk shift_clk,,scan_out,scan_en: 0,rst_n: 0$(comma) ring_rst_n: 0)
 
 build/rename_top/6_final.equiv: build/rename_top/6_final.v
-	$(call prove_equal,rename_top,$<,build/rename_top/equiv.d,clk ring_clk test_clk,rename_tile,scan_out,scan_en: 0)
+	$(call prove_equal,rename_top,$<,build/rename_top/equiv.d,clk ring_clk test_clk,rename_tile,scan_out,scan_en: 0,rst_n: 0$(comma) ring_rst_n: 0)
 
 # Every tool that the flow calls must be on the path
 .PHONY: tool-check
