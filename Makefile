@@ -213,8 +213,23 @@ define check_layout
 	status=$$?; sed -n '/^check_layout/,$$p' $(BUILD)/$(1)/check_$(2).log; exit $$status
 endef
 
-.PHONY: check-tile-floorplan check-tile-placed check-top-floorplan check-top-placed
-check-layout: check-tile-floorplan check-tile-placed check-top-floorplan check-top-placed
+.PHONY: check-tile-floorplan check-tile-placed check-top-floorplan check-top-placed check-pin-order pin-order
+check-layout: check-tile-floorplan check-tile-placed check-top-floorplan check-top-placed check-pin-order
+
+# South edges
+# The tile's south edge is the spine's bit order and the top's the dispatch
+# block's pin order, both frozen in flow/pins. pin-order writes the lists
+# from the layouts again, for a change that has a reason.
+PIN_LISTS := flow/pins/rename_tile_south.txt flow/pins/rename_top_south.txt
+
+check-pin-order: $(TILE)/6_final.def $(TOP)/6_final.def
+	$(PYTHON) scripts/pin_order.py $(TILE)/6_final.def south --check flow/pins/rename_tile_south.txt
+	$(PYTHON) scripts/pin_order.py $(TOP)/6_final.def south --check flow/pins/rename_top_south.txt
+
+pin-order: $(TILE)/6_final.def $(TOP)/6_final.def
+	@mkdir -p flow/pins
+	$(PYTHON) scripts/pin_order.py $(TILE)/6_final.def south --write flow/pins/rename_tile_south.txt
+	$(PYTHON) scripts/pin_order.py $(TOP)/6_final.def south --write flow/pins/rename_top_south.txt
 
 check-tile-floorplan: $(TILE)/1_floorplan.def
 	$(call check_layout,rename_tile,floorplan,$<,)

@@ -42,8 +42,8 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
 
 # The spine keeps its earliest arrival in shift, when the top's RN2
 # registers run on phase 0.

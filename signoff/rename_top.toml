@@ -30,8 +30,8 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[macro]]
 name = "rename_tile"

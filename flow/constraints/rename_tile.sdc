@@ -129,10 +129,10 @@ if {$shifting} {
 # Scan ports in func and capture
 # The tester holds scan_in and ignores scan_out outside shift, but the scan
 # flops' unconditional setup and hold arcs still time them. The top gives
-# its scan ports 300 ps on clk and keeps 200 ps for the wires to the tile.
+# its scan ports 100 ps on clk and keeps 200 ps for the wires to the tile.
 if {$functional} {
-  budget $core input 500 [get_ports scan_in] 0 $second
-  budget $core output 500 [get_ports scan_out] 0 $second
+  budget $core input 300 [get_ports scan_in] 0 $second
+  budget $core output 300 [get_ports scan_out] 0 $second
 }
 
 # Functional ports in shift

@@ -174,11 +174,11 @@ if {$shifting} {
 # Scan ports in func and capture
 # The tester holds scan_in and ignores scan_out outside shift, but the scan
 # flops' unconditional setup and hold arcs still time them. The ports get
-# 300 ps, so that the tiles' scan ports keep 500 ps with 200 ps of wire
+# 100 ps, so that the tiles' scan ports keep 300 ps with 200 ps of wire
 # between.
 if {$functional} {
-  budget $core input 300 [get_ports scan_in] $second
-  budget $core output 300 [get_ports scan_out] $second
+  budget $core input 100 [get_ports scan_in] $second
+  budget $core output 100 [get_ports scan_out] $second
 }
 
 # Functional ports in shift

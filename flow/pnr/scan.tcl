@@ -298,6 +298,10 @@ proc remove_dead {inst} {
 # groups keep the order of their mean position on the chain, and the flops
 # inside a group keep theirs. Members, lengths and domains of the chains
 # stay as they were.
+
+# Scan pins that a net reaches through buffers and inverters: scan inputs
+# of flops, lockup latches, and the scan output port or its buffer, each as
+# {kind object}
 proc scan_pin_sinks {net} {
   set found {}
   set nets [list $net]
@@ -308,6 +312,11 @@ proc scan_pin_sinks {net} {
       continue
     }
     dict set seen $current 1
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm]
+      }
+    }
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -315,10 +324,12 @@ proc scan_pin_sinks {net} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       set master [[$inst getMaster] getName]
-      if {($pin eq "SI" && [string match SDFH* $master]) ||
-          ($pin eq "D" && [string match scan_lockup_* [$inst getName]]) ||
-          ($pin eq "A" && [string match scan_out_buffer_* [$inst getName]])} {
-        lappend found $iterm
+      if {$pin eq "SI" && [string match SDFH* $master]} {
+        lappend found [list flop $iterm]
+      } elseif {$pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
+        lappend found [list latch $iterm]
+      } elseif {$pin eq "A" && [string match scan_out_buffer_* [$inst getName]]} {
+        lappend found [list port $iterm]
       } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
@@ -327,6 +338,8 @@ proc scan_pin_sinks {net} {
   return $found
 }
 
+# Members of a chain from its scan input, and the pin that its last member
+# drives
 proc scan_walk {chain} {
   set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
   set members {}
@@ -335,12 +348,13 @@ proc scan_walk {chain} {
     if {[llength $sinks] != 1} {
       error "scan: chain $chain has [llength $sinks] scan sinks after [llength $members] members"
     }
-    set inst [[lindex $sinks 0] getInst]
-    if {[string match scan_out_buffer_* [$inst getName]]} {
-      return [list $members [lindex $sinks 0]]
+    lassign [lindex $sinks 0] kind term
+    if {$kind eq "port"} {
+      return [list $members $term]
     }
+    set inst [$term getInst]
     lappend members $inst
-    set net [[$inst findITerm [expr {[string match scan_lockup_* [$inst getName]] ? "Q" : "QN"}]] getNet]
+    set net [[$inst findITerm [expr {$kind eq "latch" ? "Q" : "QN"}]] getNet]
   }
 }
 
