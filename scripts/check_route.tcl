@@ -39,17 +39,42 @@ while {[gets $pending line] >= 0} {
 close $pending
 
 # Endpoints
-# check_setup returns 1 when it finds nothing, and lists what it finds.
-set clean [check_setup -unconstrained_endpoints]
+# check_setup lists every endpoint without a clocked check. Of those, an
+# endpoint still counts as constrained when a path to it has a bound (a
+# maximum delay on a static port, or a check of a block's model on another
+# of its clocks), and the data pins of a register whose clock this mode holds
+# constant are no endpoints of the mode.
 check_setup -verbose -unconstrained_endpoints > $build/check_route_$mode.unconstrained
 set listing [open $build/check_route_$mode.unconstrained]
-set found [string trim [read $listing]]
+set lines [split [string trim [read $listing]] \n]
 close $listing
-if {$clean != 1 && $found eq ""} {
-  error "check_setup found gaps but listed none"
+set open_ends {}
+set idle 0
+foreach line $lines {
+  set name [string trim $line]
+  if {$name eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name] ||
+      [regexp {^\[(INFO|WARNING) [A-Z]+-\d+\] } $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $pin]]/CLK"]
+    if {$clock_pin ne "" && [llength [get_property $clock_pin clocks]] == 0} {
+      incr idle
+      continue
+    }
+  } else {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "cannot read the unconstrained endpoint '$name'"
+  }
+  if {[llength [find_timing_paths -to $pin -path_delay max]] == 0} {
+    lappend open_ends $name
+  }
 }
-set count [expr {$found eq "" ? 0 : [llength [split $found \n]]}]
-result "$mode/unconstrained" [expr {$clean == 1}] "$count lines of unconstrained endpoints"
+result "$mode/unconstrained" [expr {[llength $open_ends] == 0}] \
+  "[llength $open_ends] unconstrained endpoints [lrange $open_ends 0 4] ($idle on clocks held in this mode)"
 
 # Slack at each corner
 foreach at {SS FF} {

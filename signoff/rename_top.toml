@@ -21,17 +21,10 @@ sdc = ["flow/constraints/rename_top.sdc"]
 # In shift the scan enable masks functional data, which the flops' default
 # setup arc still times against phase 0.
 [[timing.port]]
-name = ["dec_*", "cmt_*", "restore_*", "release_*", "ring_*", "disp_*"]
+name = ["dec_*", "cmt_*", "restore_*", "release_*", "ring_*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-
-# Outside shift the tester holds scan_in and ignores scan_out.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func", "capture"]
-input_ns = [0.0, 0.100]
-output_ns = [0.0, 0.100]
 
 [[macro]]
 name = "rename_tile"
@@ -65,6 +58,19 @@ reason = "held from the request until the acknowledge falls, and read in the cor
 scheme = "qualified"
 from = ["u_ring_node.held_read_data", "u_ring_node.held_exists", "u_ring_node.held_refused"]
 reason = "held in the core domain until the next request, and loaded by the ring domain only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["disp_*"]
+modes = ["shift"]
+reason = "the tester ignores the dispatch outputs in shift, which tiles on all four phases drive"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "capture"]
+reason = "the tester holds scan_in outside shift"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -172,13 +172,18 @@ if {$shifting} {
 }
 
 # Scan ports in func and capture
-# The tester holds scan_in and ignores scan_out outside shift, but the scan
-# flops' unconditional setup and hold arcs still time them. The ports get
-# 100 ps, so that the tiles' scan ports keep 300 ps with 200 ps of wire
-# between.
-if {$functional} {
-  budget $core input 100 [get_ports scan_in] $second
-  budget $core output 100 [get_ports scan_out] $second
+# The tester holds scan_in and ignores scan_out outside shift, so outside
+# shift they are static ports, bounded by the 2 ns of their shift budget
+# and with no hold check. A clock budget here would fight the shift budget: the chains of
+# phases 1 to 3 start in the tiles, whose registers the tree reaches about
+# 0.8 ns after the ideal edge that those phases' budgets count from, so
+# their scan inputs carry that much delay. The layout flow times them in
+# shift alone, where the bound would count the shift budget against it.
+if {$mode in {func capture}} {
+  set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in]
+  set_max_delay 2000 -ignore_clock_latency -to [get_ports scan_out]
+  set_false_path -hold -from [get_ports scan_in]
+  set_false_path -hold -to [get_ports scan_out]
 }
 
 # Functional ports in shift
@@ -188,7 +193,17 @@ if {$functional} {
 if {$shifting} {
   set shift [at_mean_arrival shift_clk_0]
   budget $shift input 2000 $functional_inputs $second
-  budget $shift output 2000 $functional_outputs $second
+  budget $shift output 2000 [concat [get_ports dec_ready] $ring_outputs] $second
+}
+
+# Dispatch outputs in shift
+# Cluster k's dispatch outputs come from tile k, which shifts on phase
+# k mod 4, and through the top's restore gate from phase 0, while the tester
+# ignores them in shift. They are bounded by one shift period and have no
+# hold check.
+if {$mode eq "shift"} {
+  set_max_delay 5000 -ignore_clock_latency -to [get_ports disp_*]
+  set_false_path -hold -to [get_ports disp_*]
 }
 
 # Test controls in the layout flow

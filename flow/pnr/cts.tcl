@@ -22,6 +22,13 @@ set_propagated_clock [all_clocks]
 
 scan_reorder $scan_chains
 
+# The tree builder balances registers against the trees behind their
+# clock's dividers, so it delays the divider's own flops by up to the whole
+# shift tree. They are clocked together from the root instead.
+if {[info exists divider_registers]} {
+  clock_from_root test_clk $divider_registers
+}
+
 # The port budgets are read again, now against the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

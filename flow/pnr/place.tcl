@@ -45,6 +45,10 @@ global_placement -timing_driven -density $place_density
 
 scan_stitch $scan_chains
 
+# Every port that switches meets a buffer first, so that the level's own
+# cells drive its outputs and load its inputs alone.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

@@ -30,6 +30,7 @@ set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_max_skew 40
 set cts_max_slew 45
 set hold_margin 5
+set divider_registers {u_shift_divider.*}
 set hold_buffer_percent 20
 
 # Global route

@@ -87,3 +87,50 @@ proc report_latency_spread {} {
     }
   }
 }
+
+# Moves the clock pins of the registers that match a pattern onto the net
+# behind the first buffer of a clock port's tree, and removes the buffers
+# that then drive nothing.
+proc clock_from_root {port pattern} {
+  set block [ord::get_db_block]
+  set root ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set root [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {$root eq ""} {
+    error "clock_from_root: no buffer on $port"
+  }
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+  set moved 0
+  set old_nets {}
+  foreach inst $registers {
+    set clock [$inst findITerm CLK]
+    set old [$clock getNet]
+    if {$old eq $root} {
+      continue
+    }
+    $clock disconnect
+    $clock connect $root
+    incr moved
+    if {$old ne "NULL" && [$old getName] ni $old_nets} {
+      lappend old_nets [$old getName]
+    }
+  }
+  foreach name $old_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      remove_dead_buffers $net
+    }
+  }
+  if {$moved == 0} {
+    error "clock_from_root: no register of $pattern moved"
+  }
+  puts "clock_from_root: $moved registers of $pattern on [$root getName]"
+}
