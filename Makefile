@@ -178,6 +178,49 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds $(VIEWS)/rename_tile.lef $(FLOW)/gds.py
 	$(call stream_gds,$<,$@,rename_top,$(TILE)/6_final.gds,$(VIEWS)/rename_tile.lef)
 
+# Top views and hand-off
+TOP_VIEWS := $(TOP)/views
+
+$(TOP_VIEWS)/view.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(TOP_VIEWS)/views.sha: FORCE $(TOP)/6_final.odb $(TOP_VIEWS)/view.sdc $(VIEWS)/rename_tile_SS.lib \
+    $(VIEWS)/rename_tile_FF.lib $(VIEWS)/rename_tile_TT.lib $(FLOW)/kit.tcl $(FLOW)/stage.tcl $(FLOW)/top_views.tcl
+	$(late_stamp)
+
+$(TOP_VIEWS)/rename_top.lef $(TOP_VIEWS)/rename_top_SS.lib &: $(TOP_VIEWS)/views.sha
+	$(call run_pnr,top_views.tcl,$(TOP_VIEWS)/SS.log,CORNER=SS VIEW_SDC=$(TOP_VIEWS)/view.sdc TILE_VIEWS=$(VIEWS) BUILD=$(TOP),late)
+
+$(TOP_VIEWS)/rename_top_%.lib: $(TOP_VIEWS)/views.sha
+	$(call run_pnr,top_views.tcl,$(TOP_VIEWS)/$*.log,CORNER=$* VIEW_SDC=$(TOP_VIEWS)/view.sdc TILE_VIEWS=$(VIEWS) BUILD=$(TOP),late)
+
+# Views for chip integration of both levels in build/handoff: GDS, LEF,
+# Liberty for each corner, netlist, SPEF of the extraction and constraints.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(TILE)/6_final.gds $(TOP)/6_final.gds views \
+    $(TOP_VIEWS)/rename_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/rename_top_$(corner).lib)
+	@mkdir -p $(HANDOFF)
+	cp $(TILE)/6_final.gds $(HANDOFF)/rename_tile.gds
+	cp $(TOP)/6_final.gds $(HANDOFF)/rename_top.gds
+	cp $(VIEWS)/rename_tile.lef $(TOP_VIEWS)/rename_top.lef $(HANDOFF)/
+	cp $(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(corner).lib $(TOP_VIEWS)/rename_top_$(corner).lib) $(HANDOFF)/
+	cp $(TILE)/6_final.v $(HANDOFF)/rename_tile.v
+	cp $(TOP)/6_final.v $(HANDOFF)/rename_top.v
+	cp $(TILE)/6_final.spef $(HANDOFF)/rename_tile.spef
+	cp $(TOP)/6_final.spef $(HANDOFF)/rename_top.spef
+	cp $(TILE_SDC) $(TOP_SDC) $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# Sign-off: every level rebuilt as needed, the sign-off command on the tile
+# and then the top, and the project's own checks and simulations
+.PHONY: signoff
+signoff: layout handoff
+	signoff run signoff/rename_tile.toml -j 6 --out $(BUILD)/signoff/rename_tile
+	signoff run signoff/rename_top.toml -j 6 --out $(BUILD)/signoff/rename_top
+	$(MAKE) own-checks gatesim
+
 # GDS
 # The cells' drawn layouts replace their abstracts. Arguments: DEF, GDS,
 # top cell, GDS of blocks.
@@ -290,3 +333,4 @@ $(IMAGES)/rename_top_congestion.png: $(TOP)/4_groute_congestion.png
 	@mkdir -p $(@D)
 	convert $< -resize 900x -strip $@
 include scripts/sim.mk
+include scripts/own.mk
