@@ -42,14 +42,16 @@ close $pending
 # check_setup lists every endpoint without a clocked check. Of those, an
 # endpoint still counts as constrained when a path to it has a bound (a
 # maximum delay on a static port, or a check of a block's model on another
-# of its clocks), and the data pins of a register whose clock this mode holds
-# constant are no endpoints of the mode.
+# of its clocks). The data pins of a register whose clock this mode holds
+# constant, and output ports that forward a clock, are no data endpoints of
+# the mode.
 check_setup -verbose -unconstrained_endpoints > $build/check_route_$mode.unconstrained
 set listing [open $build/check_route_$mode.unconstrained]
 set lines [split [string trim [read $listing]] \n]
 close $listing
 set open_ends {}
 set idle 0
+set forwarded 0
 foreach line $lines {
   set name [string trim $line]
   if {$name eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name] ||
@@ -65,6 +67,10 @@ foreach line $lines {
     }
   } else {
     set pin [get_ports -quiet $name]
+    if {$pin ne "" && [llength [get_property $pin clocks]] > 0} {
+      incr forwarded
+      continue
+    }
   }
   if {$pin eq ""} {
     error "cannot read the unconstrained endpoint '$name'"
@@ -74,7 +80,7 @@ foreach line $lines {
   }
 }
 result "$mode/unconstrained" [expr {[llength $open_ends] == 0}] \
-  "[llength $open_ends] unconstrained endpoints [lrange $open_ends 0 4] ($idle on clocks held in this mode)"
+  "[llength $open_ends] unconstrained endpoints [lrange $open_ends 0 4] ($idle on clocks held in this mode, $forwarded forwarded clocks)"
 
 # Slack at each corner
 foreach at {SS FF} {
