@@ -32,14 +32,14 @@ CORNERS := SS FF TT
 .PHONY: all layout tile top views pictures images check-layout ci FORCE
 all: layout
 layout: tile top
-tile: $(TILE)/6_final.gds views $(TILE)/2_place.png
-top: $(TOP)/6_final.gds $(TOP)/2_place.png $(TOP)/4_groute_congestion.png
+tile: $(TILE)/6_final.gds views $(TILE)/2_place.png $(TILE)/6_final.png
+top: $(TOP)/6_final.gds $(TOP)/2_place.png $(TOP)/6_final.png $(TOP)/4_groute_congestion.png
 views: $(VIEWS)/rename_tile.lef $(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(corner).lib)
 # Checks of every landing (the README's test command)
 ci:
 	scripts/ci.sh
 
-pictures: $(TILE)/2_place.png $(TOP)/2_place.png $(TOP)/4_groute_congestion.png
+pictures: $(TILE)/2_place.png $(TOP)/2_place.png $(TILE)/6_final.png $(TOP)/6_final.png $(TOP)/4_groute_congestion.png
 
 # Stage stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
@@ -244,6 +244,14 @@ $(TOP)/2_place.png: $(TOP)/2_place.def $(VIEWS)/rename_tile.lef $(FLOW)/picture.
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=4000 TILE_LEF=$(VIEWS)/rename_tile.lef \
 	  $(OPENROAD) -no_splash -exit $(FLOW)/picture.tcl > $(TOP)/picture.log 2>&1
 
+$(TILE)/6_final.png: $(TILE)/6_final.def $(FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
+	  $(OPENROAD) -no_splash -exit $(FLOW)/picture.tcl > $(TILE)/picture_final.log 2>&1
+
+$(TOP)/6_final.png: $(TOP)/6_final.def $(VIEWS)/rename_tile.lef $(FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=4000 TILE_LEF=$(VIEWS)/rename_tile.lef \
+	  $(OPENROAD) -no_splash -exit $(FLOW)/picture.tcl > $(TOP)/picture_final.log 2>&1
+
 $(TOP)/4_groute_congestion.png: $(TOP)/4_groute_congestion.map $(FLOW)/congestion_map.py
 	$(PYTHON) $(FLOW)/congestion_map.py $< $@
 
@@ -319,13 +327,22 @@ FORCE:
 # Pictures for the documents, scaled down from the stage pictures and
 # committed under doc/images
 IMAGES := doc/images
-images: $(IMAGES)/rename_tile_place.png $(IMAGES)/rename_top_place.png $(IMAGES)/rename_top_congestion.png
+images: $(IMAGES)/rename_tile_place.png $(IMAGES)/rename_top_place.png $(IMAGES)/rename_top_congestion.png \
+    $(IMAGES)/rename_tile_routed.png $(IMAGES)/rename_top_routed.png
 
 $(IMAGES)/rename_tile_place.png: $(TILE)/2_place.png
 	@mkdir -p $(@D)
 	convert $< -resize 300x -strip $@
 
 $(IMAGES)/rename_top_place.png: $(TOP)/2_place.png
+	@mkdir -p $(@D)
+	convert $< -resize 900x -strip $@
+
+$(IMAGES)/rename_tile_routed.png: $(TILE)/6_final.png
+	@mkdir -p $(@D)
+	convert $< -resize 300x -strip $@
+
+$(IMAGES)/rename_top_routed.png: $(TOP)/6_final.png
 	@mkdir -p $(@D)
 	convert $< -resize 900x -strip $@
 
