@@ -109,14 +109,46 @@ $(SYNTH_DIR)/rename_tile.equiv: $(SYNTH_DIR)/rename_tile.v
 $(SYNTH_DIR)/rename_top.equiv: $(SYNTH_DIR)/rename_top.v
 	$(call prove_equal,rename_top,$<,$(SYNTH_DIR)/rename_top.equiv.d,clk ring_clk test_clk,rename_tile)
 
-# Routed netlists: the chains drive the scan outputs, which the RTL ties
-# low, and shift is held off. The repairs rebuild logic between registers,
-# so registers are matched from the reset.
-build/rename_tile/6_final.equiv: build/rename_tile/6_final.v
-	$(call prove_equal,rename_tile,$<,build/rename_tile/equiv.d,clk ring_clk shift_clk,,scan_out,scan_en: 0,rst_n: 0$(comma) ring_rst_n: 0)
+# Routed netlists
+# A routed netlist is proved equal to the synthesized one, which is proved
+# equal to the RTL above, because the repairs rebuild logic between the
+# registers and copy some of them: against the RTL directly the top's search
+# found no relation between the registers in 2,331 s, while against the
+# synthesized netlist, whose registers keep their names, it took seconds.
+# The chains drive the scan outputs, which the synthesized netlist ties low,
+# so those come off both sides, shift is held off, and registers are matched
+# from a reset of four cycles. Arguments: level, netlist, folder, clocks,
+# black boxes.
+define prove_routed
+@rm -rf $(3) && mkdir -p $(3)/in
+python3 scripts/drop_ports.py $(SYNTH_DIR)/$(1).v $(3)/in/gold.v $(1) scan_out
+python3 scripts/drop_ports.py $(2) $(3)/in/net.v $(1) scan_out
+$(if $(5),cp $(SYNTH_DIR)/$(1).equiv.d/in/ref.v.boxes $(3)/in/boxes)
+{ echo "input_paths:"; \
+  echo "  - $(if $(5),['in/gold.v'$(comma) 'in/boxes'],'in/gold.v')"; \
+  echo "  - $(if $(5),['in/net.v'$(comma) 'in/boxes'],'in/net.v')"; \
+  echo "verilog_design1_top: '$(1)'"; \
+  echo "verilog_design2_top: '$(1)'"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: dont_care"; \
+  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(4),'$(clock)'))]"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
+  echo "reset_cycles: 4"; \
+  echo "budget_wall_s: 3600"; \
+  echo "threads: $(EQUIV_THREADS)"; \
+  echo "report_json: 'report.json'"; } > $(3)/job.yaml
+cd $$(realpath $(3)) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -n 5 run.log; exit 1; }
+grep -o 'Verdict: .*' $(3)/run.log | tee $@
+endef
 
-build/rename_top/6_final.equiv: build/rename_top/6_final.v
-	$(call prove_equal,rename_top,$<,build/rename_top/equiv.d,clk ring_clk test_clk,rename_tile,scan_out,scan_en: 0,rst_n: 0$(comma) ring_rst_n: 0)
+build/rename_tile/6_final.equiv: build/rename_tile/6_final.v $(SYNTH_DIR)/rename_tile.equiv
+	$(call prove_routed,rename_tile,$<,build/rename_tile/equiv.d,clk ring_clk shift_clk,)
+
+build/rename_top/6_final.equiv: build/rename_top/6_final.v $(SYNTH_DIR)/rename_top.equiv
+	$(call prove_routed,rename_top,$<,build/rename_top/equiv.d,clk ring_clk test_clk,rename_tile)
 
 # Every tool that the flow calls must be on the path
 .PHONY: tool-check
