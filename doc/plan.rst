@@ -469,6 +469,51 @@ again through the clock muxes and every chain end to end.
 The clock trees meet 60 ps of skew inside a tile and 120 ps over the block, in
 each mode and in each shift phase.
 
+Once the tree is built, the flops of each run of a chain (between lockup
+latches) are put in order again by the clock leaf that drives them, keeping
+the order of the leaves along the chain. A shift from one flop to the next
+on the same leaf has almost no skew, while a hop between leaves pays the
+on-chip variation of both branches and needs a hold buffer at the fast
+corner. In the tile this cut the hops between leaves from 3,447 to 509.
+Together with the kit's hold buffers (see Clock trees), it cut the hold
+buffers at the tree from 4.4% to 0.7% of cell area in the tile, and from
+7.5% to 1.1% in the top (``runs/layout.rst``).
+
+Clock trees
+~~~~~~~~~~~
+
+Each partition builds one tree behind each of its clock muxes, of RVT
+buffers (BUFx4, BUFx8, BUFx12f), with a skew aim of 40 ps that leaves 20 ps
+for routing, and a slew aim of 45 ps at the slow corner, which keeps
+register clock pins under 60 ps at the typical corner. ``clk`` and the
+phase of a partition share the tree behind the core mux, so the skew of
+each shift phase is that of ``clk`` inside a tile. The top balances its own
+registers against the tiles' registers, counting each tile's clock pin with
+the latency of the tile's own tree as its timing view gives it. The top's
+registers therefore sit about 550 ps behind ``clk`` at the slow corner, of
+which about 300 ps are the tile's own tree.
+
+Hold is repaired at the fast and slow corners together, in functional and
+shift paths alike, with a margin of 8 ps in the tile (for the 4 to 6 ps that
+flat timing finds worse inside a block) and 5 ps in the top. The kit's hold
+buffers (``HB*xp67``), which the platform bars with its other small cells,
+are allowed for this repair alone.
+
+The spine inputs of a tile change no sooner than 40 ps after the edge, the
+clock to output of the top's RN2 register and its first spine buffer at the
+fast corner, and the tile's constraints say so. Their hold delay is then
+paid once in the top, where one cell serves all eight tiles, and the flat
+timing run checks the sum.
+
+The scan ports have no timing meaning outside shift, because the tester
+holds ``scan_in`` and ignores ``scan_out``. The top bounds them by one
+period with no hold check in func and capture. A clock budget there would
+fight the shift budget of the chains of phases 1 to 3, which start inside
+the tiles, about 0.8 ns after the ideal phase edge that those budgets count
+from, because the top has no register of its own on those phases. Their
+scan inputs carry that much delay. The tile keeps a functional budget of
+300 ps on its scan ports, 200 ps less than the top's period bound leaves.
+
 
 Floorplan
 ---------
@@ -615,7 +660,10 @@ pins) lie under tile ``k``, 0.336 um apart on M5, in the order of the tile's
 dispatch pins above them. The decode, restore, release, ring, clock, reset,
 test and scan ports (391 pins) lie between the groups of clusters 3 and 4,
 and those three groups share a step of 0.179 um. Both orders are written in
-``flow/pnr/pin_order.tcl`` and are frozen with the RTL.
+``flow/pnr/pin_order.tcl``. They are frozen with the RTL in
+``flow/pins/rename_tile_south.txt`` and ``flow/pins/rename_top_south.txt``,
+written from the routed layouts by ``make pin-order``, and ``make
+check-pin-order`` (part of ``make check-layout``) fails on any change.
 
 
 Power
@@ -728,6 +776,15 @@ count closer to 340,000. Note that with the tap and end-cap cells counted the
 block holds about 347,600 cells, and 15 would come nearest.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 956ba54, after the first pass of both levels to
+GDS and sign-off, together with the pin order of both south edges in
+``flow/pins``. An RTL change after freeze needs a reason from a report, a
+review or a failing test, and is recorded in ``runs/`` with that reason.
+
+
 Open items
 ----------
 
@@ -737,15 +794,15 @@ Open items
   write port would cost another select per stored bit in every tile and the
   top, which the size plan spends on checkpoint depth instead.
 * The 70 um spine still overflows against the capacity that the global
-  router keeps for detailed routing, by 507 tracks on M4 and 316 on M6 in
-  run place-4 (see Spine height). It is open until the top routes (review
-  item R10).
-* Both levels meet setup at placement with ideal clocks, but the top's
-  global route estimates -81 ps on spine paths into the tiles (run place-4,
-  ``runs/placement.rst``).
-* No clock tree, detailed route or full sign-off run exists yet, so skew,
-  hold, static drop and power are unmeasured, and the power figures remain
-  estimates.
-* ``CHECKPOINTS`` = 16 holds only while tap and end-cap cells stay out of
-  the placed count (see Size).
-* The scan shift simulation is not built yet.
+  router keeps for detailed routing, by 118 tracks on M4 and 39 on M6 in run
+  route-8 (see Spine height), although the router then routes it with no
+  violation (review item R10).
+* The scan ports are timed against the mean register arrival of their phase
+  at the top (phase 0) or its ideal edge (phases 1 to 3, which have no
+  register in the top), not yet against the forwarded ``scan_clk`` pins
+  (review item R18).
+* The routed block holds 366,717 cells (run route-8: 36,523 a tile and
+  74,533 in the top, taps and fillers left out), 8% over the 340,000 of the
+  requirements, with ``CHECKPOINTS`` = 16 at the top of its range (see Size).
+  Clock trees, hold buffers and port buffers added the difference.
+* The top's static drop in shift is over its limit (``runs/own_checks.rst``).

@@ -275,6 +275,42 @@ is not the cause. The grid above M6 needs more metal, or the shift power must
 fall, before the top can meet its share. The tile meets its 0.6% with 0.517%,
 which leaves little room.
 
+Run own-3
+---------
+
+Run own-3 took the final databases of run route-8 (commit 956ba54), with
+that commit's constraints, through ``make own-checks`` in the working tree.
+The top's constraints now bound its dispatch outputs in shift with no hold
+check, and the divider's six flops hang on the first buffer of the
+``test_clk`` tree. Every item but the top's drop in shift passes.
+
+==============================  =================================  ===========
+item                            own-3                              limit
+==============================  =================================  ===========
+parasitics, every session       pass                               0 drivers
+setup func and capture, SS/FF   +7.0 / +225.9 ps                   0
+setup shift, SS / FF            +91.5 / +662.5 ps                  0
+hold func and capture, SS/FF    +19.8 / +5.4 ps                    0
+hold shift, SS / FF             +19.8 / +5.4 ps                    0
+skew tile alone, ``clk``        20.8 / 18.1 ps                     60 ps
+skew tile alone, ``shift_clk``  20.8 / 19.4 ps                     60 ps
+skew block, ``clk``             63.7 / 38.4 ps                     120 ps
+skew block, ``ring_clk``        16.4 / 13.3 ps                     120 ps
+skew block, shift phases        26.0 to 67.1 ps (SS)               120 ps
+skew block, ``test_clk``        0.4 / 0.4 ps                       120 ps
+floorplan utilization           62.07%                             62% +- 1
+outline / core ratio            1.773 / 1.799                      1.8, 2%
+routed utilization              74.08% (74.59% with taps)          none
+SLVT, tile / top                3.02 / 18.43%                      25%
+hold buffers, tile / top        0.75 / 2.98%                       under 7%
+IR shift, tile                  0.495% (VDD) at 14.10 mW           0.6%
+IR shift, top VDD               **6.553%** at 144.24 mW            1.8%
+IR shift, top VSS               **10.021%** (70.15 mV)             1.8%
+==============================  =================================  ===========
+
+Skew pairs are SS / FF; the miss is in bold and is listed in
+``signoff/pending`` as ``top-shift-ir-drop``.
+
 Failures on bad inputs
 ----------------------
 

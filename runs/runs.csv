@@ -22,3 +22,13 @@ place-4,2026-12-21,ad5da21,rename_top,groute,-81,-589,,1178 tracks (M4 507 / M6 
 place-5,2026-12-21,1791026,rename_tile,place,0,0,,,,,,supplies of added cells connected; grid check passes
 place-5,2026-12-21,1791026,rename_top,place,0,0,,,,,,supplies of added cells connected; grid check passes
 place-5,2026-12-21,1791026,rename_top,groute,-81,-589,,1178 tracks (M4 507 / M6 316 in the spine),,,,
+route-1,2026-12-21,1791026+,rename_tile,cts,0,0,-76,,,38461,5550.3,spine inputs at 0 ps; hold buffers 4.8% of cell area
+route-2,2026-12-21,1791026+,rename_tile,route,0,0,5.7,0,0,38570,5559.8,spine inputs at 40 ps; hold buffers 5.2%
+route-2,2026-12-21,1791026+,rename_top,groute,0,0,8.0,M4 821 / M6 642 in the spine,,84849,10993.2,on route-2 tile views; hold buffers 10.3%
+route-2,2026-12-21,1791026+,rename_top,route,0,0,6.2,,0,84849,10993.2,13724 hold cells of which 10285 at scan inputs
+route-3,2026-12-21,31cf70c+,rename_tile,cts,-250,-38909,-82,,,,5539.9,chains by clock leaf; budgets read twice; hold buffers 5.3%
+route-4,2026-12-21,31cf70c,rename_tile,eco,0,0,-2.4,,0,35429,5291.0,scan_in[8] hold left at FF under a 700 ps functional budget
+route-5,2026-12-21,31cf70c+,rename_top,cts,-85,-1981,8.0,,,59942,9090.3,SLVT 26.4%; scan outputs under a 300 ps functional budget
+route-6,2026-12-21,187a9de,rename_tile,eco,0,0,8.8,,0,36108,5407.4,hold buffers 1.3%; SLVT 2.7%; equal to the RTL
+route-6,2026-12-21,187a9de,rename_top,eco,-4.9,-4.9,-54.8,,,74590,10145.1,scan inputs of phases 1 to 3 squeezed between shift hold and functional setup
+route-7,2026-12-21,187a9de+,rename_top,eco,12.2,0,6.5,M4 353 / M6 122 in the spine,0,,,static scan ports; divider on the test_clk root; scan_out[11] 517 ps over a 952 ps bound in func

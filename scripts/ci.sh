@@ -46,20 +46,25 @@ wait_for() {
   done
 }
 
-# Function checks of both levels (the bench passes, so mutants too),
-# beside the flow
+# Function checks of both levels (the bench passes, so coverage and
+# mutants too), beside the flow
 for level in rename_tile rename_top; do
   run_check "$level.function" signoff_check "$out/$level.function.verdict" \
-    signoff/$level.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff/$level.function"
+    signoff/$level.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff/$level.function"
 done
 
 # The ring node's own test
 run_check ring-node bash tests/ring_node/run.sh
 
-# Flow at full size through placement, and the top through global routing
+# Flow at full size through detailed routing and GDS at both levels
 run_check layout bash -c 'make build/synth/rename_tile.v build/synth/rename_top.v && make layout'
 wait_for layout
+
+# Floorplan and scan targets, the routed levels, and equivalence of each
+# level's last netlist with its RTL
 run_check check-layout make check-layout
+run_check check-route make -j 2 check-route
+run_check equivalence make -j 2 equivalence
 
 # Constraints and taps on the placed levels
 for level in rename_tile rename_top; do
@@ -67,7 +72,8 @@ for level in rename_tile rename_top; do
     signoff/$level.toml --early build/$level/2_place.def -j 2 --out "$out/signoff/$level.early"
 done
 
-wait_for ring-node check-layout rename_tile.early rename_top.early rename_tile.function rename_top.function
+wait_for ring-node check-layout check-route equivalence rename_tile.early rename_top.early \
+  rename_tile.function rename_top.function
 
 echo
 if [ $failed -gt 0 ]; then

@@ -1,0 +1,147 @@
+Clock tree and routing runs
+===========================
+
+Every run below took a level from its placed database through the clock
+trees, global routing, detailed routing, the ECO stage and the GDS merge
+(``make layout``). Slack is read from the stage logs under
+``build/rename_tile/`` and ``build/rename_top/`` in the layout flow's own
+mode, in which every clock is defined and ``test_mode`` and ``scan_en`` are
+free, with the slow (SS) and fast (FF) corners loaded together: setup at SS
+and hold at either corner, on estimated wires up to global routing and on
+extracted wires after detailed routing. Hold-buffer area is the area of the
+cells that hold repair adds (named ``hold*``) over all cell area, fillers
+and taps left out. The sign-off runs time each mode and corner on its own
+(``runs/signoff_excerpts.rst``).
+
+=========  ========  ======================  ===============  ===============  =======  ==========================
+run        level     stage reached           setup WNS (ps)   hold WNS (ps)    hold     note
+                                                                               buffers
+=========  ========  ======================  ===============  ===============  =======  ==========================
+route-1    tile      tree                    0                -76 before       4.8%     spine inputs at 0 ps
+                                                              repair
+route-2    tile      GDS                     0                +5.7             5.2%     spine inputs at 40 ps
+route-2    top       detailed route          0                +6.2             10.3%    0 router violations
+route-3    tile      tree                    -250             -82              5.3%     chains by clock leaf,
+                                                                                        budgets read twice
+route-4    tile      ECO                     0                -2.4             1.2%     budgets read once
+route-5    top       tree                    -85              +8.0             1.2%     SLVT 26.4%
+route-6    tile      GDS                     0                +8.8             1.3%     300 ps scan budgets
+route-6    top       ECO                     -4.9             -54.8            2.06%    scan inputs squeezed
+route-7    top       GDS                     +12.2            +6.5             2.4%     static scan ports,
+                                                                                        divider on the root
+route-8    tile      GDS, views              0                +8.8             0.75%    ports buffered
+route-8    top       GDS, views              0                +5.4             2.98%    ports buffered
+=========  ========  ======================  ===============  ===============  =======  ==========================
+
+route-1 and route-2: hold at the tile's ports and along the chains
+--------------------------------------------------------------------
+
+The first tree of the tile was balanced (a spread of 14 ps over its 5,253
+``clk`` registers at SS), yet 2,389 ends missed hold by up to 76 ps, and
+repair added 3,287 buffers, 4.8% of the cell area. Two kinds of path made
+them. The spine inputs had a minimum delay of 0 ps against the mean clock
+arrival, so each capture register later than the mean missed by its lateness
+plus 5% of its 300 ps latency on each side:
+
+.. code-block:: text
+
+   266.8  u_checkpoints.g_slot[4].slot_map[140]$_DFF_P_/CLK  (reference, early)
+     0.0  input external delay
+   268.5  slot_src2_select[11]$_DFF_P_/D
+   321.5  slot_src2_select[11]$_DFF_P_/CLK  (late)
+   -76.2  slack
+
+The tile now assumes that the spine changes no sooner than 40 ps after the
+edge, which the top's RN2 register and its first spine buffer give at the
+fast corner, so that the delay is paid once in the top for all eight tiles
+(route-2). That alone left 3,129 hold buffers. A count of what each hold
+buffer fed in route-2 found that 2,895 of the tile's 3,676 hold cells and
+10,285 of the top's 13,724 fed the scan input of a flop: the chains had been
+stitched by place before the tree, so that most neighbours sat on different
+leaves of it and paid the on-chip variation of both branches.
+
+route-3 and route-4: chains in clock-leaf order
+-----------------------------------------------
+
+``scan_reorder`` (``flow/pnr/scan.tcl``) now puts the flops of each run of a
+chain in the order of their clock leaves once the tree is built. The tile's
+hops between leaves fell from 3,447 to 509. In route-3 the hold buffers still
+came to 5.3%, with inputs missing hold by up to 355 ps. The constraints are
+read once before the tree and again after it, so that the port budgets follow
+the tree, and the layout flow adds the second budget of a port (functional
+and shift) with ``-add_delay``. The second reading therefore kept the first
+reading's budgets, which count from the ideal edge. Only the second budget of
+a port is now added (route-4), and the tile's hold buffers came to 0.7% at
+the tree.
+
+In route-4 one end was left after routing: ``scan_in[8]`` to its first flop
+missed hold by 2.4 ps at FF, with 31 ps of setup left under the 700 ps
+functional budget of the scan port, so the ECO found no buffer that fitted.
+The scan ports only time the flops' unconditional arcs in func and capture
+while the tester holds them, so the tile's functional scan budget went to
+300 ps.
+
+route-5 to route-7: the top
+---------------------------
+
+On route-5 views the top's setup repair could not close its scan outputs
+under a 300 ps functional budget (-85 ps at ``scan_out[90]``) and turned a
+quarter of the top's cells to SLVT (26.4%) trying. With 100 ps at the top's
+scan ports (route-6) setup closed at the tree with 12.5% SLVT, but after
+global routing the tiles' scan inputs of phases 1 to 3 missed hold by up to
+113 ps, and the ECO left -54.8 ps of hold and -4.9 ps of setup:
+
+.. code-block:: text
+
+   u_tile_3/scan_in[1]   hold -113.6 ps, 1,339 hold buffers added, unmet
+   RSZ-9488: 53 endpoints that miss hold take setup slack
+
+The top has no register of its own on phases 1 to 3, so those chains' scan
+inputs count from the ideal phase edge, and the tiles' flops take the edge
+about 0.8 ns later. Their paths need that much delay for hold in shift,
+while the functional budget on ``clk`` allowed less. Outside shift the tester
+holds the scan inputs and ignores the outputs, so in func and capture the
+top now bounds them by one period with no hold check, as static ports, and
+the layout flow times them in shift alone (route-7). A first form of route-7
+also kept the bound in the layout flow, where it counted the 2 ns shift budget
+against the period (-2,094 ps at the tree), and was stopped.
+
+route-8: ports buffered, the final pass
+---------------------------------------
+
+The sign-off command's electrical check on the route-6 tile found 200 ports
+that met logic with no buffer between (``fail port_buffers``). Placement now
+puts a buffer on every input and output port (449 input and 207 output
+buffers in the tile). The top's scan ports outside shift are bounded by the
+2 ns of their shift budget instead of one period, since the top's own chain
+11 ends 300 um from its port (-517 ps under 952 ps in route-7). Both levels
+then closed every mode in the routed-level check (``make check-route``):
+
+.. code-block:: text
+
+   rename_tile func/setup/SS    pass  worst slack 28.1 ps    (route-6: same check)
+   rename_top  func/setup/SS    pass  worst slack 23.1 ps
+   rename_top  shift/setup/SS   pass  worst slack 89.2 ps
+   rename_top  func/hold/FF     pass  worst slack 5.4 ps
+   rename_top  drc              pass  0 router violations
+
+============================  ==============  ==============
+figure (route-8)              tile            top
+============================  ==============  ==============
+cells (taps, fill left out)   36,523          74,533
+cell area                     5,421.5 um2     10,038.0 um2
+hold buffers                  0.75%           2.98%
+SLVT cells                    3.02%           18.43%
+spine overflow M4 / M6                        118 / 39 tracks
+router violations             0               0
+flow hold WNS (SS and FF)     +8.8 ps         +5.4 ps
+============================  ==============  ==============
+
+The routed-level check was seen to fail on a bad input: the tile's
+constraints with the spine budget taken out and ``clk`` at 600 ps gave
+``func/unconstrained FAIL 377 unconstrained endpoints`` and
+``func/setup/SS FAIL worst slack -329.3 ps``, and exited 1.
+
+Not done in these runs: the top's shift drop was not brought within its
+share (``runs/own_checks.rst``), and the spine still overflows against the
+global router's derated capacity, although detailed routing is clean.
