@@ -17,8 +17,8 @@
     "inc": [],
     "plusargs": [
       "+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=directed",
-      "+test=mispredicts", "+test=two_branch", "+test=ring", "+test=reset_core", "+test=reset_ring",
-      "+test=shift"
+      "+test=mispredicts", "+test=two_branch", "+test=checkpoints", "+test=ring", "+test=reset_core",
+      "+test=reset_ring", "+test=shift"
     ]
   },
   "spec": "doc/plan.rst",

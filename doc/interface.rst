@@ -251,7 +251,9 @@ core reset (``rst_n``) alone              the core domain returns to its reset
                                           and a pending one is cancelled; the
                                           ring keeps passing frames
 ring reset (``ring_rst_n``) alone         the ring nodes clear; ``ring_out_*``
-                                          is 0 and ``ring_in_*`` is ignored;
+                                          is 0 from the third ``ring_clk``
+                                          edge of the reset on, and
+                                          ``ring_in_*`` is ignored;
                                           a request already seen by the core
                                           domain completes there; the core
                                           domain and ``CAP`` are unchanged
