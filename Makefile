@@ -46,15 +46,15 @@ pictures: $(TILE)/2_place.png $(TOP)/2_place.png $(TILE)/6_final.png $(TOP)/6_fi
 # they change, so a stage reruns for new content and never for a new date.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(PNR)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@{ echo "$(PNR)"; sha256sum $(filter-out FORCE,$^); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # The same for a stage on LATE_THREADS
 define late_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(LATE_PNR)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@{ echo "$(LATE_PNR)"; sha256sum $(filter-out FORCE,$^); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # Runs one layout script with the stage's variables, keeping its log.

@@ -62,9 +62,8 @@ wait_for layout
 
 # Floorplan and scan targets, the routed levels, and equivalence of each
 # level's last netlist with its RTL
-run_check check-layout make check-layout
-run_check check-route make -j 2 check-route
-run_check equivalence make -j 2 equivalence
+# One make runs them all, since two at once would race on the stage stamps.
+run_check checks make -j 3 check-layout check-route equivalence
 
 # Constraints and taps on the placed levels
 for level in rename_tile rename_top; do
@@ -72,7 +71,7 @@ for level in rename_tile rename_top; do
     signoff/$level.toml --early build/$level/2_place.def -j 2 --out "$out/signoff/$level.early"
 done
 
-wait_for ring-node check-layout check-route equivalence rename_tile.early rename_top.early \
+wait_for ring-node checks rename_tile.early rename_top.early \
   rename_tile.function rename_top.function
 
 echo

@@ -33,13 +33,6 @@ lib = { slow = "build/rename_tile/views/rename_tile_SS.lib", typical = "build/re
 
 # Crossings
 [[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func", "capture"]
-reason = "the tester reads scan_out in shift alone, so the clock of the flop that ends a chain does not matter outside shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "asynchronous resets, each through the reset synchronizer of its own domain"
@@ -58,13 +51,6 @@ reason = "held from the request until the acknowledge falls, and read in the cor
 scheme = "qualified"
 from = ["u_ring_node.held_read_data", "u_ring_node.held_exists", "u_ring_node.held_refused"]
 reason = "held in the core domain until the next request, and loaded by the ring domain only behind the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["disp_*"]
-modes = ["shift"]
-reason = "the tester ignores the dispatch outputs in shift, which tiles on all four phases drive"
 
 [[crossing]]
 scheme = "static"
