@@ -32,3 +32,5 @@ route-5,2026-12-21,31cf70c+,rename_top,cts,-85,-1981,8.0,,,59942,9090.3,SLVT 26.
 route-6,2026-12-21,187a9de,rename_tile,eco,0,0,8.8,,0,36108,5407.4,hold buffers 1.3%; SLVT 2.7%; equal to the RTL
 route-6,2026-12-21,187a9de,rename_top,eco,-4.9,-4.9,-54.8,,,74590,10145.1,scan inputs of phases 1 to 3 squeezed between shift hold and functional setup
 route-7,2026-12-21,187a9de+,rename_top,eco,12.2,0,6.5,M4 353 / M6 122 in the spine,0,,,static scan ports; divider on the test_clk root; scan_out[11] 517 ps over a 952 ps bound in func
+route-8,2026-12-21,956ba54,rename_tile,eco,0,0,8.8,1 track,0,36523,5421.5,ports buffered; hold buffers 0.75%; SLVT 3.0%; equal to the RTL; sign-off whole run: all but gatesim (bench)
+route-8,2026-12-21,956ba54,rename_top,eco,0,0,5.4,M4 118 / M6 39 in the spine,0,74533,10038.0,ports buffered; hold buffers 2.98%; SLVT 18.4%; equal to the RTL; sign-off whole run unfinished

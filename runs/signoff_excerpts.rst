@@ -1,57 +1,188 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the sign-off command's reports from a rehearsal of
-``make ci`` on a clean clone of commit 3e65678 (29 minutes, "ci: 7 passed,
-0 failed"). Only ``--only`` and ``--early`` runs have been made, so every
-verdict is PARTIAL and nothing is signed off. The lock check was not
-applicable in that clone, which had no locked limits beside it; it passes in
-the working tree (``signoff lock``).
+Short excerpts of the sign-off command's reports on the route-8 layouts
+(README, "Status"). Whole runs were made with ``signoff run
+signoff/LEVEL.toml -j 6 --record`` (tile) and ``-j 5 --record`` (top) into
+``build/signoff/LEVEL``, and partial runs with ``--only`` into folders of
+their own. The figures of a check are those of the run named above it.
 
-Function, ``--only lock,design,bench,mutants``
-----------------------------------------------
+Tile, whole run
+---------------
+
+The tile's whole run started at the layout of route-8 (DEF sha256
+9cc72418f266, GDS ef0224ab4332) with the bench as it stood between commits
+956ba54 and a915686. The bench changed again before commit a915686, so its
+bench, coverage and mutant figures below are those of that earlier bench.
+The final bench's figures are in ``runs/bench.rst`` and ``runs/coverage.rst``
+and in the top's run. The run took 7,423 s, most of it in the audit of the
+constraints in each mode, and wrote its figures to ``runs/signoff.csv``
+(``--record``).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  grid         7 of 7 items passed, 59 s
+   PASS  size         2 of 2 items passed, 61 s
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  lvs          7 of 7 items passed, 260 s
+   PASS  equiv        5 of 5 items passed, 484 s
+   PASS  rtl          5 of 5 items passed, 1566 s
+   PASS  crossings    9 of 9 items passed, 1582 s
+   PASS  electrical   19 of 19 items passed, 1951 s
+   PASS  parasitics   3 of 3 items passed, 1956 s
+   PASS  slack        45 of 45 items passed, 1959 s
+   PASS  corners      14 of 14 items passed, 1960 s
+   PASS  routing      6 of 6 items passed, 2214 s
+   PASS  bench        16 of 16 items passed, 2298 s
+   PASS  power        4 of 4 items passed, 2611 s
+   PASS  coverage     3 of 3 items passed, 2732 s
+   PASS  drc          3 of 3 items passed, 2788 s
+           note: the deck ran on 36 of the die's 84 windows; --seed draws others
+           note: 22189 markers lie in 12 rules that stock blocks break too, and are not judged
+   FAIL  gatesim      0 of 22 items passed, 2804 s
+   PASS  ir           2 of 2 items passed, 2807 s
+           note: static, with ideal supplies: VDD over its 66 pin shapes on M6; VSS over its 66 pin shapes on M6
+   PASS  mutants      2 of 2 items passed, 2987 s
+           note: survivor 0 (all): rtl/tile/rename_tile.sv:238: slot_old_producer[2] stuck at 1
+   PASS  constrained  26 of 26 items passed, 7421 s
+   PASS  exceptions   3 of 3 items passed, 7421 s
+   PASS  clocks       21 of 21 items passed, 7421 s
+   PASS  sdc          31 of 31 items passed, 7423 s
+   SIGNOFF FAIL rename_tile (not signed off): 25 passed; failed: gatesim
+   figures: synth_cells=31183 die_area_um2=7708.3 core_area_um2=7318.1 cell_area_um2=5421.5
+            wire_length_um=2.8177e+05 power_mw=4.7672 period_ns=0.952 setup_slack_ns=0.029946
+            hold_slack_ns=0.008705 timed_endpoints=32628 exceptions=14 excepted_endpoints=1814
+
+The one failing check, ``gatesim``, runs the bench on the netlists from
+random and all-ones starting states. Every run failed at the second
+``ring_clk`` edge:
+
+.. code-block:: text
+
+   fail final/test=workload: fails from ones: BENCH FAIL, after:
+        ERROR 18.300 ns cycle 16: ring frame cut after 1 bytes
+
+The top registers each tile's ring reset and the tile's ring registers
+clear synchronously behind it, so the ring outputs hold their power-up value
+for the first two ``ring_clk`` edges of a reset. The bench read them from the
+first edge. Commit a915686 starts the bench's ring monitor at the third edge
+of a ring reset, and the interface now says when ``ring_out_*`` is 0. The
+check then passed alone on the same layout:
+
+.. code-block:: text
+
+   signoff run signoff/rename_tile.toml --only gatesim -j 3
+   PASS  gatesim      22 of 22 items passed, 992 s
+
+Top, whole run
+--------------
+
+The top's whole run started on the route-8 layout (DEF sha256 851e95b73dd1,
+GDS c3474468a1f9) with the bench of commit a915686, and had not finished when these files were committed:
+the tile's run spent 90 minutes in its audits of the constraints, and the
+top has twice its endpoints. These checks had finished:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 93 s
+   PASS  design       14 of 14 items passed, 93 s
+   PASS  structure    7 of 7 items passed, 101 s
+   PASS  equiv        6 of 6 items passed, 516 s
+   FAIL  crossings    10 of 12 items passed, 1565 s
+   PASS  bench        16 of 16 items passed, 1565 s
+   PASS  rtl          6 of 6 items passed, 1683 s
+   PASS  coverage     3 of 3 items passed, 1910 s
+   FAIL  gatesim      0 of 22 items passed, 2398 s
+   PASS  placement    4 of 4 items passed, 2851 s
+   PASS  lvs          7 of 7 items passed, 3086 s
+   PASS  grid         7 of 7 items passed, 3262 s
+
+The sign-off command's timing runs of the top had written their reports,
+whose first paths give the worst slack of func at SS (setup +206.2 ps, hold
++20.1 ps) and at FF (hold +5.3 ps), and of capture at SS (setup +206.2 ps,
+hold +20.1 ps). They are not a verdict: the run's own timing checks had not
+ended.
+
+``gatesim`` failed in every run from a random power-up state at time 0:
+
+.. code-block:: text
+
+   fail synth/test=workload: fails from seed2: BENCH FAIL, after:
+        ERROR 0.000 ns cycle 0: scan_clk[0] pulsed outside shift
+
+The divider can power up holding a token, which its asynchronous reset
+clears in the same time step, but the bench's phase monitor counted that
+edge. Commit 132a812 ignores an edge at time 0; the partial run below is
+on that bench.
+
+``crossings`` failed on two entries that matched no crossing:
+
+.. code-block:: text
+
+   fail other/*: *, scan_out: matches no crossing that an earlier entry has not taken
+   fail other/*#2: *, disp_*: matches no crossing that an earlier entry has not taken
+
+The top's scan outputs outside shift and its dispatch outputs in shift are
+bounded static ports now, so no clock reaches them as a crossing. The two
+entries were removed (commit 45f5d64), and the check passed alone:
+
+.. code-block:: text
+
+   signoff run signoff/rename_top.toml --only crossings -j 2
+   PASS  crossings    10 of 10 items passed, 334 s
+
+With that bench, the bench and the synthesized netlist's eleven runs pass,
+and the routed netlist's eleven fail at time 0 on an assertion of the tile's
+RTL (the top's check simulates the tiles as RTL):
+
+.. code-block:: text
+
+   signoff run signoff/rename_top.toml --only bench,gatesim -j 3
+   PASS  bench        16 of 16 items passed, 897 s
+   FAIL  gatesim      11 of 22 items passed, 965 s
+   fail final/test=workload: fails from seed1, seed2, seed3: %Error: tile_free_list.sv:146:
+        Assertion failed in rename_tb.dut.u_u_tile_4.u_free_list
+
+   [0] %Error: tile_free_list.sv:146: Assertion failed in rename_tb.dut.u_u_tile_4.u_free_list
+
+The assertion (the spine's free count never promises more than the prefetch
+holds) is checked at every ``clk`` edge while the tile's ``rst_n`` is high,
+and it fails at time 0, before any clock period has passed. Our reading,
+not yet confirmed on a waveform: in the routed top ``clk`` reaches the tiles
+through the clock tree, whose buffers start from random values in these
+runs, so a tile can see a ``clk`` edge at time 0 while its ``rst_n``, which
+the top's reset synchronizer drives, still holds a random value. The
+synthesized netlist has no tree and passes. This is open (``signoff/pending``, ``top-gatesim``): the assertion,
+or the way it is reached at time 0, needs a change with this run as its
+reason.
+
+
+Early checks on the placed DEFs
+-------------------------------
+
+Both levels' early checks were run on the placed DEFs of route-8 with the
+final constraints, as CI runs them:
 
 .. code-block:: text
 
    rename_tile
-   PASS  design       14 of 14 items passed, 10 s
-   PASS  bench        15 of 15 items passed, 432 s
-   PASS  mutants      2 of 2 items passed, 698 s
-   figures: bench_renamed_per_cycle=8 bench_workload_start_ns=141.37
-            bench_workload_end_ns=426.97 bench_cycles=1508
-            bench_two_branch_renamed_per_cycle=8
+   PASS  placement    2 of 2 items passed, 6 s
+   PASS  constrained  26 of 26 items passed, 1050 s
+   PASS  exceptions   3 of 3 items passed, 1050 s
+   PASS  sdc          31 of 31 items passed, 1051 s
+   figures: timed_endpoints=32628 exceptions=14 excepted_endpoints=1814 max_delays_ns=0.952
 
    rename_top
-   PASS  design       14 of 14 items passed, 11 s
-   PASS  bench        15 of 15 items passed, 443 s
-   PASS  mutants      2 of 2 items passed, 1434 s
+   PASS  placement    2 of 2 items passed, 15 s
+   PASS  exceptions   3 of 3 items passed, 1349 s
+   PASS  sdc          31 of 31 items passed, 1356 s
+   PASS  constrained  26 of 26 items passed, 1365 s
+   figures: timed_endpoints=69996 exceptions=25 excepted_endpoints=5230 max_delays_ns=19.202
 
-Early checks on the placed DEFs, ``--early build/LEVEL/2_place.def``
---------------------------------------------------------------------
+``runs/signoff.csv`` is written by the sign-off command (``--record``) from
+the tile's whole run.
 
-.. code-block:: text
-
-   rename_tile
-   PASS  placement    2 of 2 items passed, 10 s
-   PASS  exceptions   3 of 3 items passed, 1273 s
-   PASS  constrained  26 of 26 items passed, 1273 s
-   PASS  sdc          31 of 31 items passed, 1275 s
-   figures: timed_endpoints=32628 exceptions=14 excepted_endpoints=1814
-
-   rename_top
-   PASS  placement    2 of 2 items passed, 30 s
-   PASS  exceptions   3 of 3 items passed, 1535 s
-   PASS  sdc          31 of 31 items passed, 1544 s
-   PASS  constrained  26 of 26 items passed, 1551 s
-   figures: timed_endpoints=69996 exceptions=19 excepted_endpoints=1522
-
-Power grid, ``--only grid`` on the placed levels of commit 1791026
-------------------------------------------------------------------
-
-.. code-block:: text
-
-   rename_tile  grid  7 of 8 items passed, 47 s
-   rename_top   grid  7 of 8 items passed, 168 s
-
-The one failing item at each level was the pending row for the grid, which
-had nothing left under it; the rows were removed.
