@@ -104,7 +104,8 @@ named by their ``+test`` argument, and all ten of them pass.
        R17 complete this fix.
      - Scan shift simulation on the netlist through the clock muxes, capture,
        shift and capture again, with an assertion that no mux output pulses
-       while ``scan_en`` changes (not built yet).
+       while ``scan_en`` changes (``runs/scan_shift.rst``), which passes on
+       the routed netlists of both levels.
    * - R8
      - moderate
      - A decode transfer in the same cycle as a restore was renamed on the
@@ -177,7 +178,7 @@ named by their ``+test`` argument, and all ten of them pass.
        all phases rest low.
      - ``+test=shift`` (equal pulse counts, phases 1.25 ns apart in order,
        all low when ``scan_en`` falls), which passes, and the scan shift
-       simulation (not built yet).
+       simulation, which passes on the routed netlists.
    * - R15
      - moderate
      - A full group with two branches renamed at half rate, because only one
@@ -210,7 +211,8 @@ named by their ``+test`` argument, and all ten of them pass.
      - ``clk`` and ``ring_clk`` are both held low from before every
        ``scan_en`` change until it has settled.
      - The rule is part of the shift protocol in the interface. The check is
-       in the scan shift simulation (not built yet).
+       in the scan shift simulation, which asserts it at every ``scan_en``
+       change and passes on the routed netlists.
    * - R18
      - moderate
      - The scan ports were timed against divided clocks that did not reach
@@ -238,6 +240,8 @@ which 646 are on the south edge, and still fits (plan, "Pins").
 All ten bench runs pass on the RTL of commit ad5da21 (``runs/bench.rst``):
 ``workload``, ``random`` with seeds 1 and 2, ``reset_core``,
 ``reset_ring``, ``ring``, ``directed``, ``mispredicts``, ``two_branch`` and
-``shift``. The scan shift simulation is
-not built yet, so rows R7, R14 and R17 are covered only in part, and the
-spine overflow of row R10 is still open.
+``shift``, and the eleventh, ``checkpoints``, added later, passes too. The
+scan shift simulation passes on the routed netlists of both levels
+(``runs/scan_shift.rst``), which completes the cover of rows R7, R14 and
+R17. The spine of row R10 routes with no violation, but still overflows
+against the global router's derated capacity (run route-8).

@@ -120,6 +120,26 @@ lists are the same for all four DEFs.
      - 1,040
      - 0
      - 10.8 s
+   * - tile ``6_final.def`` (run route-8)
+     - 9cc72418f266
+     - 10
+     - 5,336
+     - 1
+     - 1,932
+     - 10,672
+     - 818
+     - 0
+     - not timed
+   * - top ``6_final.def`` (run route-8), tiles from ``6_final.def``
+     - 851e95b73dd1
+     - 92
+     - 51,742
+     - 1
+     - 71,094
+     - 103,484
+     - 1,040
+     - 0
+     - not timed
 
 The tile's chains hold 533 or 534 flops, and the lockup latch sits on chain
 9, where the chain passes from the ``clk`` domain to the ``ring_clk`` domain.
