@@ -81,9 +81,10 @@ Top, whole run
 --------------
 
 The top's whole run started on the route-8 layout (DEF sha256 851e95b73dd1,
-GDS c3474468a1f9) with the bench of commit a915686, and had not finished when these files were committed:
-the tile's run spent 90 minutes in its audits of the constraints, and the
-top has twice its endpoints. These checks had finished:
+GDS c3474468a1f9) with the bench of commit a915686. It was stopped after 65 minutes, before its audits of the
+constraints in each mode had started: the tile's run spent 90 minutes in
+them, and the top has twice its endpoints, so the run could not end within
+the session. These checks had finished:
 
 .. code-block:: text
 
@@ -100,6 +101,9 @@ top has twice its endpoints. These checks had finished:
    PASS  placement    4 of 4 items passed, 2851 s
    PASS  lvs          7 of 7 items passed, 3086 s
    PASS  grid         7 of 7 items passed, 3262 s
+   PASS  power        4 of 4 items passed, 3904 s
+           note: the power of rename_tile is only what Liberty and power.macro_mw state, if anything,
+                 so power and IR drop are estimates
 
 The sign-off command's timing runs of the top had written their reports,
 whose first paths give the worst slack of func at SS (setup +206.2 ps, hold
