@@ -206,35 +206,44 @@ workload run gives the activity.
 Hand-off views
 --------------
 
-None of the views has been built for hand-off, and none is signed off. The
-layout so far reaches placement in the tile and global routing in the top,
-and what it writes exists only as build output under ``build/``. Timing is
-to be signed off at the slow corner (0.63 V, 100 C) for setup and at the
-slow and fast corners for hold, with the typical corner alongside.
+``make handoff`` writes the views of both levels into ``build/handoff``
+from the routed layouts. They are build outputs of run route-8, not
+committed, and none is signed off (README, "Status"). Timing is signed off
+at the slow corner (0.63 V, 100 C) for setup and at the slow and fast
+corners for hold, with the typical corner alongside.
 
 =================  ===========  =========================  ==========================
-view               levels       variants                   state
+view               levels       variants                   source
 =================  ===========  =========================  ==========================
-GDS                tile, top                               not built
-LEF abstract       tile, top                               tile written from the
-                                                           placed tile, as a build
-                                                           output only
-Liberty            tile, top    one per corner (SS, TT,    tile written from the
-                                FF)                        placed tile with ideal
-                                                           clocks, as a build output
-                                                           only
-netlist            tile, top    synthesized and routed     synthesized netlists built
-                                                           and proved equal to the
-                                                           RTL, routed not built
-placed DEF         tile, top                               built (tile placed, top
-                                                           placed and globally
-                                                           routed), as build outputs
-                                                           only
-SPEF               tile, top    one per corner             not built
-SDC                tile, top    one per mode (func,        written for both levels in
-                                shift, capture)            ``flow/constraints``
+GDS                tile, top                               the routed DEF with the
+                                                           cells' layouts, the tile's
+                                                           GDS merged into the top's
+LEF abstract       tile, top                               the routed database
+Liberty            tile, top    one per corner (SS, TT,    the routed database with
+                                FF)                        extracted wires, one
+                                                           corner a session, from
+                                                           constraints without
+                                                           driving cells
+netlist            tile, top    routed                     the ECO stage; proved
+                                                           equal to the RTL through
+                                                           the synthesized netlist
+SPEF               tile, top    one extraction             ASAP7 has one set of
+                                                           extraction rules
+SDC                tile, top    one file, three modes      ``flow/constraints``, with
+                                                           ``SIGNOFF_MODE`` set to
+                                                           func, shift or capture
 =================  ===========  =========================  ==========================
 
-The tile's LEF and Liberty views serve the top's own placement. They come
-from the placed tile with ideal clocks and no parasitics, must be written
-again from the routed tile, and must not be used for chip timing.
+The constraints assume the following at the block's edges, which the chip
+must keep:
+
+* The spine inputs of a tile change no sooner than 40 ps after the clock
+  edge at the tile's registers. The top keeps this for its own spine, and a
+  chip that drives a tile directly must too.
+* Outside shift the tester holds ``scan_in`` and ignores ``scan_out``, so
+  those ports are static there, bounded by 2 ns and with no hold check.
+* In shift the tester ignores ``disp_*``, which tiles on all four phases
+  drive, so they are bounded by one shift period with no hold check.
+* The scan ports of phases 1 to 3 count from the ideal phase edge, since the
+  top has no register of its own on those phases, and carry about 0.8 ns of
+  delay inside the top for hold.
