@@ -198,9 +198,11 @@ The block's static drop budget is 2.4% of the supply at the workload's power
 (3% at 1.25 times that power), measured from the bumps. It is split 0.6%
 inside a tile and 1.8% in the top, and the same limits hold in shift with
 every scan flop toggling. The drop in the package and in the chip up to the
-bumps is outside this budget. A first estimate of the power is 60 to 85 mW
-in functional mode and about 45 mW in shift. Both are estimates until the
-workload run gives the activity.
+bumps is outside this budget. The plan's first estimate of the power was 60
+to 85 mW in functional mode and about 45 mW in shift. In shift with every
+scan flop toggling the routed block draws 144 mW at the typical corner, of
+which the eight tiles draw 113 mW (run own-3, ``runs/own_checks.rst``), and
+the top's drop then misses its share (open).
 
 
 Hand-off views
