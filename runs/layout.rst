@@ -145,3 +145,8 @@ constraints with the spine budget taken out and ``clk`` at 600 ps gave
 Not done in these runs: the top's shift drop was not brought within its
 share (``runs/own_checks.rst``), and the spine still overflows against the
 global router's derated capacity, although detailed routing is clean.
+
+A rehearsal of ``make ci`` on a clean clone of commit e0ca158 rebuilt both
+levels in 722 s and gave both final DEFs bit for bit (sha256 9cc72418f266
+for the tile and 851e95b73dd1 for the top), so the flow repeats at its fixed
+thread counts.
