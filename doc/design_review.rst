@@ -249,3 +249,184 @@ scan shift simulation passes on the routed netlists of both levels
 (``runs/scan_shift.rst``), which completes the cover of rows R7, R14 and
 R17. The spine of row R10 routes with no violation, but still overflows
 against the global router's derated capacity (run route-8).
+
+Checkpoints by group
+--------------------
+
+The change to one checkpoint a part with saved per-slot updates was reviewed
+three times: the plan's revision (R19 to R22), the specification's own
+detail of it (R23 to R26) and the decisions that followed the first attempt
+to lay it out (R27 to R31). The bench runs named here are written from the
+specification, and the rows say which of them have been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run that covers it
+   * - R19
+     - serious
+     - With one allocation vector a checkpoint, a restore to a middle slot
+       either freed a tag of an earlier slot of the part, which the replay
+       maps again, or never returned a tag of a later slot. Part P has tag
+       40 at slot 1, a branch at slot 3 and tag 41 at slot 6: a restore to
+       (P, 3) freed 40 or kept 41, and the top's count and the tile's free
+       list drifted by one tag a restore.
+     - The free list is a queue of free tags. A checkpoint saves the head
+       from before its part, and a restore to slot ``s`` sets the head to
+       that plus the tile's allocations in slots 0 to ``s`` and drops the
+       prefetched tags. The release-queue tail and the allocation counters
+       follow the same rule.
+     - ``+test=mispredicts`` (restores to every slot) and ``+test=slots``,
+       with the assertion that every tag is in exactly one place.
+   * - R20
+     - serious
+     - Part P with branches at slots 2 and 5, a younger part takes tag 33.
+       A restore of (P, 5) returned 33 and left P live for slot 2, then a
+       restore of (P, 2) returned 33 again while a prefetch register held
+       it.
+     - The head only moves back: the second restore sets it to the saved
+       head plus slots 0 to 2, which returns only what was allocated since.
+       Prefetched tags are dropped at every restore.
+     - ``+test=slots``: a restore of a later slot, a younger part, then a
+       restore of an earlier slot of the same part, with the exactly-one-
+       place assertion.
+   * - R21
+     - moderate
+     - The saved updates (about 128 bits a checkpoint in the top and 120 to
+       190 in a tile) grow the block by tens of thousands of cells at 16
+       checkpoints.
+     - ``CHECKPOINTS`` is set again from the change's synthesis. At 16 the
+       block places about 294,000 cells, 13% under 340,000, and nothing is
+       added to reach it (plan, "Size").
+     - Synthesis and placement of the change, with the counts in
+       ``runs/synthesis.rst``.
+   * - R22
+     - minor
+     - A restore of checkpoint 9, slot 6 needs 8 bits with its valid, and
+       two releases 16, but the ports kept their old widths, and the
+       renaming rules still cut a part at its second branch.
+     - The ports carry checkpoint and slot, and the cut at a branch count
+       is gone. The frozen pin order of both south edges changes with this
+       change as its reason.
+     - ``make check-pin-order`` on the new order, and ``+test=branches``
+       with 0 to 8 branches a group.
+   * - R23
+     - serious
+     - The allocation counters saved at a checkpoint were read a cycle
+       early. A part's allocations enter the counters one cycle late, so a
+       branch part right behind a part that allocated in tile 2 saved a
+       count without those allocations, and a restore to it left the top's
+       free count of tile 2 too high by their number.
+     - The saved counters include the allocations of the part just before,
+       taken from the same adder that updates the counters.
+     - ``+test=restores``, case "counters a cycle early": back-to-back
+       parts allocating in one tile, a restore to the second, and the
+       top's free counts against the model through the ring's ``FREE``
+       registers and the cut.
+   * - R24
+     - serious
+     - A restore adds the replayed slots' allocation counts one cycle after
+       its reload. When a second restore reloaded in that cycle, the first
+       restore's late counts were added on top of the second reload.
+     - A reload cancels the replayed counts that an earlier restore has
+       still on their way.
+     - ``+test=restores``, case "two restores": restores one and two cycles
+       apart, the second to an older checkpoint.
+   * - R25
+     - serious
+     - In the reload cycle RN2 still renamed its part, wrote the map and the
+       counters after the reload and took a checkpoint for a squashed
+       branch.
+     - In the reload cycle RN2's part changes nothing and takes no
+       checkpoint.
+     - ``+test=restores``, case "part in RN2": a branch part in RN2 in the
+       reload cycle, with the checkpoint count and map checked against the
+       model.
+   * - R26
+     - moderate
+     - A restore of a checkpoint that a restore of an older one had already
+       freed reloaded stale state.
+     - A restore that names no live branch has no effect (later extended to
+       generations, R27).
+     - ``+test=restores``, case "no effect": restores of freed checkpoints
+       and cleared slots, with every output checked unchanged against the
+       model.
+   * - R27
+     - serious
+     - A restore of (C1, 2) at t frees the younger C2 at t+1, and a new part
+       with a branch at slot 0 takes C2 at t+4. A late release of (C2, 0)
+       from the squashed path arrives at t+4 and clears the new part's bit,
+       so C2 is freed while its branch is unresolved and the next part
+       overwrites it. A later restore of (C2, 0) then loads the wrong map
+       and returns tags that are in use.
+     - Each checkpoint has a generation bit, toggled when it is taken and
+       sent out in the checkpoint ID. Releases and restores carry it, and
+       the top drops one whose generation does not match the live
+       checkpoint. ``release_`` grows to 36 bits and ``restore_`` to 9.
+     - ``+test=generation``: restore, reuse of the freed checkpoint within
+       four cycles, then a late release and a late restore of the old
+       generation, with the exactly-one-place assertion and a check that
+       the new part's checkpoint survives. ``+test=meetings`` covers every
+       case of interface section "Requests that meet".
+   * - R28
+     - moderate
+     - At 16 checkpoints a tile holds about 7,800 flops, so about 9 chains a
+       tile would average about 865 flops, over 800.
+     - Ten chains a tile and 14 in the top, 94 in all, with the counts set
+       from the synthesized flops.
+     - The scan insertion report of each level, every chain at most 800
+       flops, and the scan shift simulation through every chain.
+   * - R29
+     - moderate
+     - At four branches a group the four release ports are exactly full.
+       Three releases in one cycle and five in the next leave one queued for
+       good, and every later checkpoint is held a cycle longer. With a
+       checkpoint held 20 cycles, 16 checkpoints give 6.4 a cycle at any
+       branch density.
+     - The rate is stated as 8 x min(1, 4 / b, 16 / L), and margin is
+       claimed only up to three branches a group (plan, "Rate").
+     - ``+test=branches`` with 0 to 8 branches a group, each printing a
+       FIGURE line and its release latency, checked against the formula,
+       and ``+test=mixed`` (one group in four with three branches).
+   * - R30
+     - moderate
+     - If the top's audits of the constraints are listed as a fault of the
+       sign-off command, its early run cannot stand in for them. It judges
+       neither reference pins nor what a port delay counts from, and traces
+       a bus's bits together, so a ``scan_out`` delay written against the
+       phase at the registers would pass every check that still ran.
+     - The project's port-budget report, which times every port path
+       against its budget, clock and reference at SS and FF, stands beside
+       the early run, and each pending reason says what stays unjudged.
+     - The port-budget report of the routed top (``make reports``) and the
+       pending rows' reasons.
+   * - R31
+     - minor
+     - The top has about 1,850 ports, so at the partial run's rate its
+       audits take about 15 hours a mode, not 10.
+     - The figure is corrected, and any decision rests on a rate measured
+       on an idle machine.
+     - The audit measurement in ``runs/audit_time.rst``.
+
+The reviews of R19 to R22 and of R27 to R31 also worked through and found
+sound the restore timing (the top reloads at t+1 and replays at t+2, the
+tiles at t+2 and t+3, inside 4 cycles), the first group after a restore,
+several releases to one checkpoint with or without a restore to it or to an
+older or younger one in the same cycle (safe when the masks are read after
+all of that cycle's clears), back-to-back restores, the recomputed rates
+(5.333 at three branches with two release ports), the widened release port
+against the south edge and the 500 ps budget, 14 top chains at 16
+checkpoints, and a restore within 4 cycles with the top's checkpoint
+storage spread along the spine. The last review noted, without showing a
+failure, that thinning the spine's M5 and M7 straps might cost functional
+drop margin in the spine's centre, and that the snapshot and restore wires
+of spread storage could take back some of the gain.
+
+The RTL on main still takes up to two checkpoints a part. The bench runs
+named in rows R19 to R29 are written with the RTL of checkpoints by group
+and are not yet run at this commit.

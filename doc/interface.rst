@@ -24,8 +24,15 @@ copy bitmap        8 bits, bit ``c`` set when cluster ``c`` holds the latest
                    value of the register; the home bit is always set
 version            one value of an architectural register, named by its
                    writer
-checkpoint         saved rename state after a branch, slots 0 to
-                   ``CHECKPOINTS`` - 1, IDs 4 bits wide
+part               the instructions of one decode group that RN2 accepts
+                   in one cycle
+checkpoint         saved rename state of one part with a branch, numbered
+                   0 to ``CHECKPOINTS`` - 1 (16)
+generation         one bit of each checkpoint, toggled each time the
+                   checkpoint is taken
+checkpoint ID      5 bits: [3:0] checkpoint, [4] its generation when taken
+branch             (checkpoint ID, slot), the slot being the branch's slot
+                   in its decode group
 =================  ==========================================================
 
 x0 is never renamed. A destination of x0 means "no destination", and a source
@@ -87,7 +94,7 @@ port                    width   meaning
 ``disp_op_old_map``     32x8    copy bitmap of the overwritten version, 0 with
                                 no destination
 ``disp_op_ckpt_valid``  32x1    the operation is a branch with a checkpoint
-``disp_op_ckpt_id``     32x4    its checkpoint ID
+``disp_op_ckpt_id``     32x5    its checkpoint ID
 ``disp_cpy_valid``      32x1    lane carries a copy half
 ``disp_cpy_recv``       32x1    1: receive half, 0: send half
 ``disp_cpy_tag``        32x6    send: tag read; receive: tag allocated
@@ -108,9 +115,10 @@ port                   width  meaning
 =====================  =====  =================================================
 ``cmt_count``          8x3    tags that cluster ``c`` frees this cycle, 0 to 4
 ``restore_valid``      1      a branch mispredicted
-``restore_id``         4      its checkpoint ID
-``release_valid``      2      a branch resolved correctly, two ports
-``release_id``         2x4    its checkpoint ID
+``restore_id``         8      the branch: [4:0] its checkpoint ID, [7:5] its
+                              slot
+``release_valid``      4      a branch resolved correctly, four ports
+``release_id``         4x8    the branch, as for ``restore_id``
 =====================  =====  =================================================
 
 Ring, test, clocks and resets
@@ -131,13 +139,13 @@ port                width  dir   meaning
 ``test_mode``       1      in    1 in shift and capture
 ``scan_en``         1      in    1 in shift
 ``scan_run``        1      in    shift clocks run while high (``test_clk``)
-``scan_in``         92     in    chain inputs
-``scan_out``        92     out   chain outputs
+``scan_in``         94     in    chain inputs
+``scan_out``        94     out   chain outputs
 ``scan_clk``        4      out   the four shift clocks, forwarded
 ==================  =====  ====  ===================================================
 
-Chains 0 to 11 belong to the top and run on shift phase 0. Chains
-``12 + 10*k`` to ``21 + 10*k`` belong to tile ``k`` and run on phase
+Chains 0 to 13 belong to the top and run on shift phase 0. Chains
+``14 + 10*k`` to ``23 + 10*k`` belong to tile ``k`` and run on phase
 ``k mod 4``. The RTL ties ``scan_out`` low. Scan is stitched after the
 floorplan.
 
@@ -177,32 +185,53 @@ stops before the first instruction that would
 2. bring the part's copies above the copy cap (never applied to the first
    valid instruction of the held group, which needs at most two copies),
 3. be a fifth operation of one cluster in this part,
-4. be the third branch of this part,
-5. be a branch with no free checkpoint left for it, or
-6. allocate in a tile whose free count, less the part's earlier allocations
+4. be the first branch of this part while no checkpoint is free, or
+5. allocate in a tile whose free count, less the part's earlier allocations
    there, is zero.
 
 The rest stays in the top and is offered to the same rules in the next cycle,
-with the map as updated by the accepted part. The free count of rule 6 is the
+with the map as updated by the accepted part. The free count of rule 5 is the
 top's and never exceeds what the tile can allocate when the part reaches it.
 
 Checkpoints
 ~~~~~~~~~~~
 
-Every accepted branch takes a free checkpoint, at most two in one part; the
-first branch of the part takes the lowest free ID. The checkpoint holds the
-rename state right after the branch, the branch's own destination included
-and later instructions of the part excluded.
+A part with at least one branch takes one free checkpoint, and every branch
+of the part carries that checkpoint's ID. The checkpoint holds the rename
+state from before the part together with the part's own updates of each
+slot, so it can give the state right after any of its branches. Its mask
+has one bit for each branch slot of the part, and it is live while the mask
+is not empty. Taking a checkpoint toggles its generation, and the new
+generation goes out in bit 4 of ``disp_op_ckpt_id``. At reset every
+checkpoint is free with generation 0. Which free checkpoint a part takes is
+not part of the interface.
 
-``restore_valid`` with ID ``k`` reloads the global map, the top's allocation
-counts and every tile's partial map and release-queue tail from checkpoint
-``k``, returns to each tile's free list every tag allocated after branch
-``k``, and frees checkpoint ``k`` and every younger checkpoint. The core must
-never send a release for a checkpoint that a restore freed, nor a restore for
-a checkpoint younger than one already restored.
+A branch (``k``, ``g``, ``s``) on ``release_*`` or ``restore_*`` names
+checkpoint ``k`` with generation ``g`` and slot ``s``. It names a live
+branch when checkpoint ``k`` is live, its generation is ``g`` and bit ``s``
+of its mask is set. A release or restore that names no live branch has no
+effect at all.
 
-``release_valid[p]`` with ID ``k`` frees checkpoint ``k`` when its branch
-resolved correctly. The two ports are independent.
+A release of a live branch clears its mask bit. A checkpoint whose mask
+becomes empty is free.
+
+A restore of a live branch (``k``, ``g``, ``s``) returns the block to the
+state right after that branch, its own destination and copies included and
+the later slots of its part excluded:
+
+* the global map, the top's allocation counts, and every tile's partial
+  map, release-queue tail and free list are as they stood right after slot
+  ``s``, so each tile's free list holds again every tag allocated after the
+  branch;
+* every checkpoint younger than ``k`` is freed;
+* bits ``s`` to 7 of ``k``'s mask are cleared, and ``k`` stays live while
+  an earlier branch of its part is still in the mask;
+* every group or part transferred before the restore or in its own cycle
+  and not yet on the dispatch outputs is dropped.
+
+A later restore of an earlier branch of the same part, or of an older
+checkpoint, is allowed and moves the state back further. A restore never
+takes back a commit free.
 
 Timing
 ~~~~~~
@@ -211,15 +240,35 @@ Timing
 event in cycle t                           outcome
 =========================================  ======================================
 transfer, whole group accepted at once     dispatch outputs in cycle t+5
-restore presented                          top reloaded at the end of t+1, every
-                                           tile at the end of t+2; no dispatch
-                                           valid in cycles t+1 to t+3; the
-                                           first new group can dispatch in t+7
-release presented                          checkpoint free for a branch that RN2
-                                           accepts from cycle t+1 on
+restore of a live branch presented         the top holds the restored state at
+                                           the end of t+2 and every tile at the
+                                           end of t+3; ``dec_ready`` is low in
+                                           t+1 and t+2; from t+1 on, no dispatch
+                                           valid is set until the first
+                                           operation of a group transferred
+                                           after the restore
+release presented                          a checkpoint that it frees can be
+                                           taken by a part that RN2 accepts
+                                           from cycle t+2 on
 commit frees presented                     tags allocatable again in the tile
                                            within 4 cycles
 =========================================  ======================================
+
+Rate
+~~~~
+
+With ``b`` branches in every decode group and each checkpoint held ``L``
+cycles, from the cycle in which RN2 accepts its part to the first cycle in
+which RN2 can take it again, the block renames
+
+    8 x min(1, 4 / b, 16 / L) instructions a cycle,
+
+when nothing else cuts the groups. The four release ports bound the first
+term and the 16 checkpoints the second. With a release presented in cycle
+``t``, a checkpoint is free for RN2 from ``t+2``, so a branch released ``d``
+cycles after its dispatch holds its checkpoint for ``L = d + 5`` cycles. At
+``b = 4`` the ports are exactly full, and 8 a cycle holds only while the
+releases arrive evenly.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -230,15 +279,29 @@ case                                      outcome
 restore and a transfer in one cycle       the transfer is dropped, together
                                           with every group still in the top or
                                           the tiles
-restore and release of one checkpoint     the restore wins; the release has no
-                                          effect
-restore of k and release of an older one  both take effect
-two releases of one checkpoint            it is freed once
-release of a free checkpoint              no effect
+several releases of one branch in one     its bit is cleared once
+cycle
+releases of several branches of one       every bit is cleared; the checkpoint
+checkpoint in one cycle                   is freed if its mask is then empty
+restore of (k, s) and release of (k, s)   the restore takes effect; the release
+in one cycle                              has none
+restore of (k, s) and release of (k, r),  both take effect; ``k`` is freed if
+r < s, in one cycle                       no bit below ``s`` remains
+restore of (k, s) and release of (k, r),  the restore takes effect; the release
+r > s, in one cycle                       has none
+restore of k and release of an older      both take effect
+checkpoint in one cycle
+restore of k and release of a younger     the restore takes effect and frees
+checkpoint in one cycle                   the younger one; the release has none
+release or restore of the other           no effect
+generation of a checkpoint
+release or restore of a checkpoint that   no effect
+is not live, or of a cleared slot
 commit frees in a restore cycle           applied; a restore never takes back a
                                           free
-two restores in consecutive cycles        applied in order; the second must be
-                                          for an older checkpoint
+two restores one or more cycles apart     each judged and applied in order; the
+                                          second takes effect only if it names
+                                          a branch still live after the first
 copy-cap write in mid-traffic             takes effect from the first part that
                                           RN2 renames after the write is
                                           acknowledged on the ring
@@ -271,9 +334,12 @@ Contract with dispatch and retire
 * When an instruction with a destination commits, retire adds one to
   ``cmt_count`` of every cluster set in its ``disp_op_old_map``. Counts are in
   program order and at most 4 a cluster a cycle.
-* The dispatch block ignores nothing: the block itself clears the dispatch
-  valid bits in the three cycles after a restore.
-* Restore and release follow the rules under Checkpoints.
+* The dispatch block ignores nothing: no operation or copy of a group that
+  a restore dropped ever shows a valid bit.
+* Each branch is either released once or restored. A release or restore
+  for a branch that a restore squashed may still arrive afterwards and is
+  dropped, provided its checkpoint has not been taken twice since. One
+  generation bit tells apart one reuse only.
 
 Tile ports
 ----------
@@ -327,18 +393,22 @@ Checkpoint and free count
 =======================  =====  ===============================================
 port                     width  meaning
 =======================  =====  ===============================================
-``ckpt_take_valid``      2      branch ``b`` of the part takes a checkpoint
-``ckpt_take_id``         2x4    its ID
-``ckpt_take_slot``       2x3    its slot
-``ckpt_restore_valid``   1      restore, driven from the top's RS0 register
-``ckpt_restore_id``      4      the checkpoint to restore
+``ckpt_take_branch``     8      branch slots of the part; any bit set means
+                                that the part takes a checkpoint
+``ckpt_take_id``         5      its checkpoint ID, generation in [4]
+``ckpt_restore_valid``   1      restore of a live branch, driven from the
+                                top's RS0 register
+``ckpt_restore_id``      7      [3:0] the checkpoint, [6:4] the branch's slot
 ``free_count``           3      tags to free from the release queue, 0 to 4
 =======================  =====  ===============================================
 
 The group broadcast, copy list and take fields of one part arrive in the same
-cycle. ``ckpt_restore_*`` arrives one cycle after the restore was presented
-at the top, and the tile reloads at the end of the next cycle. A part that
-reaches RN4 in the reload cycle is dropped by the tile.
+cycle. The top judges generations and masks, so a tile sees only restores
+of live branches. ``ckpt_restore_*`` arrives one cycle after the restore was
+presented at the top. The tile reloads at the end of the next cycle and
+applies the saved slots up to the branch's at the end of the cycle after.
+A part that reaches RN4 in either cycle is dropped by the tile, and neither
+cycle sets a dispatch valid bit.
 
 Dispatch, ring, test, clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,9 +453,13 @@ program order, with a copy receive just before its first reader, and tags
 popped from the release queue join at its tail. The order of the queue is
 not part of the interface, so a testbench checks only that every allocated
 tag was free. A checkpoint saves the partial map, the release-queue tail and
-the free-list head after its branch. A restore reloads all three, so the
-tags allocated after the branch are free again and the release queue drops
-the pushes of the squashed instructions.
+the free-list head from before its part, and the part's own writes,
+allocations and pushes of each slot. A restore to slot ``s`` reloads the
+three and then applies the saved slots 0 to ``s`` as RN4 would, so the tags
+allocated after the branch are free again, the prefetched tags are dropped
+and the release queue drops the pushes of the squashed instructions. A
+later restore to an earlier slot of the same part moves the head back
+further, so no tag is freed twice.
 
 Register ring
 -------------
@@ -437,10 +511,9 @@ all       0x01 ``CTRL``   RW      0x1     [0] count: counters run; [1] clear: wr
 0         0x05            RO      0       copies allocated
 0         0x06            RO      0       stall cycles cut by rule 1 or 2 (copies)
 0         0x07            RO      0       stall cycles cut by rule 3 (cluster)
-0         0x08            RO      0       stall cycles cut by rule 4 (branches)
-0         0x09            RO      0       stall cycles cut by rule 5 (checkpoints)
-0         0x0a            RO      0       stall cycles cut by rule 6 (free tags)
-0         0x0b            RO      0       restores
+0         0x08            RO      0       stall cycles cut by rule 4 (checkpoints)
+0         0x09            RO      0       stall cycles cut by rule 5 (free tags)
+0         0x0a            RO      0       restores that took effect
 1 to 8    0x02            RO      0       operations renamed
 1 to 8    0x03            RO      0       copies sent
 1 to 8    0x04            RO      0       copies received

@@ -152,9 +152,9 @@ The cut
 ~~~~~~~
 
 The top takes the held group in slot order and stops before the first
-instruction that breaks one of the six cut rules of interface section "Cut
-rules" (copies, copy cap, four operations a cluster, the third branch, no free
-checkpoint, no free tag). The rest stays in the top and is offered again in
+instruction that breaks one of the five cut rules of interface section "Cut
+rules" (copies, copy cap, four operations a cluster, no free checkpoint for
+the part's first branch, no free tag). The rest stays in the top and is offered again in
 the next cycle against the updated map. The copy cap never cuts the first
 valid instruction of the held group, which needs at most two copies, so a cap
 of 1 cannot hold a group for ever (review item R6). The other rules clear at
@@ -163,47 +163,77 @@ the first slot as branches resolve and instructions commit.
 Checkpoints and restore
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every accepted branch takes a checkpoint, up to two in one part, from
-``CHECKPOINTS`` slots that are allocated in any order. Each checkpoint holds
-the state right after its own branch, so the branch's destination is in it
-and the later instructions of the part are not. The top saves the global map
-and the allocation counters. Each tile saves its partial map, its release
-queue tail and its free-queue head.
+A part that holds at least one branch takes one checkpoint, from
+``CHECKPOINTS`` slots that are allocated in any order. The checkpoint saves
+the state from before the part and the part's own updates of each slot. The
+top saves the global map and the allocation counters, and the part's
+destinations, copies and allocation counts for each slot. Each tile saves
+its partial map, release-queue tail and free-queue head, and for each slot
+what RN4 did in it: the map writes, the allocations (copy receives just
+before their first reader) and the release-queue pushes. A branch is named
+by the checkpoint's ID and its slot, so one checkpoint serves every branch
+of the part.
 
-We take two checkpoints a part, not one. The snapshot write ports are doubled
-in the top and in every tile, and each write takes the map version after its
-own branch slot. One checkpoint a part cut every group at its second branch,
-so code with branches at slots 3 and 7 renamed 4 a cycle. With two, groups
-with two branches keep 8 a cycle and the cut moves to the third branch
-(review items R11 and R15).
+We first took a full snapshot at each branch, two a part, and cut a part at
+its third branch, so groups with three or more branches renamed below 8 a
+cycle. A full snapshot for every branch would need an eight-way write
+multiplexer on every checkpoint row, about a third of a tile. The saved
+updates of a part cost about 508 cells a checkpoint in a tile and 1,024 in
+the top (``runs/synthesis.rst``).
 
-An age matrix orders the live checkpoints. When a checkpoint is taken its row
-records every checkpoint live at that moment as older, and the second take of
-a part counts the first as older. A correctly resolved branch releases its
-checkpoint by ID on ``release_*``, up to two a cycle in any order, so the
-live checkpoints are the unresolved branches (review item R5). The top
-decodes each release into a one-hot vector of checkpoints ahead of its input
-register, so a checkpoint released in cycle ``t`` is free for a branch that
-RN2 accepts in ``t+1``.
+Each checkpoint keeps a mask of the part's branch slots and is live while
+the mask is not empty. An age matrix orders the live checkpoints: when a
+checkpoint is taken its row records every live checkpoint as older. A
+correctly resolved branch clears its bit through ``release_*``, up to four
+a cycle in any order, and the checkpoint is freed when its mask is empty
+(review items R5 and R29). The top decodes each release port into a
+one-hot vector of checkpoints and slots behind its input register and
+clears the masks in the next cycle, so a checkpoint freed by a release
+presented in cycle ``t`` can be taken by a part that RN2 accepts in
+``t+2``.
 
-A restore of checkpoint ``k`` reloads the global map and allocation counters
-in the top, and the partial map, release-queue tail and free-queue head in
-every tile. Moving the head back returns exactly the tags allocated after
-branch ``k``, because they are the queue positions from the saved head to the
-present head and still hold their tags. The tail never reaches those
-positions, because commit never frees a tag that was allocated after a live
-branch. A later restore of an older branch only moves the head further back,
-so nested restores need no clearing and no tag is returned twice (review
-item R3). For example, take checkpoints 2 and 5 live and tag 41 allocated
-after branch 5. A restore of 5 moves the head back to before tag 41, and a
-later restore of 2 moves it back again to the head saved at branch 2. After
-each of them tag 41 sits in the queue once.
+Each checkpoint has a generation bit, toggled each time it is taken, and
+its ID carries the bit out with every branch (review item R27). A freed
+checkpoint can be taken again within a few cycles of a restore, while a
+release or restore for a branch of the squashed path may still be on its
+way from retire. Without the bit such a late release would clear a bit of
+the new part's mask and free its checkpoint while its branch is unresolved,
+and the next part would overwrite the checkpoint. The top therefore acts on
+a release or a restore only when it names a live branch: the checkpoint is
+live, its generation matches and the slot's bit is set. Everything else,
+restores of freed checkpoints included, has no effect (review item R26).
 
-The restore frees checkpoint ``k`` together with every younger checkpoint,
-and the core never releases the checkpoint of a mispredicted branch. If ``k``
-stayed live, a core that never released it would leak one slot per
-mispredict and 16 mispredicts would hang the block, and a core that did
-release it later could free a slot that had been reused (review item R13).
+A restore of branch (``k``, ``s``) reloads the saved state of ``k`` in the
+top and in every tile and then applies the saved updates of slots 0 to
+``s`` through the normal map update one cycle later. Every checkpoint
+younger than ``k`` is freed, bits ``s`` to 7 of ``k``'s mask are cleared,
+and ``k`` is freed only when no earlier branch of its part is still in the
+mask, with that cycle's releases applied first. The free queue's head
+becomes the saved head plus the tile's allocations in slots 0 to ``s``, and
+the prefetched tags are dropped (review item R19). The tags of later slots
+and of younger parts are then the queue positions from the new head to the
+present one, which still hold their tags, so each is free again exactly
+once. The tail never reaches those positions, because commit never frees a
+tag allocated after a live branch. A later restore of an earlier slot of the
+same part, or of an older checkpoint, only moves the head further back
+(review items R3 and R20). The release-queue tail and the top's allocation
+counters are restored the same way.
+
+For example, part P takes checkpoint 6 with branches at slots 2 and 5 and
+allocates tag 40 in tile 1 at slot 1 and tag 41 at slot 6. A younger part
+allocates tag 33 there. A restore of (6, 5) frees the younger checkpoints,
+moves tile 1's head to the saved head plus one (tag 40 stays allocated, and
+41 and 33 are free), and leaves checkpoint 6 live for slot 2. A later
+restore of (6, 2) moves the head to the same place again, since slots 0 to
+2 allocated only tag 40 in tile 1, so nothing is returned twice.
+
+The review of this scheme found four timing faults, each now a rule of the
+RTL and a row of ``doc/design_review.rst``. The allocation counters that a
+checkpoint saves include the allocations of the part just before it, which
+enter the counters one cycle late (R23). A reload cancels the replayed
+counts of an earlier restore that are still on their way (R24). The part
+that RN2 renames in the reload cycle changes nothing (R25). A restore that
+names no live branch has no effect (R26).
 
 
 Pipeline
@@ -261,6 +291,8 @@ Restore timing
 A restore presented in cycle ``t`` is registered in the top (RS0). RS0 drives
 the tiles' restore inputs directly, beside the spine word and not through it,
 so the tiles are one cycle behind the top instead of two (review item R12).
+The top judges whether the restore names a live branch, and a restore that
+does not changes nothing.
 
 ========  ======================================================================
 cycle     what happens
@@ -268,68 +300,60 @@ cycle     what happens
 ``t``     ``restore_valid`` is presented. A transfer in this cycle is dropped
           (review item R8).
 ``t+1``   RS0 reloads the top at the end of the cycle, discards what RN2
-          renames in this cycle and empties RN0, the skid and RN1. The top
-          clears the dispatch valid bits. ``dec_ready`` is low.
-``t+2``   Every tile reloads at the end of the cycle and drops the part that
-          reaches RN4 in it. The top clears the dispatch valid bits.
-          ``dec_ready`` is high again unless something else holds it.
-``t+3``   The tile's output registers hold no valid lane, because the part of
-          the reload cycle was dropped.
-``t+7``   The first group transferred after the restore (in ``t+2``) can
+          renames in this cycle (review item R25) and empties RN0, the skid
+          and RN1. ``dec_ready`` is low.
+``t+2``   The top applies the saved slots 0 to ``s`` through its map update.
+          Every tile reloads at the end of the cycle and drops the part that
+          reaches RN4 in it. ``dec_ready`` is low.
+``t+3``   Every tile applies the saved slots 0 to ``s`` through RN4, which
+          sets no dispatch valid bit. ``dec_ready`` is high again unless
+          something else holds it.
+``t+8``   The first group transferred after the restore (in ``t+3``) can
           appear on the dispatch outputs.
 ========  ======================================================================
 
-The clears in ``t+1`` and ``t+2`` use registered copies of the restore in the
-top, next to the dispatch pins. The restore reaches every tile and the top
-within 2 cycles, against the limit of 4.
+The top clears the dispatch valid bits from registered copies of the
+restore, next to the dispatch pins, for the parts already in the tiles'
+output registers. The restore reaches the top within 2 cycles and every tile
+within 3, against the limit of 4.
 
 Rate
 ~~~~
 
 The block sustains eight instructions a cycle while the live checkpoints
-stay within ``CHECKPOINTS``. A checkpoint counts as live from the cycle in
-which RN2 accepts its branch to the cycle after its release, when RN2 can
-take it again. The workload of the requirements (a branch in every group,
-four copies a group) takes one checkpoint a cycle, so with each branch
-released 8 cycles after its dispatch 12 checkpoints are live.
+stay within ``CHECKPOINTS`` and the releases fit the four ports. A part with
+``b`` branches needs ``b`` releases, and a checkpoint is held ``L`` cycles,
+from the cycle in which RN2 accepts its part to the first in which RN2 can
+take it again. The rate is then
 
-With two checkpoint writes a part, groups with two branches also rename at
-8 a cycle, and they take two checkpoints a cycle. RN2 to dispatch is 3
-cycles, so a branch released 4 cycles after its dispatch (7 after RN2) keeps
-its checkpoint live for 8 cycles, and 16 checkpoints are live at 8 a cycle.
-A branch that resolves later holds its checkpoint longer, and at 16
-checkpoints the cut then waits at rule 5 for one to be freed. A third branch
-in a part cuts it, so a group with more branches takes more cycles.
+    8 x min(1, 4 / b, 16 / L) instructions a cycle
 
-==================  ==============  =========================
-branches a group    cycles a group  instructions a cycle
-==================  ==============  =========================
-0 to 2              1               8
-3 or 4              2               4
-5 or 6              3               about 2.7
-7 or 8              4               2
-==================  ==============  =========================
+for ``b`` branches in every group. A branch released ``d`` cycles after its
+dispatch gives ``L = d + 5``, since RN2 to dispatch is 3 cycles and a
+release takes 2 to free its checkpoint. The workload of the requirements (a
+branch in every group, four copies a group, release 8 cycles after
+dispatch) holds 13 checkpoints and renames 8 a cycle. Groups of up to three
+branches rename 8 a cycle with margin on the ports. At four branches the
+ports are exactly full, so 8 a cycle holds only while releases arrive
+evenly: three releases in one cycle and five in the next leave one queued
+for good, and every later checkpoint is then held a cycle longer (review
+item R29). A branch that resolves late holds its checkpoint longer, so with
+``L = 20`` the rate is 6.4 at any branch density.
 
-The table assumes that nothing else cuts the group. For example, a group
-with branches at slots 1, 4 and 6 leaves as slots 0 to 5 and then slots 6 and
-7. This is the one known shortfall against the rate of the requirements (see
-Open items).
+==================  ==================  ==========================
+branches a group    release ports       instructions a cycle
+                    used a cycle        (L at most 16)
+==================  ==================  ==========================
+0                   0                   8
+1 to 3              1 to 3              8
+4                   4                   8, releases evenly spread
+5                   4                   6.4
+6                   4                   about 5.3
+8                   4                   4
+==================  ==================  ==========================
 
-Two bench runs measure the rate, each over a window of steady traffic. The
-figures are those of the bench runs on commit ad5da21 (``runs/bench.rst``).
-Before the release was decoded ahead of its register, a checkpoint stayed
-live for 9 cycles in the two-branch run, and that run renamed 7.104 a cycle.
-
-====================  ==================================  ========  ========
-bench run             traffic                             required  measured
-====================  ==================================  ========  ========
-``+test=workload``    a branch at slot 7 and four copies  8         8.000
-                      in every group, release 8 cycles
-                      after dispatch
-``+test=two_branch``  branches at slots 3 and 7 of every  8         8.000
-                      group, release 4 cycles after
-                      dispatch
-====================  ==================================  ========  ========
+The bench runs that measure the rate, with their latencies and figures, are
+listed in ``runs/bench.rst``.
 
 
 Register ring
@@ -452,9 +476,12 @@ flop (``SDFH``) with a synchronous reset. Clock gates are ``ICG`` cells behind
 the ``rn_clock_gate`` wrapper, with the test enable on ``scan_en``, so every
 gated register shifts.
 
-There are 92 chains, 10 in each tile and 12 in the top, each at most 800
-flops long. At 16 checkpoints the tile's 5,336 flops make chains of at most
-534 flops, and the top's 9,048 scan flops chains of at most 754. A chain
+There are 94 chains, 10 in each tile and 14 in the top, each at most 800
+flops long. The chain counts follow the synthesized flop counts at 16
+checkpoints with saved per-slot updates: about 7,800 flops a tile need 10
+chains, and the top's flops need 14 (review item R28). The top's two added
+chains run on phase 0 like its others, and the tiles' chains are numbered
+after them. A chain
 stays inside one partition and so on one phase, and no shift path crosses
 phases.
 
