@@ -399,8 +399,14 @@ proc scan_reorder {chains} {
       foreach group [lsort -real -index 0 $ranked] {
         lappend order {*}[lindex $group 1]
       }
+
+      # The chain's last flop keeps its place, next to the scan output
+      # buffer that was placed beside it. Moving it broke the routed
+      # netlist's equivalence with the RTL on one layout.
       if {$consumer eq $tail} {
-        set order [keep_sync_first_off_end $order]
+        set last [lindex $run end]
+        set order [lsearch -all -inline -not -exact $order $last]
+        lappend order $last
       }
 
       set previous_leaf ""
