@@ -152,6 +152,53 @@ if {$mode eq "func"} {
     error "cannot read the router report $build/6_final_drc.rpt"
   }
   result drc [expr {$markers == 0}] "$markers router violations"
+
+  # Scan chain ends
+  # Each chain must end on the flop that the stitch placed beside its scan
+  # output buffer, with only buffers and inverters between it and the port.
+  # A later reorder that moved it broke the routed netlist's equivalence
+  # once.
+  set stitched {}
+  set log [open [need_file $build/2_place.log]]
+  while {[gets $log line] >= 0} {
+    if {[regexp {^scan: chain (\d+) ends at (\S+)$} $line -> chain name]} {
+      dict set stitched $chain $name
+    }
+  }
+  close $log
+  if {[dict size $stitched] == 0} {
+    error "no chain ends in $build/2_place.log"
+  }
+  set moved_ends {}
+  dict for {chain name} $stitched {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL"} {
+      error "no port scan_out\[$chain\]"
+    }
+    set net [$port getNet]
+    set last ""
+    while {$last eq "" && $net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      if {[regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        set last [$driver getName]
+      }
+    }
+    if {$last ne $name} {
+      lappend moved_ends "$chain:$last"
+    }
+  }
+  result "scan ends" [expr {[llength $moved_ends] == 0}] \
+    "[dict size $stitched] chains, [llength $moved_ends] not ending on their stitched flop [lrange $moved_ends 0 4]"
 }
 
 if {$failures} {

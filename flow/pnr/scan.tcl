@@ -256,6 +256,7 @@ proc connect_scan_out {chain net last} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out
   place_near $buffer $last
+  puts "scan: chain $chain ends at [$last getName]"
 }
 
 # Deletes a cell whose outputs drive nothing, and then its drivers in turn
