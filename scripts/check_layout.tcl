@@ -36,7 +36,7 @@ set aspect_tolerance 0.02
 set max_channel 10.0
 set max_chain 800
 set chains(rename_tile) 10
-set chains(rename_top) 12
+set chains(rename_top) 14
 set top_layer(rename_tile) M6
 set top_layer(rename_top) M7
 set top_supply_layer(rename_tile) M6

@@ -26,7 +26,7 @@ proc dispatch_order {cluster} {
     foreach {port width} {
       disp_op_valid 1 disp_op_slot 3 disp_op_src1_tag 6 disp_op_src2_tag 6
       disp_op_dst_valid 1 disp_op_dst_tag 6 disp_op_old_map 8
-      disp_op_ckpt_valid 1 disp_op_ckpt_id 4
+      disp_op_ckpt_valid 1 disp_op_ckpt_id 5
       disp_cpy_valid 1 disp_cpy_recv 1 disp_cpy_tag 6 disp_cpy_slot 3
     } {
       lappend names {*}[bits $port $width $element]
@@ -63,12 +63,8 @@ proc tile_south_order {} {
     }
   }
 
-  for {set branch 0} {$branch < 2} {incr branch} {
-    foreach {port width} {ckpt_take_valid 1 ckpt_take_id 4 ckpt_take_slot 3} {
-      lappend names {*}[bits $port $width $branch]
-    }
-  }
-  lappend names ckpt_restore_valid {*}[range_bits ckpt_restore_id 0 3]
+  lappend names {*}[range_bits ckpt_take_branch 0 7] {*}[range_bits ckpt_take_id 0 4]
+  lappend names ckpt_restore_valid {*}[range_bits ckpt_restore_id 0 6]
   lappend names {*}[range_bits free_count 0 2]
 
   lappend names {*}[dispatch_order 0]
@@ -97,16 +93,16 @@ proc top_centre_order {} {
       lappend names {*}[bits $port $width $slot]
     }
   }
-  lappend names restore_valid {*}[range_bits restore_id 0 3]
-  for {set port 0} {$port < 2} {incr port} {
-    lappend names {*}[bits release_valid 1 $port] {*}[bits release_id 4 $port]
+  lappend names restore_valid {*}[range_bits restore_id 0 7]
+  for {set port 0} {$port < 4} {incr port} {
+    lappend names {*}[bits release_valid 1 $port] {*}[bits release_id 8 $port]
   }
 
   lappend names rst_n ring_rst_n ring_clk clk test_clk test_mode scan_en scan_run
 
-  lappend names {*}[range_bits scan_in 0 91]
+  lappend names {*}[range_bits scan_in 0 93]
   lappend names {*}[range_bits scan_clk 0 3]
-  lappend names {*}[range_bits scan_out 0 91]
+  lappend names {*}[range_bits scan_out 0 93]
   lappend names ring_in_start {*}[range_bits ring_in_data 0 7]
   lappend names ring_out_start {*}[range_bits ring_out_data 0 7]
   return $names

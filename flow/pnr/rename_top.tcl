@@ -27,7 +27,7 @@ set tile_strap_offset 1.35
 # Placement
 set place_regions {}
 set place_density 0.60
-set scan_chains 12
+set scan_chains 14
 
 # Clock trees
 # The block's skew target is 120 ps and a tile's 60; the top's own
