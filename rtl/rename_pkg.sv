@@ -9,11 +9,12 @@ package rename_pkg;
   localparam int COPIES = 4;
   localparam int LANES = 4;
   localparam int BRANCHES = 2;
+  localparam int RELEASE_PORTS = 4;
   localparam int TAGS = 64;
   localparam int ARCH_REGS = 32;
 
   localparam int TILE_CHAINS = 10;
-  localparam int TOP_CHAINS = 12;
+  localparam int TOP_CHAINS = 14;
   localparam int CHAINS = TOP_CHAINS + CLUSTERS * TILE_CHAINS;
 
 endpackage

@@ -38,11 +38,10 @@ module rename_tile
   input  logic [15:0]  cpy_prod,
   input  logic [11:0]  cpy_slot,
   // checkpoints and frees
-  input  logic [1:0]   ckpt_take_valid,
-  input  logic [7:0]   ckpt_take_id,
-  input  logic [5:0]   ckpt_take_slot,
+  input  logic [7:0]   ckpt_take_branch,
+  input  logic [4:0]   ckpt_take_id,
   input  logic         ckpt_restore_valid,
-  input  logic [3:0]   ckpt_restore_id,
+  input  logic [6:0]   ckpt_restore_id,
   input  logic [2:0]   free_count,
   // dispatch
   output logic [3:0]   disp_op_valid,
@@ -53,7 +52,7 @@ module rename_tile
   output logic [23:0]  disp_op_dst_tag,
   output logic [31:0]  disp_op_old_map,
   output logic [3:0]   disp_op_ckpt_valid,
-  output logic [15:0]  disp_op_ckpt_id,
+  output logic [19:0]  disp_op_ckpt_id,
   output logic [3:0]   disp_cpy_valid,
   output logic [3:0]   disp_cpy_recv,
   output logic [23:0]  disp_cpy_tag,
@@ -113,6 +112,7 @@ module rename_tile
   logic [BRANCHES-1:0][2:0]                   take_slot;
   logic                                       restore_valid;
   logic [3:0]                                 restore_id;
+  logic                                       take_generation;
   logic [2:0]                                 commit_frees;
 
   // RN4
@@ -229,7 +229,7 @@ module rename_tile
       lane_hit <= decode_lane_hit;
       sends <= decode_sends;
       receives <= decode_receives;
-      take_valid <= ckpt_take_valid;
+      take_valid <= {1'b0, |ckpt_take_branch};
       restore_valid <= ckpt_restore_valid;
       commit_frees <= free_count;
     end
@@ -249,9 +249,15 @@ module rename_tile
     copy_reg <= cpy_reg;
     copy_producer <= cpy_prod;
     copy_slot <= cpy_slot;
-    take_id <= ckpt_take_id;
-    take_slot <= ckpt_take_slot;
-    restore_id <= ckpt_restore_id;
+    take_id <= {4'd0, ckpt_take_id[3:0]};
+    take_generation <= ckpt_take_id[4];
+    for (int i = 0; i < SLOTS; i++) begin
+      if (ckpt_take_branch[i]) begin
+        take_slot[0] <= 3'(i);
+      end
+    end
+    take_slot[1] <= '0;
+    restore_id <= ckpt_restore_id[3:0];
   end
 
   // RN4
@@ -390,6 +396,7 @@ module rename_tile
     .op_old_map          (op_old_map),
     .op_checkpoint_valid (op_checkpoint_valid),
     .op_checkpoint_id    (op_checkpoint_id),
+    .op_generation       (take_generation),
     .copy_valid          (copy_out_valid),
     .copy_receive        (copy_out_receive),
     .copy_tag            (copy_out_tag),

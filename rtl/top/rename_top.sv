@@ -29,7 +29,7 @@ module rename_top
   output logic [191:0] disp_op_dst_tag,
   output logic [255:0] disp_op_old_map,
   output logic [31:0]  disp_op_ckpt_valid,
-  output logic [127:0] disp_op_ckpt_id,
+  output logic [159:0] disp_op_ckpt_id,
   output logic [31:0]  disp_cpy_valid,
   output logic [31:0]  disp_cpy_recv,
   output logic [191:0] disp_cpy_tag,
@@ -37,9 +37,9 @@ module rename_top
   // commit, restore, release
   input  logic [23:0]  cmt_count,
   input  logic         restore_valid,
-  input  logic [3:0]   restore_id,
-  input  logic [1:0]   release_valid,
-  input  logic [7:0]   release_id,
+  input  logic [7:0]   restore_id,
+  input  logic [3:0]   release_valid,
+  input  logic [31:0]  release_id,
   // ring
   input  logic [7:0]   ring_in_data,
   input  logic         ring_in_start,
@@ -49,8 +49,8 @@ module rename_top
   input  logic         test_mode,
   input  logic         scan_en,
   input  logic         scan_run,
-  input  logic [91:0]  scan_in,
-  output logic [91:0]  scan_out,
+  input  logic [93:0]  scan_in,
+  output logic [93:0]  scan_out,
   output logic [3:0]   scan_clk
 );
 
@@ -135,7 +135,7 @@ module rename_top
   always_ff @(posedge core_clk) begin
     commit_count <= inputs_open ? cmt_count : '0;
     restore_q <= inputs_open & restore_valid;
-    restore_id_q <= restore_id;
+    restore_id_q <= restore_id[3:0];
     release_hot_q <= inputs_open ? release_hot : '0;
   end
 
@@ -144,8 +144,8 @@ module rename_top
   always_comb begin
     release_hot = '0;
     for (int k = 0; k < CHECKPOINTS; k++) begin
-      for (int p = 0; p < BRANCHES; p++) begin
-        if (release_valid[p] && release_id[4*p +: 4] == 4'(k)) begin
+      for (int p = 0; p < RELEASE_PORTS; p++) begin
+        if (release_valid[p] && release_id[8*p +: 4] == 4'(k)) begin
           release_hot[k] = 1'b1;
         end
       end
@@ -414,6 +414,23 @@ module rename_top
     .event_restore      (restore_q)
   );
 
+  // Checkpoint fields of the spine
+  logic [SLOTS-1:0] spine_take_branch;
+  logic [4:0]       spine_take_id;
+  logic [6:0]       spine_restore_id;
+
+  always_comb begin
+    spine_take_branch = '0;
+    for (int b = 0; b < BRANCHES; b++) begin
+      if (ckpt_take_valid[b]) begin
+        spine_take_branch[ckpt_take_slot[b]] = 1'b1;
+      end
+    end
+  end
+
+  assign spine_take_id = {1'b0, ckpt_take_id[0]};
+  assign spine_restore_id = {3'd0, restore_id_q};
+
   // Tiles
   logic [CLUSTERS:0][7:0] ring_data;
   logic [CLUSTERS:0]      ring_start;
@@ -434,8 +451,8 @@ module rename_top
     .cluster_id         (3'd0),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[21:12]),
-    .scan_out           (scan_out[21:12]),
+    .scan_in            (scan_in[23:14]),
+    .scan_out           (scan_out[23:14]),
     .grp_valid          (grp_valid),
     .grp_cluster        (grp_cluster),
     .grp_dst            (grp_dst),
@@ -451,11 +468,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_valid    (ckpt_take_valid),
-    .ckpt_take_id       (ckpt_take_id),
-    .ckpt_take_slot     (ckpt_take_slot),
+    .ckpt_take_branch   (spine_take_branch),
+    .ckpt_take_id       (spine_take_id),
     .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (restore_id_q),
+    .ckpt_restore_id    (spine_restore_id),
     .free_count         (commit_count[0]),
     .disp_op_valid      (tile_op_valid[0]),
     .disp_op_slot       (disp_op_slot[11:0]),
@@ -465,7 +481,7 @@ module rename_top
     .disp_op_dst_tag    (disp_op_dst_tag[23:0]),
     .disp_op_old_map    (disp_op_old_map[31:0]),
     .disp_op_ckpt_valid (disp_op_ckpt_valid[3:0]),
-    .disp_op_ckpt_id    (disp_op_ckpt_id[15:0]),
+    .disp_op_ckpt_id    (disp_op_ckpt_id[19:0]),
     .disp_cpy_valid     (tile_cpy_valid[0]),
     .disp_cpy_recv      (disp_cpy_recv[3:0]),
     .disp_cpy_tag       (disp_cpy_tag[23:0]),
@@ -485,8 +501,8 @@ module rename_top
     .cluster_id         (3'd1),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[31:22]),
-    .scan_out           (scan_out[31:22]),
+    .scan_in            (scan_in[33:24]),
+    .scan_out           (scan_out[33:24]),
     .grp_valid          (grp_valid),
     .grp_cluster        (grp_cluster),
     .grp_dst            (grp_dst),
@@ -502,11 +518,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_valid    (ckpt_take_valid),
-    .ckpt_take_id       (ckpt_take_id),
-    .ckpt_take_slot     (ckpt_take_slot),
+    .ckpt_take_branch   (spine_take_branch),
+    .ckpt_take_id       (spine_take_id),
     .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (restore_id_q),
+    .ckpt_restore_id    (spine_restore_id),
     .free_count         (commit_count[1]),
     .disp_op_valid      (tile_op_valid[1]),
     .disp_op_slot       (disp_op_slot[23:12]),
@@ -516,7 +531,7 @@ module rename_top
     .disp_op_dst_tag    (disp_op_dst_tag[47:24]),
     .disp_op_old_map    (disp_op_old_map[63:32]),
     .disp_op_ckpt_valid (disp_op_ckpt_valid[7:4]),
-    .disp_op_ckpt_id    (disp_op_ckpt_id[31:16]),
+    .disp_op_ckpt_id    (disp_op_ckpt_id[39:20]),
     .disp_cpy_valid     (tile_cpy_valid[1]),
     .disp_cpy_recv      (disp_cpy_recv[7:4]),
     .disp_cpy_tag       (disp_cpy_tag[47:24]),
@@ -536,8 +551,8 @@ module rename_top
     .cluster_id         (3'd2),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[41:32]),
-    .scan_out           (scan_out[41:32]),
+    .scan_in            (scan_in[43:34]),
+    .scan_out           (scan_out[43:34]),
     .grp_valid          (grp_valid),
     .grp_cluster        (grp_cluster),
     .grp_dst            (grp_dst),
@@ -553,11 +568,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_valid    (ckpt_take_valid),
-    .ckpt_take_id       (ckpt_take_id),
-    .ckpt_take_slot     (ckpt_take_slot),
+    .ckpt_take_branch   (spine_take_branch),
+    .ckpt_take_id       (spine_take_id),
     .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (restore_id_q),
+    .ckpt_restore_id    (spine_restore_id),
     .free_count         (commit_count[2]),
     .disp_op_valid      (tile_op_valid[2]),
     .disp_op_slot       (disp_op_slot[35:24]),
@@ -567,7 +581,7 @@ module rename_top
     .disp_op_dst_tag    (disp_op_dst_tag[71:48]),
     .disp_op_old_map    (disp_op_old_map[95:64]),
     .disp_op_ckpt_valid (disp_op_ckpt_valid[11:8]),
-    .disp_op_ckpt_id    (disp_op_ckpt_id[47:32]),
+    .disp_op_ckpt_id    (disp_op_ckpt_id[59:40]),
     .disp_cpy_valid     (tile_cpy_valid[2]),
     .disp_cpy_recv      (disp_cpy_recv[11:8]),
     .disp_cpy_tag       (disp_cpy_tag[71:48]),
@@ -587,8 +601,8 @@ module rename_top
     .cluster_id         (3'd3),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[51:42]),
-    .scan_out           (scan_out[51:42]),
+    .scan_in            (scan_in[53:44]),
+    .scan_out           (scan_out[53:44]),
     .grp_valid          (grp_valid),
     .grp_cluster        (grp_cluster),
     .grp_dst            (grp_dst),
@@ -604,11 +618,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_valid    (ckpt_take_valid),
-    .ckpt_take_id       (ckpt_take_id),
-    .ckpt_take_slot     (ckpt_take_slot),
+    .ckpt_take_branch   (spine_take_branch),
+    .ckpt_take_id       (spine_take_id),
     .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (restore_id_q),
+    .ckpt_restore_id    (spine_restore_id),
     .free_count         (commit_count[3]),
     .disp_op_valid      (tile_op_valid[3]),
     .disp_op_slot       (disp_op_slot[47:36]),
@@ -618,7 +631,7 @@ module rename_top
     .disp_op_dst_tag    (disp_op_dst_tag[95:72]),
     .disp_op_old_map    (disp_op_old_map[127:96]),
     .disp_op_ckpt_valid (disp_op_ckpt_valid[15:12]),
-    .disp_op_ckpt_id    (disp_op_ckpt_id[63:48]),
+    .disp_op_ckpt_id    (disp_op_ckpt_id[79:60]),
     .disp_cpy_valid     (tile_cpy_valid[3]),
     .disp_cpy_recv      (disp_cpy_recv[15:12]),
     .disp_cpy_tag       (disp_cpy_tag[95:72]),
@@ -638,8 +651,8 @@ module rename_top
     .cluster_id         (3'd4),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[61:52]),
-    .scan_out           (scan_out[61:52]),
+    .scan_in            (scan_in[63:54]),
+    .scan_out           (scan_out[63:54]),
     .grp_valid          (grp_valid),
     .grp_cluster        (grp_cluster),
     .grp_dst            (grp_dst),
@@ -655,11 +668,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_valid    (ckpt_take_valid),
-    .ckpt_take_id       (ckpt_take_id),
-    .ckpt_take_slot     (ckpt_take_slot),
+    .ckpt_take_branch   (spine_take_branch),
+    .ckpt_take_id       (spine_take_id),
     .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (restore_id_q),
+    .ckpt_restore_id    (spine_restore_id),
     .free_count         (commit_count[4]),
     .disp_op_valid      (tile_op_valid[4]),
     .disp_op_slot       (disp_op_slot[59:48]),
@@ -669,7 +681,7 @@ module rename_top
     .disp_op_dst_tag    (disp_op_dst_tag[119:96]),
     .disp_op_old_map    (disp_op_old_map[159:128]),
     .disp_op_ckpt_valid (disp_op_ckpt_valid[19:16]),
-    .disp_op_ckpt_id    (disp_op_ckpt_id[79:64]),
+    .disp_op_ckpt_id    (disp_op_ckpt_id[99:80]),
     .disp_cpy_valid     (tile_cpy_valid[4]),
     .disp_cpy_recv      (disp_cpy_recv[19:16]),
     .disp_cpy_tag       (disp_cpy_tag[119:96]),
@@ -689,8 +701,8 @@ module rename_top
     .cluster_id         (3'd5),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[71:62]),
-    .scan_out           (scan_out[71:62]),
+    .scan_in            (scan_in[73:64]),
+    .scan_out           (scan_out[73:64]),
     .grp_valid          (grp_valid),
     .grp_cluster        (grp_cluster),
     .grp_dst            (grp_dst),
@@ -706,11 +718,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_valid    (ckpt_take_valid),
-    .ckpt_take_id       (ckpt_take_id),
-    .ckpt_take_slot     (ckpt_take_slot),
+    .ckpt_take_branch   (spine_take_branch),
+    .ckpt_take_id       (spine_take_id),
     .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (restore_id_q),
+    .ckpt_restore_id    (spine_restore_id),
     .free_count         (commit_count[5]),
     .disp_op_valid      (tile_op_valid[5]),
     .disp_op_slot       (disp_op_slot[71:60]),
@@ -720,7 +731,7 @@ module rename_top
     .disp_op_dst_tag    (disp_op_dst_tag[143:120]),
     .disp_op_old_map    (disp_op_old_map[191:160]),
     .disp_op_ckpt_valid (disp_op_ckpt_valid[23:20]),
-    .disp_op_ckpt_id    (disp_op_ckpt_id[95:80]),
+    .disp_op_ckpt_id    (disp_op_ckpt_id[119:100]),
     .disp_cpy_valid     (tile_cpy_valid[5]),
     .disp_cpy_recv      (disp_cpy_recv[23:20]),
     .disp_cpy_tag       (disp_cpy_tag[143:120]),
@@ -740,8 +751,8 @@ module rename_top
     .cluster_id         (3'd6),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[81:72]),
-    .scan_out           (scan_out[81:72]),
+    .scan_in            (scan_in[83:74]),
+    .scan_out           (scan_out[83:74]),
     .grp_valid          (grp_valid),
     .grp_cluster        (grp_cluster),
     .grp_dst            (grp_dst),
@@ -757,11 +768,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_valid    (ckpt_take_valid),
-    .ckpt_take_id       (ckpt_take_id),
-    .ckpt_take_slot     (ckpt_take_slot),
+    .ckpt_take_branch   (spine_take_branch),
+    .ckpt_take_id       (spine_take_id),
     .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (restore_id_q),
+    .ckpt_restore_id    (spine_restore_id),
     .free_count         (commit_count[6]),
     .disp_op_valid      (tile_op_valid[6]),
     .disp_op_slot       (disp_op_slot[83:72]),
@@ -771,7 +781,7 @@ module rename_top
     .disp_op_dst_tag    (disp_op_dst_tag[167:144]),
     .disp_op_old_map    (disp_op_old_map[223:192]),
     .disp_op_ckpt_valid (disp_op_ckpt_valid[27:24]),
-    .disp_op_ckpt_id    (disp_op_ckpt_id[111:96]),
+    .disp_op_ckpt_id    (disp_op_ckpt_id[139:120]),
     .disp_cpy_valid     (tile_cpy_valid[6]),
     .disp_cpy_recv      (disp_cpy_recv[27:24]),
     .disp_cpy_tag       (disp_cpy_tag[167:144]),
@@ -791,8 +801,8 @@ module rename_top
     .cluster_id         (3'd7),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[91:82]),
-    .scan_out           (scan_out[91:82]),
+    .scan_in            (scan_in[93:84]),
+    .scan_out           (scan_out[93:84]),
     .grp_valid          (grp_valid),
     .grp_cluster        (grp_cluster),
     .grp_dst            (grp_dst),
@@ -808,11 +818,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_valid    (ckpt_take_valid),
-    .ckpt_take_id       (ckpt_take_id),
-    .ckpt_take_slot     (ckpt_take_slot),
+    .ckpt_take_branch   (spine_take_branch),
+    .ckpt_take_id       (spine_take_id),
     .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (restore_id_q),
+    .ckpt_restore_id    (spine_restore_id),
     .free_count         (commit_count[7]),
     .disp_op_valid      (tile_op_valid[7]),
     .disp_op_slot       (disp_op_slot[95:84]),
@@ -822,7 +831,7 @@ module rename_top
     .disp_op_dst_tag    (disp_op_dst_tag[191:168]),
     .disp_op_old_map    (disp_op_old_map[255:224]),
     .disp_op_ckpt_valid (disp_op_ckpt_valid[31:28]),
-    .disp_op_ckpt_id    (disp_op_ckpt_id[127:112]),
+    .disp_op_ckpt_id    (disp_op_ckpt_id[159:140]),
     .disp_cpy_valid     (tile_cpy_valid[7]),
     .disp_cpy_recv      (disp_cpy_recv[31:28]),
     .disp_cpy_tag       (disp_cpy_tag[191:168]),
