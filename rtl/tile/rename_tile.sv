@@ -2,10 +2,12 @@
 //
 // The spine's word is registered at the south edge (RN3), and the next
 // cycle (RN4) renames the part against the partial map, allocates from the
-// free list, pushes overwritten tags into the release queue, takes
-// checkpoints and loads the dispatch output registers. A restore arrives
-// beside the spine word and reloads the map, the release-queue tail and the
-// free-list head at the end of its RN4 cycle, dropping the part that is there.
+// free list, pushes overwritten tags into the release queue, takes the
+// part's checkpoint and loads the dispatch output registers. A restore
+// arrives beside the spine word. At the end of its RN4 cycle it drops the
+// part there, reloads the map and moves the release-queue tail and the
+// free-list head to just after the branch, and loads the RN3 registers with
+// the restored part, whose map writes RN4 applies in the next cycle.
 module rename_tile
   import rename_pkg::*;
 (
@@ -18,8 +20,11 @@ module rename_tile
   input  logic [2:0]   cluster_id,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [9:0]   scan_in,
-  output logic [9:0]   scan_out,
+  // Scan is stitched in the layout, so the RTL leaves scan_in open
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [TILE_CHAINS-1:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [TILE_CHAINS-1:0] scan_out,
   // group broadcast
   input  logic [7:0]   grp_valid,
   input  logic [23:0]  grp_cluster,
@@ -85,6 +90,15 @@ module rename_tile
   logic [COPIES-1:0]                          decode_receives;
   logic [COPIES-1:0][2:0]                     decode_copy_allocations_before;
 
+  // Restored part
+  logic [SLOTS-1:0]                           replay_local_slot;
+  logic [SLOTS-1:0]                           replay_writes;
+  logic [SLOTS-1:0]                           replay_allocates;
+  logic [COPIES-1:0]                          replay_receives;
+  logic [SLOTS-1:0][2:0]                      replay_allocations_before;
+  logic [SLOTS-1:0][2:0]                      replay_receives_through;
+  logic [COPIES-1:0][2:0]                     replay_copy_allocations_before;
+
   // RN3 registers
   logic [SLOTS-1:0]                           local_slot;
   logic [SLOTS-1:0]                           writes;
@@ -107,36 +121,31 @@ module rename_tile
   logic [COPIES-1:0][4:0]                     copy_reg;
   logic [COPIES-1:0][3:0]                     copy_producer;
   logic [COPIES-1:0][2:0]                     copy_slot;
-  logic [BRANCHES-1:0]                        take_valid;
-  logic [BRANCHES-1:0][3:0]                   take_id;
-  logic [BRANCHES-1:0][2:0]                   take_slot;
+  logic [SLOTS-1:0]                           take_branch;
+  logic [4:0]                                 take_id;
   logic                                       restore_valid;
-  logic [3:0]                                 restore_id;
-  logic                                       take_generation;
+  logic [6:0]                                 restore_id;
+  logic                                       replay;
   logic [2:0]                                 commit_frees;
 
   // RN4
   logic [PREFETCH-1:0][5:0]                   prefetch_tag;
+  logic [6:0]                                 free_head;
   logic [6:0]                                 free_total;
   logic [3:0]                                 allocate_count;
   logic [READS-1:0][4:0]                      read_reg;
   logic [READS-1:0]                           read_required;
   logic [READS-1:0][5:0]                      read_tag;
+  logic [ARCH_REGS-1:1][6:0]                  map_entry;
   logic [SLOTS-1:0]                           write_valid;
   logic [SLOTS-1:0][5:0]                      write_tag;
   logic [COPIES-1:0]                          receive_valid;
   logic [COPIES-1:0][5:0]                     receive_tag;
   logic [SLOTS-1:0][5:0]                      push_tag;
+  logic [5:0]                                 release_tail;
   logic [3:0]                                 pop_valid;
   logic [3:0][5:0]                            pop_tag;
-  logic [BRANCHES-1:0]                        take_apply;
-  logic [BRANCHES-1:0][3:0]                   take_allocations;
-  logic [BRANCHES-1:0][ARCH_REGS-1:1][6:0]    take_map;
-  logic [BRANCHES-1:0][5:0]                   take_tail;
-  logic [BRANCHES-1:0][6:0]                   take_head;
-  logic [ARCH_REGS-1:1][6:0]                  restore_map;
-  logic [5:0]                                 restore_tail;
-  logic [6:0]                                 restore_head;
+  logic                                       take_apply;
   logic [LANES-1:0]                           op_valid;
   logic [LANES-1:0][2:0]                      op_slot;
   logic [LANES-1:0][5:0]                      op_src1_tag;
@@ -145,7 +154,7 @@ module rename_tile
   logic [LANES-1:0][5:0]                      op_dst_tag;
   logic [LANES-1:0][7:0]                      op_old_map;
   logic [LANES-1:0]                           op_checkpoint_valid;
-  logic [LANES-1:0][3:0]                      op_checkpoint_id;
+  logic [LANES-1:0][4:0]                      op_checkpoint_id;
   logic [COPIES-1:0]                          copy_out_valid;
   logic [COPIES-1:0]                          copy_out_receive;
   logic [COPIES-1:0][5:0]                     copy_out_tag;
@@ -153,6 +162,21 @@ module rename_tile
   logic [2:0]                                 renamed_count;
   logic [2:0]                                 sent_count;
   logic [2:0]                                 received_count;
+
+  // Checkpoint read-out
+  logic [ARCH_REGS-1:1][6:0]                  restore_map;
+  logic [5:0]                                 saved_tail;
+  logic [6:0]                                 saved_head;
+  logic [SLOTS-1:0]                           saved_writes;
+  logic [SLOTS-1:0]                           saved_local;
+  logic [SLOTS-1:0]                           saved_releases;
+  logic [SLOTS-1:0][4:0]                      saved_dst;
+  logic [COPIES-1:0]                          saved_receives;
+  logic [COPIES-1:0][4:0]                     saved_copy_reg;
+  logic [COPIES-1:0][2:0]                     saved_copy_slot;
+  logic [PREFETCH-1:0][5:0]                   saved_tags;
+  logic [6:0]                                 restore_head;
+  logic [5:0]                                 restore_tail;
 
   // Ring access
   logic                                       access_valid;
@@ -207,6 +231,29 @@ module rename_tile
     .copy_allocations_before (decode_copy_allocations_before)
   );
 
+  tile_replay u_replay (
+    .branch_slot             (restore_id[6:4]),
+    .saved_head              (saved_head),
+    .saved_tail              (saved_tail),
+    .saved_writes            (saved_writes),
+    .saved_local             (saved_local),
+    .saved_releases          (saved_releases),
+    .saved_receives          (saved_receives),
+    .saved_copy_slot         (saved_copy_slot),
+    .local_slot              (replay_local_slot),
+    .writes                  (replay_writes),
+    .allocates               (replay_allocates),
+    .receives                (replay_receives),
+    .allocations_before      (replay_allocations_before),
+    .receives_through        (replay_receives_through),
+    .copy_allocations_before (replay_copy_allocations_before),
+    .head                    (restore_head),
+    .tail                    (restore_tail)
+  );
+
+  // In a reload cycle the spine word is empty, because the top renames
+  // nothing in the cycle that it reloads, so the RN3 registers take the
+  // restored part instead.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       local_slot <= '0;
@@ -217,9 +264,23 @@ module rename_tile
       lane_hit <= '0;
       sends <= '0;
       receives <= '0;
-      take_valid <= '0;
+      take_branch <= '0;
       restore_valid <= 1'b0;
+      replay <= 1'b0;
       commit_frees <= '0;
+    end else if (restore_valid) begin
+      local_slot <= replay_local_slot;
+      writes <= replay_writes;
+      allocates <= replay_allocates;
+      releases <= '0;
+      producer_local <= '0;
+      lane_hit <= '0;
+      sends <= '0;
+      receives <= replay_receives;
+      take_branch <= '0;
+      restore_valid <= ckpt_restore_valid;
+      replay <= 1'b1;
+      commit_frees <= free_count;
     end else begin
       local_slot <= decode_local_slot;
       writes <= decode_writes;
@@ -229,40 +290,47 @@ module rename_tile
       lane_hit <= decode_lane_hit;
       sends <= decode_sends;
       receives <= decode_receives;
-      take_valid <= {1'b0, |ckpt_take_branch};
+      take_branch <= ckpt_take_branch;
       restore_valid <= ckpt_restore_valid;
+      replay <= 1'b0;
       commit_frees <= free_count;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    allocations_before <= decode_allocations_before;
-    receives_through <= decode_receives_through;
-    copy_allocations_before <= decode_copy_allocations_before;
-    slot_dst <= grp_dst;
+    if (restore_valid) begin
+      allocations_before <= replay_allocations_before;
+      receives_through <= replay_receives_through;
+      copy_allocations_before <= replay_copy_allocations_before;
+      slot_dst <= saved_dst;
+      copy_reg <= saved_copy_reg;
+      copy_slot <= saved_copy_slot;
+    end else begin
+      allocations_before <= decode_allocations_before;
+      receives_through <= decode_receives_through;
+      copy_allocations_before <= decode_copy_allocations_before;
+      slot_dst <= grp_dst;
+      copy_reg <= cpy_reg;
+      copy_slot <= cpy_slot;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     slot_old_map <= grp_old_map;
     slot_old_producer <= grp_old_prod;
     slot_src1 <= grp_src1;
     slot_src2 <= grp_src2;
     slot_src1_select <= grp_src1_sel;
     slot_src2_select <= grp_src2_sel;
-    copy_reg <= cpy_reg;
     copy_producer <= cpy_prod;
-    copy_slot <= cpy_slot;
-    take_id <= {4'd0, ckpt_take_id[3:0]};
-    take_generation <= ckpt_take_id[4];
-    for (int i = 0; i < SLOTS; i++) begin
-      if (ckpt_take_branch[i]) begin
-        take_slot[0] <= 3'(i);
-      end
-    end
-    take_slot[1] <= '0;
-    restore_id <= ckpt_restore_id[3:0];
+    take_id <= ckpt_take_id;
+    restore_id <= ckpt_restore_id;
   end
 
   // RN4
   tile_rename u_rename (
     .drop                    (restore_valid),
+    .replay                  (replay),
     .local_slot              (local_slot),
     .writes                  (writes),
     .allocates               (allocates),
@@ -284,12 +352,10 @@ module rename_tile
     .copy_reg                (copy_reg),
     .copy_producer           (copy_producer),
     .copy_slot               (copy_slot),
-    .take_valid              (take_valid),
+    .take_branch             (take_branch),
     .take_id                 (take_id),
-    .take_slot               (take_slot),
     .prefetch_tag            (prefetch_tag),
     .allocate_count          (allocate_count),
-    .take_allocations        (take_allocations),
     .read_reg                (read_reg),
     .read_required           (read_required),
     .read_tag                (read_tag),
@@ -330,29 +396,28 @@ module rename_tile
     .receive_reg   (copy_reg),
     .receive_slot  (copy_slot),
     .receive_tag   (receive_tag),
-    .take_slot     (take_slot),
     .restore_valid (restore_valid),
     .restore_map   (restore_map),
     .read_reg      (read_reg),
     .read_required (read_required),
     .read_tag      (read_tag),
-    .take_map      (take_map)
+    .current_map   (map_entry)
   );
 
   tile_free_list u_free_list (
-    .clk              (core_clk),
-    .rst_n            (rst_n),
-    .test_mode        (test_mode),
-    .cluster_id       (cluster_id),
-    .allocate_count   (allocate_count),
-    .take_allocations (take_allocations),
-    .freed_valid      (pop_valid),
-    .freed_tag        (pop_tag),
-    .restore_valid    (restore_valid),
-    .restore_head     (restore_head),
-    .prefetch_tag     (prefetch_tag),
-    .take_head        (take_head),
-    .free_total       (free_total)
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .cluster_id     (cluster_id),
+    .allocate_count (allocate_count),
+    .freed_valid    (pop_valid),
+    .freed_tag      (pop_tag),
+    .restore_valid  (restore_valid),
+    .restore_head   (restore_head),
+    .restore_tags   (saved_tags),
+    .prefetch_tag   (prefetch_tag),
+    .head           (free_head),
+    .free_total     (free_total)
   );
 
   tile_release_queue u_release_queue (
@@ -362,26 +427,41 @@ module rename_tile
     .release_valid (releases),
     .release_tag   (push_tag),
     .pop_count     (commit_frees),
-    .take_slot     (take_slot),
     .restore_valid (restore_valid),
     .restore_tail  (restore_tail),
     .pop_valid     (pop_valid),
     .pop_tag       (pop_tag),
-    .take_tail     (take_tail)
+    .tail          (release_tail)
   );
 
   tile_checkpoints u_checkpoints (
-    .clk          (core_clk),
-    .scan_en      (scan_en),
-    .take_valid   (take_apply),
-    .take_id      (take_id),
-    .take_map     (take_map),
-    .take_tail    (take_tail),
-    .take_head    (take_head),
-    .restore_id   (restore_id),
-    .restore_map  (restore_map),
-    .restore_tail (restore_tail),
-    .restore_head (restore_head)
+    .clk               (core_clk),
+    .scan_en           (scan_en),
+    .take_valid        (take_apply),
+    .take_id           (take_id[3:0]),
+    .take_map          (map_entry),
+    .take_tail         (release_tail),
+    .take_head         (free_head),
+    .take_writes       (writes),
+    .take_local        (local_slot),
+    .take_releases     (releases),
+    .take_dst          (slot_dst),
+    .take_receives     (receives),
+    .take_copy_reg     (copy_reg),
+    .take_copy_slot    (copy_slot),
+    .take_tags         (prefetch_tag),
+    .restore_id        (restore_id[3:0]),
+    .restore_map       (restore_map),
+    .restore_tail      (saved_tail),
+    .restore_head      (saved_head),
+    .restore_writes    (saved_writes),
+    .restore_local     (saved_local),
+    .restore_releases  (saved_releases),
+    .restore_dst       (saved_dst),
+    .restore_receives  (saved_receives),
+    .restore_copy_reg  (saved_copy_reg),
+    .restore_copy_slot (saved_copy_slot),
+    .restore_tags      (saved_tags)
   );
 
   tile_dispatch_registers u_dispatch_registers (
@@ -396,7 +476,6 @@ module rename_tile
     .op_old_map          (op_old_map),
     .op_checkpoint_valid (op_checkpoint_valid),
     .op_checkpoint_id    (op_checkpoint_id),
-    .op_generation       (take_generation),
     .copy_valid          (copy_out_valid),
     .copy_receive        (copy_out_receive),
     .copy_tag            (copy_out_tag),

@@ -12,8 +12,7 @@ module tile_dispatch_registers
   input  logic [LANES-1:0][5:0]        op_dst_tag,
   input  logic [LANES-1:0][7:0]        op_old_map,
   input  logic [LANES-1:0]             op_checkpoint_valid,
-  input  logic [LANES-1:0][3:0]        op_checkpoint_id,
-  input  logic                         op_generation,
+  input  logic [LANES-1:0][4:0]        op_checkpoint_id,
   input  logic [COPIES-1:0]            copy_valid,
   input  logic [COPIES-1:0]            copy_receive,
   input  logic [COPIES-1:0][5:0]       copy_tag,
@@ -53,9 +52,7 @@ module tile_dispatch_registers
     disp_op_dst_tag <= op_dst_tag;
     disp_op_old_map <= op_old_map;
     disp_op_ckpt_valid <= op_checkpoint_valid;
-    for (int l = 0; l < LANES; l++) begin
-      disp_op_ckpt_id[l] <= {op_generation, op_checkpoint_id[l]};
-    end
+    disp_op_ckpt_id <= op_checkpoint_id;
     disp_cpy_recv <= copy_receive;
     disp_cpy_tag <= copy_tag;
     disp_cpy_slot <= copy_slot;

@@ -5,8 +5,10 @@
 // kept in prefetch registers, refilled every cycle from the queue, so that
 // allocation never waits on the queue. A part allocates in program order,
 // so the tags allocated after a branch are the queue positions from the
-// head saved at that branch to the present head, and a restore returns them
-// all by moving the head back.
+// head right after that branch to the present head, and a restore returns
+// them all by moving the head back there. A restore also drops the prefetch
+// and loads the restored part's own tags into the prefetch registers for
+// one cycle, for RN4 to write the map with; they count as no prefetch.
 module tile_free_list
   import rename_pkg::*;
 (
@@ -15,13 +17,13 @@ module tile_free_list
   input  logic                                test_mode,
   input  logic [2:0]                          cluster_id,
   input  logic [3:0]                          allocate_count,
-  input  logic [BRANCHES-1:0][3:0]            take_allocations,
   input  logic [3:0]                          freed_valid,
   input  logic [3:0][5:0]                     freed_tag,
   input  logic                                restore_valid,
   input  logic [6:0]                          restore_head,
+  input  logic [LANES+COPIES-1:0][5:0]        restore_tags,
   output logic [LANES+COPIES-1:0][5:0]        prefetch_tag,
-  output logic [BRANCHES-1:0][6:0]            take_head,
+  output logic [6:0]                          head,
   output logic [6:0]                          free_total
 );
 
@@ -32,10 +34,9 @@ module tile_free_list
   // Positions count modulo 2 * DEPTH, so that a full queue differs from an
   // empty one.
   logic [DEPTH-1:0][5:0]      entry;
-  logic [6:0]                 head;
   logic [6:0]                 tail;
   logic [3:0]                 prefetch_count;
-  logic [6:0]                 fill;
+  logic [5:0]                 fill;
   logic [DEPTH-1:0]           fill_select;
   logic [PREFETCH-1:0][5:0]   window;
   logic [3:0]                 keep;
@@ -50,11 +51,11 @@ module tile_free_list
   logic [3:0][5:0]            column_tag;
 
   // Queue positions behind the valid prefetch
-  assign fill = head + 7'(prefetch_count);
+  assign fill = head[5:0] + 6'(prefetch_count);
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      fill_select[e] = fill[5:0] == 6'(e);
+      fill_select[e] = fill == 6'(e);
     end
     for (int f = 0; f < PREFETCH; f++) begin
       window[f] = '0;
@@ -138,7 +139,7 @@ module tile_free_list
   end
 
   always_ff @(posedge clk) begin
-    prefetch_tag <= prefetch_next;
+    prefetch_tag <= restore_valid ? restore_tags : prefetch_next;
   end
 
   // The spine's free count must never promise more than the prefetch holds.
@@ -147,13 +148,7 @@ module tile_free_list
   // until the first.
   assert property (@(posedge clk) (!test_mode) |=> (rst_n && !test_mode) |-> allocate_count <= prefetch_count);
 
-  // Head after each branch, and the FREE register
-  always_comb begin
-    for (int b = 0; b < BRANCHES; b++) begin
-      take_head[b] = head + 7'(take_allocations[b]);
-    end
-  end
-
+  // FREE register
   assign free_total = tail - head;
 
 endmodule

@@ -3,9 +3,8 @@
 // Every read of a part sees the map as it was at the start of the part. We
 // treat the part's writes as events in program order, where a copy receive
 // sits just before its first reader and a destination at its own slot. Each
-// entry takes the value of the last event that writes it. Limited to the
-// events up to a branch slot, the same rule gives the map that the branch's
-// checkpoint saves.
+// entry takes the value of the last event that writes it. A checkpoint saves
+// the map register itself, from before its part.
 module tile_partial_map
   import rename_pkg::*;
 (
@@ -21,19 +20,16 @@ module tile_partial_map
   input  logic [COPIES-1:0][4:0]                       receive_reg,
   input  logic [COPIES-1:0][2:0]                       receive_slot,
   input  logic [COPIES-1:0][5:0]                       receive_tag,
-  input  logic [BRANCHES-1:0][2:0]                     take_slot,
   input  logic                                         restore_valid,
   input  logic [ARCH_REGS-1:1][6:0]                    restore_map,
   input  logic [3*SLOTS+COPIES-1:0][4:0]               read_reg,
   input  logic [3*SLOTS+COPIES-1:0]                    read_required,
   output logic [3*SLOTS+COPIES-1:0][5:0]               read_tag,
-  output logic [BRANCHES-1:0][ARCH_REGS-1:1][6:0]      take_map
+  output logic [ARCH_REGS-1:1][6:0]                    current_map
 );
 
   localparam int READS = 3 * SLOTS + COPIES;
   localparam int EVENTS = SLOTS + COPIES;
-  localparam int VERSIONS = BRANCHES + 1;
-  localparam int FINAL = BRANCHES;
 
   // Entry format: [6] valid, [5:0] tag
   logic [ARCH_REGS-1:1][6:0]                  map_entry;
@@ -42,13 +38,11 @@ module tile_partial_map
   logic [EVENTS-1:0][3:0]                     event_position;
   logic [EVENTS-1:0][6:0]                     event_entry;
   logic [EVENTS-1:0][EVENTS-1:0]              overwrites;
-  logic [VERSIONS-1:0][2:0]                   limit;
-  logic [VERSIONS-1:0][EVENTS-1:0]            counted;
-  logic [VERSIONS-1:0][EVENTS-1:0]            last_write;
+  logic [EVENTS-1:0]                          last_write;
   logic [ARCH_REGS-1:1][EVENTS-1:0]           event_hits;
-  logic [VERSIONS-1:0][ARCH_REGS-1:1]         entry_written;
-  logic [VERSIONS-1:0][ARCH_REGS-1:1][6:0]    written_entry;
-  logic [VERSIONS-1:0][ARCH_REGS-1:1][6:0]    version;
+  logic [ARCH_REGS-1:1]                       entry_written;
+  logic [ARCH_REGS-1:1][6:0]                  written_entry;
+  logic [ARCH_REGS-1:1][6:0]                  next_entry;
 
   // Read ports
   always_comb begin
@@ -98,45 +92,28 @@ module tile_partial_map
     end
   end
 
-  // Last write of each version
+  // Last write of each register
   always_comb begin
-    for (int b = 0; b < BRANCHES; b++) begin
-      limit[b] = take_slot[b];
-    end
-    limit[FINAL] = 3'(SLOTS - 1);
-    for (int v = 0; v < VERSIONS; v++) begin
-      for (int e = 0; e < EVENTS; e++) begin
-        counted[v][e] = event_valid[e] && event_position[e][3:1] <= limit[v];
-      end
-      for (int e = 0; e < EVENTS; e++) begin
-        last_write[v][e] = counted[v][e] && !(|(overwrites[e] & counted[v]));
-      end
+    for (int e = 0; e < EVENTS; e++) begin
+      last_write[e] = event_valid[e] && !(|(overwrites[e] & event_valid));
     end
   end
 
-  // Entries after the part and after each branch
+  // Entries after the part
   always_comb begin
     for (int r = 1; r < ARCH_REGS; r++) begin
       for (int e = 0; e < EVENTS; e++) begin
         event_hits[r][e] = event_reg[e] == 5'(r);
       end
-    end
-    for (int v = 0; v < VERSIONS; v++) begin
-      for (int r = 1; r < ARCH_REGS; r++) begin
-        entry_written[v][r] = |(event_hits[r] & last_write[v]);
-        written_entry[v][r] = '0;
-        for (int e = 0; e < EVENTS; e++) begin
-          if (event_hits[r][e] && last_write[v][e]) begin
-            written_entry[v][r] = written_entry[v][r] | event_entry[e];
-          end
+      entry_written[r] = |(event_hits[r] & last_write);
+      written_entry[r] = '0;
+      for (int e = 0; e < EVENTS; e++) begin
+        if (event_hits[r][e] && last_write[e]) begin
+          written_entry[r] = written_entry[r] | event_entry[e];
         end
-        version[v][r] = entry_written[v][r] ? written_entry[v][r] : map_entry[r];
       end
+      next_entry[r] = entry_written[r] ? written_entry[r] : map_entry[r];
     end
-  end
-
-  for (genvar b = 0; b < BRANCHES; b++) begin : g_take
-    assign take_map[b] = version[b];
   end
 
   // Map register
@@ -148,8 +125,10 @@ module tile_partial_map
     end else if (restore_valid) begin
       map_entry <= restore_map;
     end else begin
-      map_entry <= version[FINAL];
+      map_entry <= next_entry;
     end
   end
+
+  assign current_map = map_entry;
 
 endmodule

@@ -4,8 +4,8 @@
 // pushes the old tag at the tail, and commit frees pop tags from the head
 // into the free list. The queue needs no full or empty state, because every
 // tag is in exactly one place and commit never pops more than was pushed. A
-// checkpoint saves the tail after its branch, and a restore moves the tail
-// back there.
+// checkpoint saves the tail from before its part, and a restore moves the
+// tail back to that plus the pushes of the part up to the branch.
 module tile_release_queue
   import rename_pkg::*;
 (
@@ -15,12 +15,11 @@ module tile_release_queue
   input  logic [SLOTS-1:0]             release_valid,
   input  logic [SLOTS-1:0][5:0]        release_tag,
   input  logic [2:0]                   pop_count,
-  input  logic [BRANCHES-1:0][2:0]     take_slot,
   input  logic                         restore_valid,
   input  logic [5:0]                   restore_tail,
   output logic [3:0]                   pop_valid,
   output logic [3:0][5:0]              pop_tag,
-  output logic [BRANCHES-1:0][5:0]     take_tail
+  output logic [5:0]                   tail
 );
 
   localparam int DEPTH = TAGS;
@@ -28,7 +27,6 @@ module tile_release_queue
 
   logic [DEPTH-1:0][5:0]   entry;
   logic [5:0]              head;
-  logic [5:0]              tail;
   logic [SLOTS-1:0]        push_valid;
   logic [3:0]              push_total;
   logic [SLOTS-1:0]        write_valid;
@@ -121,18 +119,6 @@ module tile_release_queue
     for (int m = 0; m < POPS; m++) begin
       pop_valid[m] = 3'(m) < pop_count;
       pop_tag[m] = head_window[m];
-    end
-  end
-
-  // Tail after each branch
-  always_comb begin
-    for (int b = 0; b < BRANCHES; b++) begin
-      take_tail[b] = tail;
-      for (int i = 0; i < SLOTS; i++) begin
-        if (release_valid[i] && 3'(i) <= take_slot[b]) begin
-          take_tail[b] = take_tail[b] + 6'd1;
-        end
-      end
     end
   end
 

@@ -6,11 +6,13 @@
 // sends read the map as it was at the start of the part, so none of the
 // part's own writes sits on a read path. A part that meets a restore reload
 // is dropped, so it allocates, pushes, writes and takes nothing, and no lane
-// is valid.
+// is valid. In the cycle after a reload RN4 applies the restored part up to
+// its branch: it writes the map from the saved tags and does nothing else.
 module tile_rename
   import rename_pkg::*;
 (
   input  logic                                       drop,
+  input  logic                                       replay,
   // group part, decoded in RN3
   input  logic [SLOTS-1:0]                           local_slot,
   input  logic [SLOTS-1:0]                           writes,
@@ -34,13 +36,11 @@ module tile_rename
   input  logic [COPIES-1:0][4:0]                     copy_reg,
   input  logic [COPIES-1:0][3:0]                     copy_producer,
   input  logic [COPIES-1:0][2:0]                     copy_slot,
-  input  logic [BRANCHES-1:0]                        take_valid,
-  input  logic [BRANCHES-1:0][3:0]                   take_id,
-  input  logic [BRANCHES-1:0][2:0]                   take_slot,
+  input  logic [SLOTS-1:0]                           take_branch,
+  input  logic [4:0]                                 take_id,
   // free list
   input  logic [LANES+COPIES-1:0][5:0]               prefetch_tag,
   output logic [3:0]                                 allocate_count,
-  output logic [BRANCHES-1:0][3:0]                   take_allocations,
   // partial map
   output logic [3*SLOTS+COPIES-1:0][4:0]             read_reg,
   output logic [3*SLOTS+COPIES-1:0]                  read_required,
@@ -52,7 +52,7 @@ module tile_rename
   // release queue
   output logic [SLOTS-1:0][5:0]                      push_tag,
   // checkpoints
-  output logic [BRANCHES-1:0]                        take_apply,
+  output logic                                       take_apply,
   // dispatch lanes
   output logic [LANES-1:0]                           op_valid,
   output logic [LANES-1:0][2:0]                      op_slot,
@@ -62,7 +62,7 @@ module tile_rename
   output logic [LANES-1:0][5:0]                      op_dst_tag,
   output logic [LANES-1:0][7:0]                      op_old_map,
   output logic [LANES-1:0]                           op_checkpoint_valid,
-  output logic [LANES-1:0][3:0]                      op_checkpoint_id,
+  output logic [LANES-1:0][4:0]                      op_checkpoint_id,
   output logic [COPIES-1:0]                          copy_out_valid,
   output logic [COPIES-1:0]                          copy_out_receive,
   output logic [COPIES-1:0][5:0]                     copy_out_tag,
@@ -82,8 +82,7 @@ module tile_rename
   logic [COPIES-1:0][2:0]            entry_of_copy;
   logic [2:0]                        receives_before;
   logic [3:0]                        part_allocations;
-  logic [SLOTS-1:0]                  slot_takes;
-  logic [SLOTS-1:0][3:0]             slot_take_id;
+  logic                              quiet;
   logic [SLOTS-1:0][5:0]             src1_tag;
   logic [SLOTS-1:0][5:0]             src2_tag;
   logic [SLOTS-1:0][COPIES-1:0]      old_copy_match;
@@ -127,18 +126,13 @@ module tile_rename
     for (int j = 0; j < COPIES; j++) begin
       part_allocations = part_allocations + 4'(receives[j]);
     end
-    for (int b = 0; b < BRANCHES; b++) begin
-      take_allocations[b] = '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        take_allocations[b] = take_allocations[b] + 4'(allocates[i] && 3'(i) <= take_slot[b]);
-      end
-      for (int j = 0; j < COPIES; j++) begin
-        take_allocations[b] = take_allocations[b] + 4'(receives[j] && copy_slot[j] <= take_slot[b]);
-      end
-    end
   end
 
-  assign allocate_count = drop ? 4'd0 : part_allocations;
+  // A replay writes the map alone. The restore has already moved the
+  // free-list head past its allocations and the release-queue tail past its
+  // pushes, and its lanes and copies were dispatched the first time.
+  assign quiet = drop | replay;
+  assign allocate_count = quiet ? 4'd0 : part_allocations;
 
   // Map writes
   always_comb begin
@@ -166,12 +160,12 @@ module tile_rename
   // Reads that must find the register held here, for the map's assertion
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      read_required[SOURCE_READS + 2 * i] = local_slot[i] && slot_src1_select[i][4:3] == 2'd0 && !drop;
-      read_required[SOURCE_READS + 2 * i + 1] = local_slot[i] && slot_src2_select[i][4:3] == 2'd0 && !drop;
-      read_required[OLD_READS + i] = releases[i] && !producer_local[i] && !(|old_copy_match[i]) && !drop;
+      read_required[SOURCE_READS + 2 * i] = local_slot[i] && slot_src1_select[i][4:3] == 2'd0 && !quiet;
+      read_required[SOURCE_READS + 2 * i + 1] = local_slot[i] && slot_src2_select[i][4:3] == 2'd0 && !quiet;
+      read_required[OLD_READS + i] = releases[i] && !producer_local[i] && !(|old_copy_match[i]) && !quiet;
     end
     for (int j = 0; j < COPIES; j++) begin
-      read_required[SEND_READS + j] = sends[j] && !copy_producer[j][3] && !drop;
+      read_required[SEND_READS + j] = sends[j] && !copy_producer[j][3] && !quiet;
     end
   end
 
@@ -183,27 +177,13 @@ module tile_rename
     end
   end
 
-  // Checkpoint of each slot
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      slot_takes[i] = 1'b0;
-      slot_take_id[i] = '0;
-      for (int b = 0; b < BRANCHES; b++) begin
-        if (take_valid[b] && take_slot[b] == 3'(i)) begin
-          slot_takes[i] = 1'b1;
-          slot_take_id[i] = slot_take_id[i] | take_id[b];
-        end
-      end
-    end
-    for (int b = 0; b < BRANCHES; b++) begin
-      take_apply[b] = take_valid[b] && !drop;
-    end
-  end
+  // Checkpoint of the part
+  assign take_apply = |take_branch && !quiet;
 
   // Lanes
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      op_valid[l] = (|lane_hit[l]) && !drop;
+      op_valid[l] = (|lane_hit[l]) && !quiet;
       op_slot[l] = '0;
       op_src1_tag[l] = '0;
       op_src2_tag[l] = '0;
@@ -220,8 +200,8 @@ module tile_rename
           op_dst_valid[l] = op_dst_valid[l] | writes[i];
           op_dst_tag[l] = op_dst_tag[l] | new_tag[i];
           op_old_map[l] = op_old_map[l] | slot_old_map[i];
-          op_checkpoint_valid[l] = op_checkpoint_valid[l] | slot_takes[i];
-          op_checkpoint_id[l] = op_checkpoint_id[l] | slot_take_id[i];
+          op_checkpoint_valid[l] = op_checkpoint_valid[l] | take_branch[i];
+          op_checkpoint_id[l] = op_checkpoint_id[l] | (take_branch[i] ? take_id : 5'd0);
         end
       end
     end
@@ -263,7 +243,7 @@ module tile_rename
   always_comb begin
     for (int j = 0; j < COPIES; j++) begin
       send_tag[j] = copy_producer[j][3] ? new_tag[copy_producer[j][2:0]] : read_tag[SEND_READS + j];
-      copy_out_valid[j] = (sends[j] || receives[j]) && !drop;
+      copy_out_valid[j] = (sends[j] || receives[j]) && !quiet;
       copy_out_receive[j] = receives[j];
       copy_out_tag[j] = receives[j] ? receive_tag[j] : send_tag[j];
       copy_out_slot[j] = copy_slot[j];
@@ -275,7 +255,7 @@ module tile_rename
     renamed_count = '0;
     sent_count = '0;
     received_count = '0;
-    if (!drop) begin
+    if (!quiet) begin
       for (int i = 0; i < SLOTS; i++) begin
         renamed_count = renamed_count + 3'(local_slot[i]);
       end

@@ -6,7 +6,10 @@ module tile_ring_registers (
   input  logic         access_valid,
   input  logic         access_write,
   input  logic [7:0]   access_addr,
+  // Only CTRL takes writes here, from its low bits
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0]  access_wdata,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [31:0]  access_rdata,
   output logic         access_exists,
   input  logic [2:0]   renamed_count,

@@ -1,7 +1,8 @@
 // Rename block top level
 // The top renames decode groups against the global map (RN0 to RN2),
 // broadcasts each accepted part to the eight tiles along the spine, and
-// drives the tiles' restore inputs straight from its restore register. It
+// judges every restore and release against the live checkpoints. A live
+// restore goes to the tiles straight from the restore register. The top
 // also divides the shift clock, synchronizes the resets and closes the ring.
 module rename_top
   import rename_pkg::*;
@@ -49,7 +50,10 @@ module rename_top
   input  logic         test_mode,
   input  logic         scan_en,
   input  logic         scan_run,
+  // The top's own chains are stitched in the layout
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [93:0]  scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [93:0]  scan_out,
   output logic [3:0]   scan_clk
 );
@@ -124,45 +128,34 @@ module rename_top
   end
 
   // Input registers
-  logic [CLUSTERS-1:0][2:0] commit_count;
-  logic                     restore_q;
-  logic [3:0]               restore_id_q;
-  logic [CHECKPOINTS-1:0]   release_hot_q;
-  logic [CHECKPOINTS-1:0]   release_hot;
-  logic [CLUSTERS-1:0]      restore_echo;
-  logic [CLUSTERS-1:0]      dispatch_clear;
+  logic [CLUSTERS-1:0][2:0]          commit_count;
+  logic                              restore_q;
+  logic [7:0]                        restore_id_q;
+  logic [RELEASE_PORTS-1:0]          release_q;
+  logic [RELEASE_PORTS-1:0][7:0]     release_id_q;
+  logic                              restore_live;
+  logic [CLUSTERS-1:0]               restore_echo;
+  logic [CLUSTERS-1:0]               dispatch_clear;
 
   always_ff @(posedge core_clk) begin
     commit_count <= inputs_open ? cmt_count : '0;
     restore_q <= inputs_open & restore_valid;
-    restore_id_q <= restore_id[3:0];
-    release_hot_q <= inputs_open ? release_hot : '0;
+    restore_id_q <= restore_id;
+    release_q <= inputs_open ? release_valid : '0;
+    release_id_q <= release_id;
   end
 
-  // Releases decoded ahead of their register, so that RN2 can take a
-  // released checkpoint in the next cycle
-  always_comb begin
-    release_hot = '0;
-    for (int k = 0; k < CHECKPOINTS; k++) begin
-      for (int p = 0; p < RELEASE_PORTS; p++) begin
-        if (release_valid[p] && release_id[8*p +: 4] == 4'(k)) begin
-          release_hot[k] = 1'b1;
-        end
-      end
-    end
-  end
-
-  // Dispatch valid bits are cleared in the two cycles after a restore, one
-  // copy of the second-cycle register per cluster beside its outputs
+  // Dispatch valid bits are cleared in the two cycles after a live restore,
+  // by one copy of the second-cycle register per cluster beside its outputs
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       restore_echo <= '0;
     end else begin
-      restore_echo <= {CLUSTERS{restore_q}};
+      restore_echo <= {CLUSTERS{restore_live}};
     end
   end
 
-  assign dispatch_clear = {CLUSTERS{restore_q}} | restore_echo;
+  assign dispatch_clear = {CLUSTERS{restore_live}} | restore_echo;
 
   // RN0
   logic                  hold;
@@ -188,7 +181,7 @@ module rename_top
     .dec_cluster       (dec_cluster),
     .dec_branch        (dec_branch),
     .restore_presented (restore_valid),
-    .restore           (restore_q),
+    .restore           (restore_live),
     .hold              (hold),
     .advance           (rename_done),
     .group_valid       (group_valid),
@@ -219,51 +212,85 @@ module rename_top
   logic [ARCH_REGS-1:1]               any_write;
   logic [SLOTS-1:0]                   accepted;
 
+  logic [SLOTS-1:0]                   replay_valid;
+  logic [SLOTS-1:0]                   replay_write;
+  logic [2*SLOTS-1:0][4:0]            replay_source;
+  logic [2*SLOTS-1:0]                 replay_copy;
+  logic [SLOTS-1:0][4:0]              restore_dst;
+  logic [SLOTS-1:0][2:0]              restore_cluster;
+  logic [COPIES-1:0]                  restore_copy_valid;
+  logic [COPIES-1:0][4:0]             restore_copy_reg;
+  logic [COPIES-1:0][2:0]             restore_copy_slot;
+
+  rn_top_replay u_replay (
+    .branch_slot      (restore_id_q[7:5]),
+    .saved_dst        (restore_dst),
+    .saved_copy_valid (restore_copy_valid),
+    .saved_copy_reg   (restore_copy_reg),
+    .saved_copy_slot  (restore_copy_slot),
+    .replay_valid     (replay_valid),
+    .replay_write     (replay_write),
+    .replay_source    (replay_source),
+    .replay_copy      (replay_copy)
+  );
+
   rn_top_prepare u_prepare (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n),
-    .in_valid      (group_valid),
-    .in_slot_valid (group_slot_valid),
-    .in_src1       (group_src1),
-    .in_src2       (group_src2),
-    .in_dst        (group_dst),
-    .in_cluster    (group_cluster),
-    .in_branch     (group_branch),
-    .map_bitmap    (map_bitmap),
-    .survivor      (survivor),
-    .any_write     (any_write),
-    .load          (rename_done),
-    .kill          (restore_q),
-    .accepted      (accepted),
-    .held_valid    (held_valid),
-    .held_write    (held_write),
-    .held_branch   (held_branch),
-    .held_copy     (held_copy),
-    .cluster       (held_cluster),
-    .cluster_hot   (held_cluster_hot),
-    .dst           (held_dst),
-    .source        (held_source),
-    .same_cluster  (same_cluster),
-    .dst_producer  (dst_producer),
-    .old_readers   (old_readers),
-    .src_producer  (src_producer),
-    .src_leader    (src_leader)
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .in_valid       (group_valid),
+    .in_slot_valid  (group_slot_valid),
+    .in_src1        (group_src1),
+    .in_src2        (group_src2),
+    .in_dst         (group_dst),
+    .in_cluster     (group_cluster),
+    .in_branch      (group_branch),
+    .map_bitmap     (map_bitmap),
+    .survivor       (survivor),
+    .any_write      (any_write),
+    .load           (rename_done),
+    .accepted       (accepted),
+    .replay_load    (restore_live),
+    .replay_valid   (replay_valid),
+    .replay_write   (replay_write),
+    .replay_cluster (restore_cluster),
+    .replay_dst     (restore_dst),
+    .replay_source  (replay_source),
+    .replay_copy    (replay_copy),
+    .held_valid     (held_valid),
+    .held_write     (held_write),
+    .held_branch    (held_branch),
+    .held_copy      (held_copy),
+    .cluster        (held_cluster),
+    .cluster_hot    (held_cluster_hot),
+    .dst            (held_dst),
+    .source         (held_source),
+    .same_cluster   (same_cluster),
+    .dst_producer   (dst_producer),
+    .old_readers    (old_readers),
+    .src_producer   (src_producer),
+    .src_leader     (src_leader)
   );
 
   // RN2 and checkpoints
-  logic [2:0]                                      copy_cap;
-  logic [BRANCHES-1:0][3:0]                        take_id;
-  logic [BRANCHES-1:0][CHECKPOINTS-1:0]            take_hot;
-  logic [BRANCHES-1:0]                             snap_write;
-  logic                                            free_one;
-  logic                                            free_two;
-  logic [BRANCHES-1:0]                             take_valid;
-  logic [ARCH_REGS-1:1][2:0]                       restore_home;
-  logic [ARCH_REGS-1:1][CLUSTERS-1:0]              restore_bitmap;
-  logic [CLUSTERS-1:0][6:0]                        restore_allocated;
-  logic [BRANCHES-1:0][ARCH_REGS-1:1][2:0]         snap_home;
-  logic [BRANCHES-1:0][ARCH_REGS-1:1][CLUSTERS-1:0] snap_bitmap;
-  logic [BRANCHES-1:0][CLUSTERS-1:0][6:0]          snap_allocated;
+  logic [2:0]                          copy_cap;
+  logic [3:0]                          take_id;
+  logic                                take_generation;
+  logic [CHECKPOINTS-1:0]              take_hot;
+  logic                                take_valid;
+  logic [SLOTS-1:0]                    take_branch;
+  logic                                free_any;
+  logic                                snap_write;
+  logic [ARCH_REGS-1:1][2:0]           snap_home;
+  logic [ARCH_REGS-1:1][CLUSTERS-1:0]  snap_bitmap;
+  logic [CLUSTERS-1:0][6:0]            snap_allocated;
+  logic [SLOTS-1:0][4:0]               snap_dst;
+  logic [SLOTS-1:0][2:0]               snap_cluster;
+  logic [COPIES-1:0]                   snap_copy_valid;
+  logic [COPIES-1:0][4:0]              snap_copy_reg;
+  logic [COPIES-1:0][2:0]              snap_copy_slot;
+  logic [ARCH_REGS-1:1][2:0]           restore_home;
+  logic [ARCH_REGS-1:1][CLUSTERS-1:0]  restore_bitmap;
+  logic [CLUSTERS-1:0][6:0]            restore_allocated;
 
   logic [SLOTS-1:0]                  grp_valid;
   logic [SLOTS-1:0][2:0]             grp_cluster;
@@ -280,16 +307,16 @@ module rename_top
   logic [COPIES-1:0][2:0]            cpy_dest;
   logic [COPIES-1:0][3:0]            cpy_prod;
   logic [COPIES-1:0][2:0]            cpy_slot;
-  logic [BRANCHES-1:0]               ckpt_take_valid;
-  logic [BRANCHES-1:0][3:0]          ckpt_take_id;
-  logic [BRANCHES-1:0][2:0]          ckpt_take_slot;
+  logic [SLOTS-1:0]                  ckpt_take_branch;
+  logic [4:0]                        ckpt_take_id;
+  logic [6:0]                        ckpt_restore_id;
 
-  logic [4:0] event_stall;
+  logic [3:0] event_stall;
 
   rn_top_rename u_rename (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
-    .restore            (restore_q),
+    .restore            (restore_live),
     .held_valid         (held_valid),
     .held_write         (held_write),
     .held_branch        (held_branch),
@@ -309,16 +336,22 @@ module rename_top
     .copy_cap           (copy_cap),
     .commit_count       (commit_count),
     .take_id            (take_id),
-    .snap_write         (snap_write),
-    .free_one           (free_one),
-    .free_two           (free_two),
+    .take_generation    (take_generation),
+    .free_any           (free_any),
     .take_valid         (take_valid),
+    .take_branch        (take_branch),
     .restore_home       (restore_home),
     .restore_bitmap     (restore_bitmap),
     .restore_allocated  (restore_allocated),
+    .snap_write         (snap_write),
     .snap_home          (snap_home),
     .snap_bitmap        (snap_bitmap),
     .snap_allocated     (snap_allocated),
+    .snap_dst           (snap_dst),
+    .snap_cluster       (snap_cluster),
+    .snap_copy_valid    (snap_copy_valid),
+    .snap_copy_reg      (snap_copy_reg),
+    .snap_copy_slot     (snap_copy_slot),
     .accepted           (accepted),
     .done               (rename_done),
     .grp_valid          (grp_valid),
@@ -336,38 +369,54 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_valid    (ckpt_take_valid),
+    .ckpt_take_branch   (ckpt_take_branch),
     .ckpt_take_id       (ckpt_take_id),
-    .ckpt_take_slot     (ckpt_take_slot),
     .event_stall        (event_stall)
   );
 
   rn_top_checkpoints u_checkpoints (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n),
-    .take_valid    (take_valid),
-    .take_id       (take_id),
-    .take_hot      (take_hot),
-    .free_one      (free_one),
-    .free_two      (free_two),
-    .restore_valid (restore_q),
-    .restore_id    (restore_id_q),
-    .release_hot   (release_hot_q)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .take_valid      (take_valid),
+    .take_branch     (take_branch),
+    .take_id         (take_id),
+    .take_generation (take_generation),
+    .take_hot        (take_hot),
+    .free_any        (free_any),
+    .restore_valid   (restore_q),
+    .restore_id      (restore_id_q),
+    .restore_live    (restore_live),
+    .release_valid   (release_q),
+    .release_id      (release_id_q)
   );
 
   rn_top_snapshot u_snapshot (
-    .clk             (core_clk),
-    .scan_en         (scan_en),
-    .write_valid     (snap_write),
-    .write_hot       (take_hot),
-    .write_home      (snap_home),
-    .write_bitmap    (snap_bitmap),
-    .write_allocated (snap_allocated),
-    .read_id         (restore_id_q),
-    .read_home       (restore_home),
-    .read_bitmap     (restore_bitmap),
-    .read_allocated  (restore_allocated)
+    .clk              (core_clk),
+    .scan_en          (scan_en),
+    .write_valid      (snap_write),
+    .write_hot        (take_hot),
+    .write_home       (snap_home),
+    .write_bitmap     (snap_bitmap),
+    .write_allocated  (snap_allocated),
+    .write_dst        (snap_dst),
+    .write_cluster    (snap_cluster),
+    .write_copy_valid (snap_copy_valid),
+    .write_copy_reg   (snap_copy_reg),
+    .write_copy_slot  (snap_copy_slot),
+    .read_id          (restore_id_q[3:0]),
+    .read_home        (restore_home),
+    .read_bitmap      (restore_bitmap),
+    .read_allocated   (restore_allocated),
+    .read_dst         (restore_dst),
+    .read_cluster     (restore_cluster),
+    .read_copy_valid  (restore_copy_valid),
+    .read_copy_reg    (restore_copy_reg),
+    .read_copy_slot   (restore_copy_slot)
   );
+
+  // The tiles take the checkpoint and slot of a live restore, without the
+  // generation, which only the top judges
+  assign ckpt_restore_id = {restore_id_q[7:5], restore_id_q[3:0]};
 
   // Ring node 0 and its registers
   logic        access_valid;
@@ -411,25 +460,8 @@ module rename_top
     .part_valid         (grp_valid),
     .copy_valid         (cpy_valid),
     .event_stall        (event_stall),
-    .event_restore      (restore_q)
+    .event_restore      (restore_live)
   );
-
-  // Checkpoint fields of the spine
-  logic [SLOTS-1:0] spine_take_branch;
-  logic [4:0]       spine_take_id;
-  logic [6:0]       spine_restore_id;
-
-  always_comb begin
-    spine_take_branch = '0;
-    for (int b = 0; b < BRANCHES; b++) begin
-      if (ckpt_take_valid[b]) begin
-        spine_take_branch[ckpt_take_slot[b]] = 1'b1;
-      end
-    end
-  end
-
-  assign spine_take_id = {1'b0, ckpt_take_id[0]};
-  assign spine_restore_id = {3'd0, restore_id_q};
 
   // Tiles
   logic [CLUSTERS:0][7:0] ring_data;
@@ -468,10 +500,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_branch   (spine_take_branch),
-    .ckpt_take_id       (spine_take_id),
-    .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (spine_restore_id),
+    .ckpt_take_branch   (ckpt_take_branch),
+    .ckpt_take_id       (ckpt_take_id),
+    .ckpt_restore_valid (restore_live),
+    .ckpt_restore_id    (ckpt_restore_id),
     .free_count         (commit_count[0]),
     .disp_op_valid      (tile_op_valid[0]),
     .disp_op_slot       (disp_op_slot[11:0]),
@@ -518,10 +550,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_branch   (spine_take_branch),
-    .ckpt_take_id       (spine_take_id),
-    .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (spine_restore_id),
+    .ckpt_take_branch   (ckpt_take_branch),
+    .ckpt_take_id       (ckpt_take_id),
+    .ckpt_restore_valid (restore_live),
+    .ckpt_restore_id    (ckpt_restore_id),
     .free_count         (commit_count[1]),
     .disp_op_valid      (tile_op_valid[1]),
     .disp_op_slot       (disp_op_slot[23:12]),
@@ -568,10 +600,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_branch   (spine_take_branch),
-    .ckpt_take_id       (spine_take_id),
-    .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (spine_restore_id),
+    .ckpt_take_branch   (ckpt_take_branch),
+    .ckpt_take_id       (ckpt_take_id),
+    .ckpt_restore_valid (restore_live),
+    .ckpt_restore_id    (ckpt_restore_id),
     .free_count         (commit_count[2]),
     .disp_op_valid      (tile_op_valid[2]),
     .disp_op_slot       (disp_op_slot[35:24]),
@@ -618,10 +650,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_branch   (spine_take_branch),
-    .ckpt_take_id       (spine_take_id),
-    .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (spine_restore_id),
+    .ckpt_take_branch   (ckpt_take_branch),
+    .ckpt_take_id       (ckpt_take_id),
+    .ckpt_restore_valid (restore_live),
+    .ckpt_restore_id    (ckpt_restore_id),
     .free_count         (commit_count[3]),
     .disp_op_valid      (tile_op_valid[3]),
     .disp_op_slot       (disp_op_slot[47:36]),
@@ -668,10 +700,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_branch   (spine_take_branch),
-    .ckpt_take_id       (spine_take_id),
-    .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (spine_restore_id),
+    .ckpt_take_branch   (ckpt_take_branch),
+    .ckpt_take_id       (ckpt_take_id),
+    .ckpt_restore_valid (restore_live),
+    .ckpt_restore_id    (ckpt_restore_id),
     .free_count         (commit_count[4]),
     .disp_op_valid      (tile_op_valid[4]),
     .disp_op_slot       (disp_op_slot[59:48]),
@@ -718,10 +750,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_branch   (spine_take_branch),
-    .ckpt_take_id       (spine_take_id),
-    .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (spine_restore_id),
+    .ckpt_take_branch   (ckpt_take_branch),
+    .ckpt_take_id       (ckpt_take_id),
+    .ckpt_restore_valid (restore_live),
+    .ckpt_restore_id    (ckpt_restore_id),
     .free_count         (commit_count[5]),
     .disp_op_valid      (tile_op_valid[5]),
     .disp_op_slot       (disp_op_slot[71:60]),
@@ -768,10 +800,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_branch   (spine_take_branch),
-    .ckpt_take_id       (spine_take_id),
-    .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (spine_restore_id),
+    .ckpt_take_branch   (ckpt_take_branch),
+    .ckpt_take_id       (ckpt_take_id),
+    .ckpt_restore_valid (restore_live),
+    .ckpt_restore_id    (ckpt_restore_id),
     .free_count         (commit_count[6]),
     .disp_op_valid      (tile_op_valid[6]),
     .disp_op_slot       (disp_op_slot[83:72]),
@@ -818,10 +850,10 @@ module rename_top
     .cpy_dest           (cpy_dest),
     .cpy_prod           (cpy_prod),
     .cpy_slot           (cpy_slot),
-    .ckpt_take_branch   (spine_take_branch),
-    .ckpt_take_id       (spine_take_id),
-    .ckpt_restore_valid (restore_q),
-    .ckpt_restore_id    (spine_restore_id),
+    .ckpt_take_branch   (ckpt_take_branch),
+    .ckpt_take_id       (ckpt_take_id),
+    .ckpt_restore_valid (restore_live),
+    .ckpt_restore_id    (ckpt_restore_id),
     .free_count         (commit_count[7]),
     .disp_op_valid      (tile_op_valid[7]),
     .disp_op_slot       (disp_op_slot[95:84]),

@@ -1,6 +1,8 @@
 // Decode input register and skid (RN0)
 // dec_ready is a register, so a group offered while RN0 cannot move on is
-// caught in the skid, and ready falls once the skid is full.
+// caught in the skid, and ready falls once the skid is full. Ready is low
+// in the cycle after any restore is presented, before the top has judged
+// it, and once more while a live restore's part is applied.
 module rn_top_input
   import rename_pkg::*;
 (
@@ -71,7 +73,7 @@ module rn_top_input
     end else begin
       group_valid <= next_group_valid;
       skid_valid <= next_skid_valid;
-      dec_ready <= ~next_skid_valid & ~hold & ~restore_presented;
+      dec_ready <= ~next_skid_valid & ~hold & ~restore_presented & ~restore;
     end
   end
 

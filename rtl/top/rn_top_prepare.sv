@@ -3,7 +3,9 @@
 // same register in the group, group the sources that can share a copy, and
 // decide whether the first source of each group needs a copy. The result is
 // held with the group while RN2 renames it, in several parts if it cuts, and
-// a part clears its slots from the held bits.
+// a part clears its slots from the held bits. A restore drops the held group
+// and loads the restored checkpoint's saved part in its place, which RN2
+// then applies to the reloaded map.
 module rn_top_prepare
   import rename_pkg::*;
 (
@@ -22,8 +24,15 @@ module rn_top_prepare
   input  logic [SLOTS-1:0][ARCH_REGS-1:1]  survivor,
   input  logic [ARCH_REGS-1:1]             any_write,
   input  logic                             load,
-  input  logic                             kill,
   input  logic [SLOTS-1:0]                 accepted,
+
+  input  logic                             replay_load,
+  input  logic [SLOTS-1:0]                 replay_valid,
+  input  logic [SLOTS-1:0]                 replay_write,
+  input  logic [SLOTS-1:0][2:0]            replay_cluster,
+  input  logic [SLOTS-1:0][4:0]            replay_dst,
+  input  logic [2*SLOTS-1:0][4:0]          replay_source,
+  input  logic [2*SLOTS-1:0]               replay_copy,
 
   output logic [SLOTS-1:0]                 held_valid,
   output logic [SLOTS-1:0]                 held_write,
@@ -60,6 +69,7 @@ module rn_top_prepare
   logic [SLOTS-1:0][SLOTS-1:0]    held_same_cluster;
   logic [SOURCES-1:0]             start_local;
   logic [SOURCES-1:0]             producer_local;
+  logic [SLOTS-1:0][SLOTS-1:0]    replay_same_cluster;
 
   // Register compares
   always_comb begin
@@ -204,11 +214,16 @@ module rn_top_prepare
   // mask applied, so that the cut starts from registers.
 
   always_ff @(posedge clk) begin
-    if (!rst_n || kill) begin
+    if (!rst_n) begin
       held_valid <= '0;
       held_write <= '0;
       held_branch <= '0;
       held_copy <= '0;
+    end else if (replay_load) begin
+      held_valid <= replay_valid;
+      held_write <= replay_write;
+      held_branch <= '0;
+      held_copy <= replay_copy;
     end else if (load) begin
       held_valid <= in_valid ? in_slot_valid : '0;
       held_write <= in_valid ? writes : '0;
@@ -224,10 +239,29 @@ module rn_top_prepare
     end
   end
 
+  // Saved part of a restore
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int m = 0; m < SLOTS; m++) begin
+        replay_same_cluster[i][m] = (m < i) & (replay_cluster[m] == replay_cluster[i]);
+      end
+    end
+  end
+
   // The load comes from the end of the RN2 loop, too late for a clock gate's
-  // enable, so these registers hold their value through a multiplexer
+  // enable, so these registers hold their value through a multiplexer. A
+  // replay needs only the fields of the map update and the allocation
+  // counts, and leaves the rest as it was.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (replay_load) begin
+      cluster <= replay_cluster;
+      for (int i = 0; i < SLOTS; i++) begin
+        cluster_hot[i] <= CLUSTERS'(1) << replay_cluster[i];
+      end
+      dst <= replay_dst;
+      source <= replay_source;
+      same_cluster <= replay_same_cluster;
+    end else if (load) begin
       cluster <= in_cluster;
       for (int i = 0; i < SLOTS; i++) begin
         cluster_hot[i] <= CLUSTERS'(1) << in_cluster[i];

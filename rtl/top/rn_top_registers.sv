@@ -15,7 +15,7 @@ module rn_top_registers (
 
   input  logic [7:0]  part_valid,
   input  logic [3:0]  copy_valid,
-  input  logic [4:0]  event_stall,
+  input  logic [3:0]  event_stall,
   input  logic        event_restore
 );
 
@@ -23,7 +23,7 @@ module rn_top_registers (
   localparam logic [7:0] ADDRESS_CTRL = 8'h01;
   localparam logic [7:0] ADDRESS_CAP = 8'h02;
   localparam logic [7:0] ADDRESS_FIRST_COUNTER = 8'h03;
-  localparam int COUNTERS = 9;
+  localparam int COUNTERS = 8;
 
   logic                      count_enable;
   logic                      clear;
@@ -84,8 +84,7 @@ module rn_top_registers (
   assign increment[4] = {3'd0, event_stall[1]};
   assign increment[5] = {3'd0, event_stall[2]};
   assign increment[6] = {3'd0, event_stall[3]};
-  assign increment[7] = {3'd0, event_stall[4]};
-  assign increment[8] = {3'd0, event_restore};
+  assign increment[7] = {3'd0, event_restore};
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin

@@ -1,9 +1,11 @@
 // Global-map loop (RN2)
 // Each cycle we rename the part of the held group that the cut rules let
 // through. The copy needs come from RN1, so the cut depends on registers
-// alone, and the new map is the map step at the cut. The same cycle builds
-// the map and counters right after each of up to two branches for the
-// checkpoint store, and registers the spine word for the tiles.
+// alone, and the new map is the map step at the cut. A part with a branch
+// takes one checkpoint, which saves the map and counts from before the part
+// and the part's own destinations and copies. In the cycle after a restore
+// the held group is the restored part up to its branch, which goes through
+// the same map update and counts whole and leaves nothing on the spine.
 module rn_top_rename
   import rename_pkg::*;
 (
@@ -31,18 +33,24 @@ module rn_top_rename
   input  logic [2:0]                               copy_cap,
   input  logic [CLUSTERS-1:0][2:0]                 commit_count,
 
-  input  logic [BRANCHES-1:0][3:0]                 take_id,
-  output logic [BRANCHES-1:0]                      snap_write,
-  input  logic                                     free_one,
-  input  logic                                     free_two,
-  output logic [BRANCHES-1:0]                      take_valid,
+  input  logic [3:0]                               take_id,
+  input  logic                                     take_generation,
+  input  logic                                     free_any,
+  output logic                                     take_valid,
+  output logic [SLOTS-1:0]                         take_branch,
 
   input  logic [ARCH_REGS-1:1][2:0]                restore_home,
   input  logic [ARCH_REGS-1:1][CLUSTERS-1:0]       restore_bitmap,
   input  logic [CLUSTERS-1:0][6:0]                 restore_allocated,
-  output logic [BRANCHES-1:0][ARCH_REGS-1:1][2:0]  snap_home,
-  output logic [BRANCHES-1:0][ARCH_REGS-1:1][CLUSTERS-1:0] snap_bitmap,
-  output logic [BRANCHES-1:0][CLUSTERS-1:0][6:0]   snap_allocated,
+  output logic                                     snap_write,
+  output logic [ARCH_REGS-1:1][2:0]                snap_home,
+  output logic [ARCH_REGS-1:1][CLUSTERS-1:0]       snap_bitmap,
+  output logic [CLUSTERS-1:0][6:0]                 snap_allocated,
+  output logic [SLOTS-1:0][4:0]                    snap_dst,
+  output logic [SLOTS-1:0][2:0]                    snap_cluster,
+  output logic [COPIES-1:0]                        snap_copy_valid,
+  output logic [COPIES-1:0][4:0]                   snap_copy_reg,
+  output logic [COPIES-1:0][2:0]                   snap_copy_slot,
 
   output logic [SLOTS-1:0]                         accepted,
   output logic                                     done,
@@ -62,11 +70,10 @@ module rn_top_rename
   output logic [COPIES-1:0][2:0]                   cpy_dest,
   output logic [COPIES-1:0][3:0]                   cpy_prod,
   output logic [COPIES-1:0][2:0]                   cpy_slot,
-  output logic [BRANCHES-1:0]                      ckpt_take_valid,
-  output logic [BRANCHES-1:0][3:0]                 ckpt_take_id,
-  output logic [BRANCHES-1:0][2:0]                 ckpt_take_slot,
+  output logic [SLOTS-1:0]                         ckpt_take_branch,
+  output logic [4:0]                               ckpt_take_id,
 
-  output logic [4:0]                               event_stall
+  output logic [3:0]                               event_stall
 );
 
   localparam int SOURCES = 2 * SLOTS;
@@ -110,8 +117,8 @@ module rn_top_rename
   logic [SLOTS-1:0][3:0]              cluster_dsts;
   logic [SLOTS-1:0][3:0]              cluster_copies;
   logic [SLOTS-1:0][7:0]              cluster_allocs;
+  logic                               replay;
   logic [SLOTS-1:0]                   branch_before;
-  logic [SLOTS-1:0]                   branches_before;
   logic [SLOTS-1:0]                   first_held;
   logic [3:0]                         cap_hot;
   logic [SLOTS-1:0][7:0]              slot_free;
@@ -119,18 +126,13 @@ module rn_top_rename
   logic [SLOTS-1:0]                   cut_copies;
   logic [SLOTS-1:0]                   cut_cap;
   logic [SLOTS-1:0]                   cut_cluster;
-  logic [SLOTS-1:0]                   cut_branches;
   logic [SLOTS-1:0]                   cut_checkpoint;
   logic [SLOTS-1:0]                   cut_free;
   logic [SLOTS-1:0]                   fail;
   logic [SLOTS-1:0]                   blocked;
   logic [SLOTS-1:0]                   first_fail;
 
-  logic [SLOTS-1:0]                   first_branch;
-  logic [SLOTS-1:0]                   second_branch;
-  logic [BRANCHES-1:0][SLOTS-1:0]     branch_hot;
-  logic [BRANCHES-1:0][SLOTS-1:0]     branch_reach;
-  logic [BRANCHES-1:0][CLUSTERS-1:0][7:0] branch_allocs;
+  logic [SLOTS-1:0]                   counted;
   logic [CLUSTERS-1:0][7:0]           part_allocs;
 
   logic [COPIES-1:0][SOURCES-1:0]     copy_source;
@@ -272,11 +274,9 @@ module rn_top_rename
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       branch_before[i] = 1'b0;
-      branches_before[i] = 1'b0;
       first_held[i] = held_valid[i];
       for (int j = 0; j < SLOTS; j++) begin
         if (j < i) begin
-          branches_before[i] = branches_before[i] | (branch_before[i] & held_branch[j]);
           branch_before[i] = branch_before[i] | held_branch[j];
           first_held[i] = first_held[i] & ~held_valid[j];
         end
@@ -293,15 +293,15 @@ module rn_top_rename
   end
 
   // Cut rules
+  // A replay was renamed once already, so nothing cuts it.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       cut_copies[i] = copies_through[i][4];
       cut_cap[i] = |(cap_hot & copies_through[i][4:1]) & ~first_held[i];
       cut_cluster[i] = ops_before[i][3];
-      cut_branches[i] = held_branch[i] & branches_before[i];
-      cut_checkpoint[i] = held_branch[i] & ((~branch_before[i] & ~free_one) | (branch_before[i] & ~branches_before[i] & ~free_two));
+      cut_checkpoint[i] = held_branch[i] & ~branch_before[i] & ~free_any;
       cut_free[i] = |(cluster_allocs[i] & ~slot_free[i]);
-      fail[i] = held_valid[i] & (cut_copies[i] | cut_cap[i] | cut_cluster[i] | cut_branches[i] | cut_checkpoint[i] | cut_free[i]);
+      fail[i] = held_valid[i] & ~replay & (cut_copies[i] | cut_cap[i] | cut_cluster[i] | cut_checkpoint[i] | cut_free[i]);
     end
 
     for (int i = 0; i < SLOTS; i++) begin
@@ -312,44 +312,30 @@ module rn_top_rename
         end
       end
       first_fail[i] = fail[i] & ~blocked[i];
-      accepted[i] = held_valid[i] & ~blocked[i] & ~fail[i] & ~restore;
+      accepted[i] = held_valid[i] & ~blocked[i] & ~fail[i] & ~restore & ~replay;
     end
   end
 
   assign done = ~|fail;
 
-  // Branches of the part
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      first_branch[i] = held_branch[i] & ~branch_before[i];
-      second_branch[i] = held_branch[i] & branch_before[i] & ~branches_before[i];
+  // Replay of a restored part, in the cycle after its reload
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay <= 1'b0;
+    end else begin
+      replay <= restore;
     end
   end
 
-  // A branch is taken when no slot up to it fails. Its snapshot is written
-  // whenever it is held, into the ID that it would take.
-  always_comb begin
-    branch_hot[0] = first_branch;
-    branch_hot[1] = second_branch;
-    for (int b = 0; b < BRANCHES; b++) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        branch_reach[b][i] = |(branch_hot[b] >> i);
-      end
-      take_valid[b] = |branch_hot[b] & ~|(fail & branch_reach[b]) & ~restore;
-    end
+  // Checkpoint take
+  // The part takes a checkpoint when it accepts a branch. The checkpoint
+  // store is written whenever a branch is held, into the checkpoint that
+  // the part would take, so its enable comes from registers.
+  assign take_branch = accepted & held_branch;
+  assign take_valid = |take_branch;
+  assign snap_write = |held_branch;
 
-    snap_write[0] = |held_branch;
-    snap_write[1] = 1'b0;
-    for (int i = 0; i < SLOTS; i++) begin
-      for (int j = 0; j < SLOTS; j++) begin
-        if (j < i) begin
-          snap_write[1] = snap_write[1] | (held_branch[i] & held_branch[j]);
-        end
-      end
-    end
-  end
-
-  // Map steps, the new map and the snapshots
+  // Map steps and the new map
   rn_top_map_steps u_steps (
     .home        (map_home),
     .bitmap      (map_bitmap),
@@ -384,17 +370,6 @@ module rn_top_rename
         next_bitmap = next_bitmap | step_bitmap[j-1];
       end
     end
-
-    for (int b = 0; b < BRANCHES; b++) begin
-      snap_home[b] = '0;
-      snap_bitmap[b] = '0;
-      for (int j = 0; j < SLOTS; j++) begin
-        if (branch_hot[b][j]) begin
-          snap_home[b] = snap_home[b] | step_home[j];
-          snap_bitmap[b] = snap_bitmap[b] | step_bitmap[j];
-        end
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -410,27 +385,27 @@ module rn_top_rename
   end
 
   // Allocations by tile. Within a cluster the count only grows from slot to
-  // slot, so the count of the part is the largest among its slots there.
+  // slot, so the count of the part is the largest among its slots there. A
+  // replay counts its slots like an accepted part.
   always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      counted[i] = accepted[i] | (held_valid[i] & replay & ~restore);
+    end
     for (int c = 0; c < CLUSTERS; c++) begin
       part_allocs[c] = '0;
-      for (int b = 0; b < BRANCHES; b++) begin
-        branch_allocs[b][c] = '0;
-      end
       for (int i = 0; i < SLOTS; i++) begin
         if (cluster_hot[i][c]) begin
-          part_allocs[c] = part_allocs[c] | (accepted[i] ? cluster_allocs[i] : 8'd0);
-          for (int b = 0; b < BRANCHES; b++) begin
-            branch_allocs[b][c] = branch_allocs[b][c] | ((held_valid[i] && branch_reach[b][i]) ? cluster_allocs[i] : 8'd0);
-          end
+          part_allocs[c] = part_allocs[c] | (counted[i] ? cluster_allocs[i] : 8'd0);
         end
       end
       allocated_now[c] = allocated[c] + 7'(binary(last_allocs[c]));
-      for (int b = 0; b < BRANCHES; b++) begin
-        snap_allocated[b][c] = allocated_now[c] + 7'(binary(branch_allocs[b][c]));
-      end
     end
   end
+
+  // A checkpoint saves the counts from the same adder that updates them,
+  // which already holds the part just before, whose allocations enter the
+  // counters one cycle late.
+  assign snap_allocated = allocated_now;
 
   // Tag counts of each tile. The allocation count takes each part one cycle
   // late, from last_allocs, so that no sum waits for the cut. The spare
@@ -438,6 +413,8 @@ module rn_top_rename
   // to sixteen, and the free count that the cut reads is the spare count
   // less the last part, up to eight, which is enough for one part. A restore
   // reloads only the allocation count, so it never takes back a commit free.
+  // Its reload also drops the counts of a replay still in last_allocs, since
+  // the part that made them is undone by the reload.
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
       for (int k = 1; k <= 8; k++) begin
@@ -572,16 +549,32 @@ module rn_top_rename
     end
   end
 
+  // Saved part
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      snap_dst[i] = held_write[i] ? dst[i] : 5'd0;
+    end
+    snap_cluster = cluster;
+    for (int j = 0; j < COPIES; j++) begin
+      snap_copy_valid[j] = |copy_source[j];
+    end
+    snap_copy_reg = copy_reg;
+    snap_copy_slot = copy_slot;
+  end
+
+  assign snap_home = map_home;
+  assign snap_bitmap = map_bitmap;
+
   // Spine word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grp_valid <= '0;
       cpy_valid <= '0;
-      ckpt_take_valid <= '0;
+      ckpt_take_branch <= '0;
     end else begin
       grp_valid <= accepted;
       cpy_valid <= copy_taken;
-      ckpt_take_valid <= take_valid;
+      ckpt_take_branch <= take_branch;
     end
   end
 
@@ -609,15 +602,7 @@ module rn_top_rename
   end
 
   always_ff @(posedge clk) begin
-    ckpt_take_id <= take_id;
-    for (int b = 0; b < BRANCHES; b++) begin
-      ckpt_take_slot[b] <= '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        if (branch_hot[b][i]) begin
-          ckpt_take_slot[b] <= 3'(i);
-        end
-      end
-    end
+    ckpt_take_id <= {take_generation, take_id};
   end
 
   // Stall cause, counted one cycle late under the lowest rule that cut
@@ -627,9 +612,8 @@ module rn_top_rename
     end else begin
       event_stall[0] <= ~restore & |(first_fail & (cut_copies | cut_cap));
       event_stall[1] <= ~restore & |(first_fail & cut_cluster & ~cut_copies & ~cut_cap);
-      event_stall[2] <= ~restore & |(first_fail & cut_branches & ~cut_cluster & ~cut_copies & ~cut_cap);
-      event_stall[3] <= ~restore & |(first_fail & cut_checkpoint & ~cut_branches & ~cut_cluster & ~cut_copies & ~cut_cap);
-      event_stall[4] <= ~restore & |(first_fail & cut_free & ~cut_checkpoint & ~cut_branches & ~cut_cluster & ~cut_copies & ~cut_cap);
+      event_stall[2] <= ~restore & |(first_fail & cut_checkpoint & ~cut_cluster & ~cut_copies & ~cut_cap);
+      event_stall[3] <= ~restore & |(first_fail & cut_free & ~cut_checkpoint & ~cut_cluster & ~cut_copies & ~cut_cap);
     end
   end
 
