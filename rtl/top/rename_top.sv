@@ -129,8 +129,8 @@ module rename_top
 
   // Input registers
   logic [CLUSTERS-1:0][2:0]          commit_count;
-  logic                              restore_q;
-  logic [7:0]                        restore_id_q;
+  logic [3:0]                        restore_checkpoint;
+  logic [2:0]                        restore_slot;
   logic [RELEASE_PORTS-1:0]          release_q;
   logic [RELEASE_PORTS-1:0][7:0]     release_id_q;
   logic                              restore_live;
@@ -139,8 +139,8 @@ module rename_top
 
   always_ff @(posedge core_clk) begin
     commit_count <= inputs_open ? cmt_count : '0;
-    restore_q <= inputs_open & restore_valid;
-    restore_id_q <= restore_id;
+    restore_checkpoint <= restore_id[3:0];
+    restore_slot <= restore_id[7:5];
     release_q <= inputs_open ? release_valid : '0;
     release_id_q <= release_id;
   end
@@ -223,7 +223,7 @@ module rename_top
   logic [COPIES-1:0][2:0]             restore_copy_slot;
 
   rn_top_replay u_replay (
-    .branch_slot      (restore_id_q[7:5]),
+    .branch_slot      (restore_slot),
     .saved_dst        (restore_dst),
     .saved_copy_valid (restore_copy_valid),
     .saved_copy_reg   (restore_copy_reg),
@@ -375,19 +375,21 @@ module rename_top
   );
 
   rn_top_checkpoints u_checkpoints (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .take_valid      (take_valid),
-    .take_branch     (take_branch),
-    .take_id         (take_id),
-    .take_generation (take_generation),
-    .take_hot        (take_hot),
-    .free_any        (free_any),
-    .restore_valid   (restore_q),
-    .restore_id      (restore_id_q),
-    .restore_live    (restore_live),
-    .release_valid   (release_q),
-    .release_id      (release_id_q)
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .take_valid         (take_valid),
+    .take_branch        (take_branch),
+    .take_id            (take_id),
+    .take_generation    (take_generation),
+    .take_hot           (take_hot),
+    .free_any           (free_any),
+    .restore_presented  (inputs_open & restore_valid),
+    .restore_pin_id     (restore_id),
+    .restore_live       (restore_live),
+    .restore_checkpoint (restore_checkpoint),
+    .restore_slot       (restore_slot),
+    .release_valid      (release_q),
+    .release_id         (release_id_q)
   );
 
   rn_top_snapshot u_snapshot (
@@ -403,7 +405,7 @@ module rename_top
     .write_copy_valid (snap_copy_valid),
     .write_copy_reg   (snap_copy_reg),
     .write_copy_slot  (snap_copy_slot),
-    .read_id          (restore_id_q[3:0]),
+    .read_id          (restore_checkpoint),
     .read_home        (restore_home),
     .read_bitmap      (restore_bitmap),
     .read_allocated   (restore_allocated),
@@ -416,7 +418,7 @@ module rename_top
 
   // The tiles take the checkpoint and slot of a live restore, without the
   // generation, which only the top judges
-  assign ckpt_restore_id = {restore_id_q[7:5], restore_id_q[3:0]};
+  assign ckpt_restore_id = {restore_slot, restore_checkpoint};
 
   // Ring node 0 and its registers
   logic        access_valid;

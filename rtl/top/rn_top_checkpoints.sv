@@ -3,7 +3,9 @@
 // holds the part's branch slots and whose generation bit toggles. Releases
 // and the restore name a branch by checkpoint, generation and slot, and act
 // only on a live branch. An age matrix orders the live checkpoints, so that
-// a restore can free every younger one.
+// a restore can free every younger one. The restore is judged as it enters
+// its register (RS0), against the masks as they will stand in the next
+// cycle, so that RS0 holds only restores of live branches.
 module rn_top_checkpoints
   import rename_pkg::*;
 (
@@ -18,10 +20,12 @@ module rn_top_checkpoints
   output logic [CHECKPOINTS-1:0]                     take_hot,
   output logic                                       free_any,
 
-  // RS0 and the release input registers
-  input  logic                                       restore_valid,
-  input  logic [7:0]                                 restore_id,
+  // Restore pins, RS0 and the release input registers
+  input  logic                                       restore_presented,
+  input  logic [7:0]                                 restore_pin_id,
   output logic                                       restore_live,
+  input  logic [3:0]                                 restore_checkpoint,
+  input  logic [2:0]                                 restore_slot,
   input  logic [RELEASE_PORTS-1:0]                   release_valid,
   input  logic [RELEASE_PORTS-1:0][7:0]              release_id
 );
@@ -37,9 +41,9 @@ module rn_top_checkpoints
   logic [CHECKPOINTS-1:0]                  taken;
   logic [CHECKPOINTS-1:0][SLOTS-1:0]       release_clear;
   logic [CHECKPOINTS-1:0][SLOTS-1:0]       restore_clear;
-  logic [CHECKPOINTS-1:0]                  restore_hot;
-  logic [2:0]                              restore_slot;
+  logic [CHECKPOINTS-1:0][SLOTS-1:0]       kept;
   logic [SLOTS-1:0]                        restore_tail_slots;
+  logic                                    next_restore_live;
 
   // Lowest free checkpoint
   always_comb begin
@@ -57,30 +61,14 @@ module rn_top_checkpoints
   assign take_generation = ~|(generation & take_hot);
   assign taken = take_valid ? take_hot : '0;
 
-  // Restore judgement
-  // The restore acts on the masks as they stand before this cycle's
-  // releases, so a release of the same branch in the same cycle has no
-  // effect of its own.
-  // An ID beyond the last checkpoint names nothing.
-  assign restore_slot = restore_id[7:5];
-
-  always_comb begin
-    restore_live = 1'b0;
-    for (int k = 0; k < CHECKPOINTS; k++) begin
-      restore_hot[k] = restore_valid && restore_id[3:0] == 4'(k);
-      if (restore_hot[k] && mask[k][restore_slot] && generation[k] == restore_id[4]) begin
-        restore_live = 1'b1;
-      end
-    end
-  end
-
+  // Restore of RS0
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       restore_tail_slots[i] = 3'(i) >= restore_slot;
     end
     restore_clear = '0;
     for (int k = 0; k < CHECKPOINTS; k++) begin
-      if (restore_live && restore_hot[k]) begin
+      if (restore_live && restore_checkpoint == 4'(k)) begin
         restore_clear[k] = restore_tail_slots;
         for (int j = 0; j < CHECKPOINTS; j++) begin
           if (younger_than[k][j]) begin
@@ -110,11 +98,33 @@ module rn_top_checkpoints
   // this cycle can name it.
   always_comb begin
     for (int k = 0; k < CHECKPOINTS; k++) begin
-      if (taken[k]) begin
-        next_mask[k] = take_branch;
-      end else begin
-        next_mask[k] = mask[k] & ~release_clear[k] & ~restore_clear[k];
+      kept[k] = mask[k] & ~release_clear[k] & ~restore_clear[k];
+      next_mask[k] = taken[k] ? take_branch : kept[k];
+    end
+  end
+
+  // Judgement of a restore at the pins
+  // A restore presented now acts in the next cycle, on the masks as this
+  // cycle leaves them. Releases presented in the same cycle clear their
+  // bits only then, so they do not take the restore's branch away. A
+  // checkpoint that RN2 takes now was free, and its branches are not yet
+  // dispatched, so no restore can name its new generation. The judgement
+  // therefore needs the bits that stay set, not the take, which comes at
+  // the end of the RN2 loop.
+  always_comb begin
+    next_restore_live = 1'b0;
+    for (int k = 0; k < CHECKPOINTS; k++) begin
+      if (restore_pin_id[3:0] == 4'(k) && restore_pin_id[4] == generation[k]) begin
+        next_restore_live = next_restore_live | kept[k][restore_pin_id[7:5]];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restore_live <= 1'b0;
+    end else begin
+      restore_live <= restore_presented & next_restore_live;
     end
   end
 

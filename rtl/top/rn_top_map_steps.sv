@@ -35,23 +35,20 @@ module rn_top_map_steps
   end
 
   // One and-or level a slot
-  for (genvar j = 0; j < SLOTS; j++) begin : g_step
-    logic [ARCH_REGS-1:1][2:0]          last_home;
-    logic [ARCH_REGS-1:1][CLUSTERS-1:0] last_bitmap;
-
-    if (j == 0) begin : g_first
-      assign last_home = home;
-      assign last_bitmap = bitmap;
-    end else begin : g_next
-      assign last_home = step_home[j-1];
-      assign last_bitmap = step_bitmap[j-1];
-    end
-
-    always_comb begin
+  // The steps are built in one block from a running map, which is written
+  // before it is read.
+  always_comb begin
+    logic [ARCH_REGS-1:1][2:0]          running_home;
+    logic [ARCH_REGS-1:1][CLUSTERS-1:0] running_bitmap;
+    running_home = home;
+    running_bitmap = bitmap;
+    for (int j = 0; j < SLOTS; j++) begin
       for (int r = 1; r < ARCH_REGS; r++) begin
-        step_home[j][r] = writes[j][r] ? cluster[j] : last_home[r];
-        step_bitmap[j][r] = (touches[j][r] ? cluster_hot[j] : '0) | (writes[j][r] ? '0 : last_bitmap[r]);
+        running_bitmap[r] = (touches[j][r] ? cluster_hot[j] : '0) | (writes[j][r] ? '0 : running_bitmap[r]);
+        running_home[r] = writes[j][r] ? cluster[j] : running_home[r];
       end
+      step_home[j] = running_home;
+      step_bitmap[j] = running_bitmap;
     end
   end
 
