@@ -1,7 +1,7 @@
 // Sizes shared by the top and the tiles
 package rename_pkg;
 
-  // Checkpoints; the sizing parameter of the block (4 to 16)
+  // Checkpoints, the sizing parameter of the block (4 to 16)
   localparam int CHECKPOINTS = 16;
 
   localparam int CLUSTERS = 8;

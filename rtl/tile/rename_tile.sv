@@ -4,10 +4,10 @@
 // cycle (RN4) renames the part against the partial map, allocates from the
 // free list, pushes overwritten tags into the release queue, takes the
 // part's checkpoint and loads the dispatch output registers. A restore
-// arrives beside the spine word. At the end of its RN4 cycle it drops the
-// part there, reloads the map and moves the release-queue tail and the
-// free-list head to just after the branch, and loads the RN3 registers with
-// the restored part, whose map writes RN4 applies in the next cycle.
+// arrives beside the spine word and drops the part in RN4. At the end of
+// that cycle it reloads the map, moves the release-queue tail and the
+// free-list head to just after the branch, and loads the restored part into
+// the RN3 registers, whose map writes RN4 applies in the next cycle.
 module rename_tile
   import rename_pkg::*;
 (

@@ -6,9 +6,7 @@
 // allocation never waits on the queue. A part allocates in program order,
 // so the tags allocated after a branch are the queue positions from the
 // head right after that branch to the present head, and a restore returns
-// them all by moving the head back there. A restore also drops the prefetch
-// and loads the restored part's own tags into the prefetch registers for
-// one cycle, for RN4 to write the map with; they count as no prefetch.
+// them all by moving the head back there.
 module tile_free_list
   import rename_pkg::*;
 (
@@ -138,6 +136,9 @@ module tile_free_list
     end
   end
 
+  // A restore drops the prefetch and holds the restored part's own tags
+  // here for one cycle, for RN4 to write the map with. They do not count as
+  // prefetched.
   always_ff @(posedge clk) begin
     prefetch_tag <= restore_valid ? restore_tags : prefetch_next;
   end

@@ -5,9 +5,8 @@
 // receive just before its first reader. Sources, old destinations and copy
 // sends read the map as it was at the start of the part, so none of the
 // part's own writes sits on a read path. A part that meets a restore reload
-// is dropped, so it allocates, pushes, writes and takes nothing, and no lane
-// is valid. In the cycle after a reload RN4 applies the restored part up to
-// its branch: it writes the map from the saved tags and does nothing else.
+// is dropped, and in the next cycle RN4 writes the map for the restored part
+// up to its branch and does nothing else.
 module tile_rename
   import rename_pkg::*;
 (

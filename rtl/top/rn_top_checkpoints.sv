@@ -1,11 +1,9 @@
 // Checkpoint control: branch masks, generations and ages.
-// A part with a branch takes the lowest free checkpoint, whose mask then
-// holds the part's branch slots and whose generation bit toggles. Releases
-// and the restore name a branch by checkpoint, generation and slot, and act
-// only on a live branch. An age matrix orders the live checkpoints, so that
-// a restore can free every younger one. The restore is judged as it enters
-// its register (RS0), against the masks as they will stand in the next
-// cycle, so that RS0 holds only restores of live branches.
+// A part with a branch takes the lowest free checkpoint, which then holds the
+// part's branch slots in its mask and toggles its generation. Releases and
+// restores act only on a live branch, and a restore is judged as it enters
+// its register (RS0), so RS0 holds live restores alone. An age matrix orders
+// the live checkpoints, so that a restore can free every younger one.
 module rn_top_checkpoints
   import rename_pkg::*;
 (

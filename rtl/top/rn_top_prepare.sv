@@ -2,10 +2,8 @@
 // For every source and destination we find the latest earlier writer of the
 // same register in the group, group the sources that can share a copy, and
 // decide whether the first source of each group needs a copy. The result is
-// held with the group while RN2 renames it, in several parts if it cuts, and
-// a part clears its slots from the held bits. A restore drops the held group
-// and loads the restored checkpoint's saved part in its place, which RN2
-// then applies to the reloaded map.
+// held while RN2 renames the group, in several parts if it cuts. A restore
+// replaces the held group with the restored checkpoint's saved part.
 module rn_top_prepare
   import rename_pkg::*;
 (

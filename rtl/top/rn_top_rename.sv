@@ -1,11 +1,10 @@
 // Global-map loop (RN2)
 // Each cycle we rename the part of the held group that the cut rules let
 // through. The copy needs come from RN1, so the cut depends on registers
-// alone, and the new map is the map step at the cut. A part with a branch
-// takes one checkpoint, which saves the map and counts from before the part
-// and the part's own destinations and copies. In the cycle after a restore
-// the held group is the restored part up to its branch, which goes through
-// the same map update and counts whole and leaves nothing on the spine.
+// alone, and the new map is the map step at the cut. In the cycle after a
+// restore the held group is the restored part up to its branch, which goes
+// through the same map update and counts whole and leaves nothing on the
+// spine.
 module rn_top_rename
   import rename_pkg::*;
 (

@@ -81,7 +81,9 @@ module rn_top_snapshot
     assign copy_slot[k] = saved_copy_slot;
   end
 
-  // Read-out for a restore; an ID beyond the last checkpoint reads zero
+  // Read-out for a restore
+  // The ID register takes every restore, live or not, so an ID beyond the
+  // last checkpoint reads zero. Only a live restore uses the read.
   always_comb begin
     read_home = '0;
     read_bitmap = '0;
