@@ -92,8 +92,7 @@ module rn_top_rename
   logic [CLUSTERS-1:0][7:0]           free_count;
   logic [CLUSTERS-1:0][6:0]           next_freed;
   logic [CLUSTERS-1:0][6:0]           next_allocated;
-  logic [CLUSTERS-1:0][6:0]           kept_spare;
-  logic [CLUSTERS-1:0][6:0]           restored_spare;
+  logic [CLUSTERS-1:0][6:0]           next_spare;
   logic [CLUSTERS-1:0][15:0]          next_spare_count;
 
   logic [SLOTS-1:0][ARCH_REGS-1:1]    dst_hot;
@@ -428,16 +427,13 @@ module rn_top_rename
     end
   end
 
-  // The restore is judged late in the cycle, so both spare counts are
-  // formed and the judgement picks one at the end.
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
       next_freed[c] = freed[c] + 7'(commit_count[c]);
       next_allocated[c] = restore ? restore_allocated[c] : allocated_now[c];
-      kept_spare[c] = next_freed[c] - allocated_now[c];
-      restored_spare[c] = next_freed[c] - restore_allocated[c];
+      next_spare[c] = next_freed[c] - next_allocated[c];
       for (int n = 1; n <= 16; n++) begin
-        next_spare_count[c][n-1] = restore ? (restored_spare[c] >= 7'(n)) : (kept_spare[c] >= 7'(n));
+        next_spare_count[c][n-1] = next_spare[c] >= 7'(n);
       end
     end
   end
