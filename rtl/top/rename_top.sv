@@ -384,7 +384,7 @@ module rename_top
     .take_hot           (take_hot),
     .free_any           (free_any),
     .restore_presented  (inputs_open & restore_valid),
-    .restore_pin_id     (restore_id),
+    .restore_pin_id     (restore_id[4:0]),
     .restore_live       (restore_live),
     .restore_checkpoint (restore_checkpoint),
     .restore_slot       (restore_slot),

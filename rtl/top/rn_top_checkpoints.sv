@@ -20,7 +20,7 @@ module rn_top_checkpoints
 
   // Restore pins, RS0 and the release input registers
   input  logic                                       restore_presented,
-  input  logic [7:0]                                 restore_pin_id,
+  input  logic [4:0]                                 restore_pin_id,
   output logic                                       restore_live,
   input  logic [3:0]                                 restore_checkpoint,
   input  logic [2:0]                                 restore_slot,
@@ -41,7 +41,9 @@ module rn_top_checkpoints
   logic [CHECKPOINTS-1:0][SLOTS-1:0]       restore_clear;
   logic [CHECKPOINTS-1:0][SLOTS-1:0]       kept;
   logic [SLOTS-1:0]                        restore_tail_slots;
-  logic                                    next_restore_live;
+  logic                                    restore_held;
+  logic [SLOTS-1:0]                        restore_kept;
+  logic                                    restore_generation_match;
 
   // Lowest free checkpoint
   always_comb begin
@@ -101,30 +103,29 @@ module rn_top_checkpoints
     end
   end
 
-  // Judgement of a restore at the pins
+  // Judgement of a restore across its register
   // A restore presented now acts in the next cycle, on the masks as this
   // cycle leaves them. Releases presented in the same cycle clear their
   // bits only then, so they do not take the restore's branch away. A
   // checkpoint that RN2 takes now was free, and its branches are not yet
-  // dispatched, so no restore can name its new generation. The judgement
-  // therefore needs the bits that stay set, not the take, which comes at
-  // the end of the RN2 loop.
-  always_comb begin
-    next_restore_live = 1'b0;
-    for (int k = 0; k < CHECKPOINTS; k++) begin
-      if (restore_pin_id[3:0] == 4'(k) && restore_pin_id[4] == generation[k]) begin
-        next_restore_live = next_restore_live | kept[k][restore_pin_id[7:5]];
-      end
+  // dispatched, so no restore can name its new generation, and the take can
+  // be left out. The pins pick the named checkpoint's kept mask and
+  // generation, and RS0 picks the slot, so that neither the 500 ps retire
+  // budget nor the dispatch clear behind RS0 carries the whole judgement.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restore_held <= 1'b0;
+    end else begin
+      restore_held <= restore_presented;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      restore_live <= 1'b0;
-    end else begin
-      restore_live <= restore_presented & next_restore_live;
-    end
+    restore_kept <= kept[restore_pin_id[3:0]];
+    restore_generation_match <= restore_pin_id[4] == generation[restore_pin_id[3:0]];
   end
+
+  assign restore_live = restore_held & restore_generation_match & restore_kept[restore_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
