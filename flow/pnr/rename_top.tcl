@@ -26,7 +26,7 @@ set tile_strap_offset 1.35
 
 # Placement
 set place_regions {}
-set place_density 0.25
+set place_density 0.30
 set scan_chains 14
 
 # Clock trees
