@@ -94,39 +94,39 @@ reason = "scan flops are swapped in and stitched after the floorplan; the RTL ti
 # lists them (make check-power-sources).
 [power]
 sources.VDD = [
-  ["M9", 50.6415, 47.8750],
-  ["M9", 50.6415, 147.8750],
-  ["M9", 100.6415, 97.8750],
-  ["M9", 150.6415, 47.8750],
-  ["M9", 150.6415, 147.8750],
-  ["M9", 200.6415, 97.8750],
-  ["M9", 250.6415, 47.8750],
-  ["M9", 250.6415, 147.8750],
-  ["M9", 300.6415, 97.8750],
-  ["M9", 350.6415, 97.8750],
-  ["M9", 400.6415, 47.8750],
-  ["M9", 400.6415, 147.8750],
-  ["M9", 450.6415, 97.8750],
-  ["M9", 500.6415, 47.8750],
-  ["M9", 500.6415, 147.8750],
-  ["M9", 550.6415, 97.8750],
+  ["M9", 50.7495, 48.1450],
+  ["M9", 50.7495, 148.1450],
+  ["M9", 100.7495, 98.1450],
+  ["M9", 150.7495, 48.1450],
+  ["M9", 150.7495, 148.1450],
+  ["M9", 200.7495, 98.1450],
+  ["M9", 250.7495, 48.1450],
+  ["M9", 250.7495, 148.1450],
+  ["M9", 300.7495, 98.1450],
+  ["M9", 350.7495, 98.1450],
+  ["M9", 400.7495, 48.1450],
+  ["M9", 400.7495, 148.1450],
+  ["M9", 450.7495, 98.1450],
+  ["M9", 500.7495, 48.1450],
+  ["M9", 500.7495, 148.1450],
+  ["M9", 550.7495, 98.1450],
 ]
 sources.VSS = [
-  ["M9", 47.5165, 97.8750],
-  ["M9", 97.5165, 47.8750],
-  ["M9", 97.5165, 147.8750],
-  ["M9", 147.5165, 97.8750],
-  ["M9", 197.5165, 47.8750],
-  ["M9", 197.5165, 147.8750],
-  ["M9", 247.5165, 97.8750],
-  ["M9", 297.5165, 47.8750],
-  ["M9", 297.5165, 147.8750],
-  ["M9", 347.5165, 47.8750],
-  ["M9", 347.5165, 147.8750],
-  ["M9", 397.5165, 97.8750],
-  ["M9", 447.5165, 47.8750],
-  ["M9", 447.5165, 147.8750],
-  ["M9", 497.5165, 97.8750],
-  ["M9", 547.5165, 47.8750],
-  ["M9", 547.5165, 147.8750],
+  ["M9", 47.6245, 98.1450],
+  ["M9", 97.6245, 48.1450],
+  ["M9", 97.6245, 148.1450],
+  ["M9", 147.6245, 98.1450],
+  ["M9", 197.6245, 48.1450],
+  ["M9", 197.6245, 148.1450],
+  ["M9", 247.6245, 98.1450],
+  ["M9", 297.6245, 48.1450],
+  ["M9", 297.6245, 148.1450],
+  ["M9", 347.6245, 48.1450],
+  ["M9", 347.6245, 148.1450],
+  ["M9", 397.6245, 98.1450],
+  ["M9", 447.6245, 48.1450],
+  ["M9", 447.6245, 148.1450],
+  ["M9", 497.6245, 98.1450],
+  ["M9", 547.6245, 48.1450],
+  ["M9", 547.6245, 148.1450],
 ]
