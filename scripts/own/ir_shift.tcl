@@ -95,6 +95,10 @@ close $power_file
 # layout does so.
 set tile_feed_pitch 5.4
 set tile_feed_offsets {VSS 1.35 VDD 4.05}
+# A strap counts only where all of its 0.544 um lies over the tile, so a
+# strap centred on the tile's east edge (1.35 + 12 x 5.4 = 66.15 um, the
+# tile's width) feeds nothing.
+set tile_feed_half_width 0.272
 
 proc tile_sources {block net} {
   set bterm [$block findBTerm $net]
@@ -113,7 +117,8 @@ proc tile_sources {block net} {
   foreach strap [dict keys $straps] {
     lassign $strap x0 y0 x1 y1
     set y [microns $block [expr {($y0 + $y1) / 2}]]
-    for {set x [dict get $::tile_feed_offsets $net]} {$x < [microns $block $x1]} {set x [expr {$x + $::tile_feed_pitch}]} {
+    for {set x [dict get $::tile_feed_offsets $net]} {$x + $::tile_feed_half_width <= [microns $block $x1] + 1e-6} \
+        {set x [expr {$x + $::tile_feed_pitch}]} {
       if {$x > [microns $block $x0]} {
         lappend points [list $x $y]
       }
@@ -129,7 +134,8 @@ proc check_tile_feeds {block net} {
   set master [[ord::get_db] findMaster rename_tile]
   set tile_width [microns $block [$master getWidth]]
   set wanted {}
-  for {set x [dict get $::tile_feed_offsets $net]} {$x < $tile_width} {set x [expr {$x + $::tile_feed_pitch}]} {
+  for {set x [dict get $::tile_feed_offsets $net]} {$x + $::tile_feed_half_width <= $tile_width + 1e-6} \
+      {set x [expr {$x + $::tile_feed_pitch}]} {
     lappend wanted [format %.3f $x]
   }
   set pins_low ""
