@@ -17,9 +17,9 @@
     "files": ["rtl/top/*.sv", "model/*.sv", "tb/*.sv"],
     "inc": [],
     "plusargs": [
-      "+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=directed",
-      "+test=mispredicts", "+test=two_branch", "+test=checkpoints", "+test=ring", "+test=reset_core",
-      "+test=reset_ring", "+test=shift"
+      "+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=directed", "+test=ring",
+      "+test=reset_core,reset_ring", "+test=shift", "+test=checkpoints", "+test=mispredicts",
+      "+test=branches,mixed", "+test=generation,meetings", "+test=restores,slots"
     ]
   },
   "spec": "doc/plan.rst",
