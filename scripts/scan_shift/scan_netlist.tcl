@@ -276,7 +276,7 @@ if {$level eq "rename_top"} {
 # position(FLOP) holds the flop's chain, its place from scan_in, the parity
 # from scan_in to its QN and its clock mux. tile_chain_at(TILE,INDEX) holds
 # the top chain that passes a tile chain and the parity at the tile's pin.
-set chain_count [expr {$level eq "rename_top" ? 92 : 10}]
+set chain_count [expr {$level eq "rename_top" ? 94 : 10}]
 set chains {}
 set top_flops {}
 set latch_total 0
