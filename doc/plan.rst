@@ -22,14 +22,13 @@ visible at the ports and at the ring registers is specified in
 =====  ===============  ============================  =============  ============
 level  module           instances                     planned cells  placed cells
 =====  ===============  ============================  =============  ============
-tile   ``rename_tile``  ``u_tile_0`` to ``u_tile_7``  38,000 each    34,258 each
-top    ``rename_top``   1                             48,000 own     59,587 own
+tile   ``rename_tile``  ``u_tile_0`` to ``u_tile_7``  38,000 each    30,947 each
+top    ``rename_top``   1                             48,000 own     55,683 own
 =====  ===============  ============================  =============  ============
 
 The top instantiates the tile with no parameter override and ties each copy's
 ``cluster_id``. ``CHECKPOINTS`` comes from ``rtl/rename_pkg.sv`` and is 16.
-The placed counts come from placement run place-3, before the clock tree
-(see Size). The integration notes are in ``doc/integration.rst`` and the review
+The placed counts come from run route-11, before the clock tree (see Size). The integration notes are in ``doc/integration.rst`` and the review
 of this plan in ``doc/design_review.rst``.
 
 
@@ -590,30 +589,33 @@ Floorplan
 Tile
 ~~~~
 
-The first synthesis of the tile (run synth-10) gives 31,428 cells in
-4,548 um2, with 5,336 flops. Of the flops, 3,184 are checkpoint storage
-(16 checkpoints of 199 bits), 450 the free queue with its prefetch and
-pointers, and 482 the release queue. The outline follows from the cell area
-at 62% utilization and a core 1.8 times as tall as it is wide, rounded to
-whole sites (0.054 um) and rows (0.270 um).
+At 16 checkpoints by group the tile synthesizes to 27,863 cells in
+4,570.8 um2, with 7,709 flops (run synth-12), of which 5,552 are checkpoint
+storage (16 checkpoints of 347 bits). The outline follows from the cell
+area at 62% utilization and a core 1.8 times as tall as it is wide, rounded
+to whole sites (0.054 um) and rows (0.270 um).
 
 ==========================  ============================================
 quantity                    value
 ==========================  ============================================
-core area at 62%            4,548.3 / 0.62 = 7,336 um2
-core width                  sqrt(7,336 / 1.8) = 63.84 um, so 1,182 sites
-                            (63.828 um)
-core height                 1.8 x 63.828 = 114.89 um, so 426 rows
-                            (115.020 um)
-utilization                 4,548.3 / (63.828 x 115.020) = 61.95%
+core area at 62%            4,570.8 / 0.62 = 7,372 um2
+core width                  sqrt(7,372 / 1.8) = 64.00 um, so 1,185 sites
+                            (63.990 um)
+core height                 1.8 x 63.990 = 115.18 um, so 427 rows
+                            (115.290 um)
+utilization                 4,570.8 / (63.990 x 115.290) = 61.96%
 core margin                 1.08 um (four rows) on every side
-die                         65.988 x 117.180 um
+die                         66.150 x 117.450 um = 7,769.3 um2
 ==========================  ============================================
 
-We had estimated a core of about 68 x 122 um from 5,200 um2 of cells.
-The netlist came out 13% smaller, with 5,336 flops against the 6,600
-planned, since the allocation vectors (1,024 flops) are gone and synthesis
-removes the stored valid bits (527).
+The die area is a goal of the tile's sign-off configuration
+(``die_area_um2`` at most 7,770 um2), so that the outline stays frozen with
+the RTL.
+
+We had first estimated a core of about 68 x 122 um from 5,200 um2 of
+cells. Checkpoints by group save the per-slot updates of a part instead of
+two full snapshots, so the tile has more flops than before (7,709 against
+5,336) and fewer cells, and its outline grew by 0.16 x 0.27 um.
 
 Unguided, timing-driven placement puts the dispatch registers along the
 south edge and the RN3 registers low in the tile. The partial map and the
@@ -650,16 +652,19 @@ The tiles block M1 to M6, M7 runs north and south and M8 and M9 carry power,
 so every east-west wire of the top runs inside the spine. Rows exist only in
 the spine, because a row in a channel would be too short for its taps.
 
-The spine's centre, under tiles 3 and 4, holds RN0 to RN2, the global map,
-the checkpoint control, the divider and ring node 0. The top's checkpoint
-storage lies on both sides of the global map, split by architectural
-register, so its snapshot and restore wires stay short. The release-count
+The spine's centre, under tiles 3 and 4, holds the decode, retire and test
+pins. The placer spreads RN0 to RN2, the global map, the checkpoint control
+and the checkpoint storage along the spine at a target density of 0.30, about
+1.5 times the spine's average utilization. Storage held in regions by
+architectural register overflowed far worse, because a region closes its
+area to every other cell and each region's buses then cross the spine
+(``runs/spine.rst``). The release-count
 registers of cluster ``k`` sit under tile ``k``, next to that cluster's
 ``cmt_count`` and dispatch pins, and each tile's outputs drop straight down
 on M5 and M7 to the pins below it. The top's own logic synthesizes to
-47,296 cells and 9,058 flops in 6,986 um2 (run synth-11), and placement
-grows it to 59,587 cells in 8,664 um2, mostly repeaters along the spine.
-That fills about 20% of the spine's rows, so the spine is sized by its wires
+41,965 cells and 10,805 flops in 6,633 um2 (run synth-13), and placement
+grows it to 55,683 cells in about 8,720 um2 (route-11), mostly repeaters
+along the spine. That fills about 20% of the spine's rows, so the spine is sized by its wires
 and its spare area can take decap cells. The top routes signals on M2 to
 M7.
 
@@ -705,9 +710,13 @@ placement, run place-4 on the current RTL leaves 507 tracks on M4 and 316 on
 M6 in the spine, and no gcell edge is short of real tracks
 (``runs/placement.rst``). Its congestion map shows two causes. The top's own
 logic is packed into the middle third of the spine next to the decode pins,
-and every spine net fans out along the south edges of all eight tiles. Zero
-overflow is not reached yet, and this stays open until the top routes
-(review item R10).
+and every spine net fans out along the south edges of all eight tiles. At
+16 checkpoints a target density of 0.30 instead of 0.60 spreads the logic
+along the spine and cuts the overflow from 256 and 79 tracks to 79 and 17
+(route-11). Thinner M5 straps changed nothing, storage in regions made it
+far worse, and a 78 um spine still left 20 and 2 tracks for 4.4% more die
+area, so the spine stays at 70 um. What remains lies in the band below the
+tiles and next to the decode pins (``runs/spine.rst``, review item R10).
 
 Pins
 ~~~~
@@ -874,67 +883,59 @@ Size
 ----
 
 The checkpoint count ``CHECKPOINTS`` (4 to 16) is the sizing parameter, set
-in ``rtl/rename_pkg.sv``. Each checkpoint costs a tile 199 flops (the partial
-map's 186 tag bits, the release-queue tail and the free-queue head) and the
-top about 410 (the global map of 341 bits, the eight allocation counters and
-its part of the age matrix). Synthesized at 8 and at 16 on the same RTL, one
-checkpoint costs 476 cells in a tile and 1,284 in the top, 5,091 over the
-block (``runs/synthesis.rst``, "Checkpoint count").
+in ``rtl/rename_pkg.sv``. With checkpoints by group a checkpoint holds 347
+bits in a tile (the partial map's tags and valid bits, the release-queue
+tail and the free-queue head, and the part's own allocations) and 497 in the
+top (the global map and the allocation counts from before the part, and the
+part's destinations and copies). It costs about 508 synthesized cells a tile
+and 1,024 in the top.
 
 ``CHECKPOINTS`` is set within its range to the value whose placed cell count
-(eight tiles and the top's own cells) comes nearest 340,000. Each level must
-also pass the sign-off size check against its planned cells (the locked
-``cells`` in ``signoff/rename_tile.limits.toml`` and
-``signoff/rename_top.limits.toml``), which allows 1.5 times that figure. The
-first estimate of the top's own logic was 35,000 cells. Its synthesized size at
-16 checkpoints is 47,296, so the top's planned size is 48,000. The tile's stays
-at 38,000.
+(eight tiles and the top's own cells) comes nearest 340,000. Every count from
+4 to 16 places the block below 340,000, so ``CHECKPOINTS`` is 16, the top of
+its range, and the block stays about 11% below the requirements' estimate.
+Nothing is added to reach it. Each level must also pass the sign-off size
+check against its planned cells (the locked ``cells`` in
+``signoff/rename_tile.limits.toml`` and ``signoff/rename_top.limits.toml``),
+which allows 1.5 times that figure, and the planned cells stay as ceilings.
 
 ====================================  ===========  ===========  =============
 figure at 16 checkpoints              tile         top (own)    block
 ====================================  ===========  ===========  =============
 planned cells                         38,000       48,000       352,000
-synthesized cells (synth-10, -11)     31,428       47,296       298,720
-placed cells (place-3)                34,258       59,587       333,651
-synthesized cells per checkpoint      476          1,284        5,091
-placed cells per checkpoint                                     about 5,750
+synthesized cells (synth-12, -13)     27,863       41,965       264,869
+synthesized flops                     7,709        10,805       72,477
+placed cells (route-11)               30,947       55,683       303,259
+routed cells (route-11)               32,670       71,108       332,468
 ``CHECKPOINTS`` chosen                                          16
 ====================================  ===========  ===========  =============
 
-The placed counts are those of run place-3 (``runs/placement.rst``, "Placed
-cells"), before the clock tree, and leave out the tap and end-cap cells
-(1,280 a tile and 3,695 in the top). Placement adds 9% to the tile and 26% to
-the top, where most of the added cells are repeaters along the spine. At 16
-the block holds about 333,700 cells, and one checkpoint less would take it
-about 5,750 cells further from 340,000, so ``CHECKPOINTS`` stays at 16, the
-top of its range. The clock tree and hold repair will add cells and bring the
-count closer to 340,000. Note that with the tap and end-cap cells counted the
-block holds about 347,600 cells, and 15 would come nearest.
+The placed counts are taken before the clock tree and the routed counts
+after the ECO stage. Both leave out the tap and end-cap cells (1,283 a tile
+and 3,695 in the top) and the fill cells. Placement adds 11% to the tile and
+33% to the top, where most of the added cells are repeaters along the spine.
+The top's 10,805 flops need 14 scan chains of at most 800 flops and a tile's
+7,709 keep its 10 chains.
 
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 956ba54, after the first pass of both levels to
-GDS and sign-off, together with the pin order of both south edges in
-``flow/pins``. An RTL change after freeze needs a reason from a report, a
+The RTL was first frozen at commit 956ba54, after the first pass of both
+levels to GDS and sign-off. It is frozen again at 16 checkpoints by group,
+with the RTL of commit 409dd72 and the pin order of both south edges in
+``flow/pins`` of commit 0ff3314, because the release rate and the review of
+the first freeze asked for the change (``runs/synthesis.rst``, "Checkpoints
+by group"). An RTL change after freeze needs a reason from a report, a
 review or a failing test, and is recorded in ``runs/`` with that reason.
 
 
 Open items
 ----------
 
-* Groups with three or more branches rename at a lower rate (see Rate), 4 a
-  cycle for three or four branches and less beyond. This is the one known
-  shortfall against the rate of eight a cycle in the requirements. A third
-  write port would cost another select per stored bit in every tile and the
-  top, which the size plan spends on checkpoint depth instead.
 * The 70 um spine still overflows against the capacity that the global
-  router keeps for detailed routing, by 118 tracks on M4 and 39 on M6 in run
-  route-8 and by 305 and 65 in run route-9 on the new power grid (see Spine
-  height), although the router then routes it with no violation (review
-  item R10).
-* The routed block holds 366,717 cells (run route-8: 36,523 a tile and
-  74,533 in the top, taps and fillers left out), 8% over the 340,000 of the
-  requirements, with ``CHECKPOINTS`` = 16 at the top of its range (see Size).
-  Clock trees, hold buffers and port buffers added the difference.
+  router keeps for detailed routing, by 79 tracks on M4 and 17 on M6 in run
+  route-11 (see Spine height), although the router then routes it with no
+  violation (review item R10).
+* At four branches a group the release ports are exactly full, so the rate
+  of eight a cycle holds only while releases arrive evenly (see Rate).

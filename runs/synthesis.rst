@@ -205,3 +205,39 @@ swap and repair add are not connected to the grid again. These stand in
 timing, electrical limits, power, drop, equivalence, gate simulation and
 the bench are still unseen. The design JSONs list the ten runs of
 ``tb/rename_tb.sv``, which were not run here either.
+
+Checkpoints by group
+--------------------
+
+Runs synth-12 and synth-13 synthesize the RTL of commit 409dd72, one
+checkpoint a part with saved per-slot updates, branch masks, a generation bit
+on every checkpoint and four release ports, at ``CHECKPOINTS`` = 16. Both
+netlists are proved equal to the RTL. The figures against the last netlists
+of two checkpoints a part (main at d30507a, built on the same machine) are:
+
+===========  =========================  =========================
+figure       tile (synth-12)            top, own (synth-13)
+===========  =========================  =========================
+cells        27,863 (31,183 before)     41,965 (47,937 before)
+flops        7,709 (5,336)              10,805 (9,064)
+area         4,570.8 um2 (4,542.1)      6,632.6 um2 (7,045.7)
+clock gates  16 (16)                    17 (17)
+===========  =========================  =========================
+
+The saved per-slot updates take more flops and fewer multiplexers than two
+full snapshots a part, so both levels lose cells and gain flops. The top
+needs 14 chains of at most 800 flops (771 each) and a tile keeps 10. Each
+level is met by synthesis's estimate of the layout (9 ps to spare in the
+tile, 1 ps in the top); at ideal clocks with unbuffered fan-out the worst
+paths are the tile's allocation counts and the top's spare counts, which the
+layout buffers.
+
+Two RTL changes followed from the first layouts of the new RTL
+(``runs/spine.rst``). With the restore judged from its input register, the
+path from that register through the liveness check to every dispatch valid
+output missed setup by 5.8 ps (run spine-8). Judged entirely at the pins,
+it met setup by 23.4 ps in one placement (spine-11) and missed by 14.4 ps on
+the pin side in the next (spine-13), because the 500 ps retire budget leaves
+about 370 ps for the check and its masks can be placed far from the pins. The judgement is now split across the register:
+the pins pick the named checkpoint's kept mask and generation, and RS0 picks
+the branch's slot (commit 409dd72).
