@@ -229,7 +229,7 @@ $(TOP_MODE_SDC): $(TOP_VIEWS)/rename_top_%.sdc: $(TOP)/6_final.odb $(TOP)/6_fina
 handoff: $(foreach level,$(TILE) $(TOP),$(foreach kind,odb def gds v spef,$(level)/6_final.$(kind))) \
     $(VIEWS)/rename_tile.lef $(TOP_VIEWS)/rename_top.lef \
     $(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(corner).lib $(TOP_VIEWS)/rename_top_$(corner).lib) \
-    $(TILE_MODE_SDC) $(TOP_MODE_SDC) scripts/handoff/manifest.sh
+    $(TILE_MODE_SDC) $(TOP_MODE_SDC) $(CONSTRAINTS)/chip_shift.sdc scripts/handoff/manifest.sh
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@for level in rename_tile rename_top; do \
@@ -239,7 +239,7 @@ handoff: $(foreach level,$(TILE) $(TOP),$(foreach kind,odb def gds v spef,$(leve
 	done
 	cp $(VIEWS)/rename_tile.lef $(TOP_VIEWS)/rename_top.lef $(HANDOFF)/
 	cp $(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(corner).lib $(TOP_VIEWS)/rename_top_$(corner).lib) $(HANDOFF)/
-	cp $(TILE_MODE_SDC) $(TOP_MODE_SDC) $(HANDOFF)/
+	cp $(TILE_MODE_SDC) $(TOP_MODE_SDC) $(CONSTRAINTS)/chip_shift.sdc $(HANDOFF)/
 	scripts/handoff/manifest.sh write $(HANDOFF)
 
 # Hand-off checks
@@ -247,10 +247,11 @@ handoff: $(foreach level,$(TILE) $(TOP),$(foreach kind,odb def gds v spef,$(leve
 # beside the LEF abstracts by the router, the Liberty models beside the LEF
 # by the timer, each resolved SDC on the netlist and SPEF with the top linked
 # on the tile's LEF and Liberty, and each GDS against its DEF.
-.PHONY: check-handoff check-handoff-manifest check-handoff-lef check-handoff-liberty check-handoff-sdc check-handoff-gds
+.PHONY: check-handoff check-handoff-manifest check-handoff-lef check-handoff-liberty check-handoff-sdc \
+    check-handoff-shift check-handoff-gds
 check-handoff:
 	@failed=0; \
-	for check in manifest lef liberty sdc gds; do \
+	for check in manifest lef liberty sdc shift gds; do \
 	  $(MAKE) --no-print-directory check-handoff-$$check || failed=1; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "check-handoff: FAIL"; else echo "check-handoff: PASS"; fi; \
@@ -296,6 +297,22 @@ check-handoff-sdc:
 	      $(call handoff_check,check_sdc.tcl,$(HANDOFF_CHECKS)/sdc_$$name.log, \
 	        LEVEL=$$level CORNER=$$corner CHECK_SDC=$(HANDOFF)/$$name.sdc FIGURES=$(BUILD)/$$level/views/$$name.sdc.figures); \
 	    done; \
+	  done; \
+	done; \
+	exit $$failed
+
+# The scan ports timed in shift through the top's Liberty view and
+# chip_shift.sdc, against flat timing of the netlists, at each corner. The
+# flat session writes the figures that the view's session compares with.
+check-handoff-shift:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@failed=0; \
+	for corner in $(CORNERS); do \
+	  figures=$(HANDOFF_CHECKS)/shift_flat_$$corner.figures; \
+	  rm -f $$figures; \
+	  for side in flat view; do \
+	    $(call handoff_check,check_shift_view.tcl,$(HANDOFF_CHECKS)/shift_$${side}_$$corner.log, \
+	      CORNER=$$corner SIDE=$$side FIGURES=$$figures); \
 	  done; \
 	done; \
 	exit $$failed
