@@ -248,10 +248,10 @@ handoff: $(foreach level,$(TILE) $(TOP),$(foreach kind,odb def gds v spef,$(leve
 # by the timer, each resolved SDC on the netlist and SPEF with the top linked
 # on the tile's LEF and Liberty, and each GDS against its DEF.
 .PHONY: check-handoff check-handoff-manifest check-handoff-lef check-handoff-liberty check-handoff-sdc \
-    check-handoff-shift check-handoff-gds
+    check-handoff-corners check-handoff-shift check-handoff-gds
 check-handoff:
 	@failed=0; \
-	for check in manifest lef liberty sdc shift gds; do \
+	for check in manifest lef liberty corners sdc shift gds; do \
 	  $(MAKE) --no-print-directory check-handoff-$$check || failed=1; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "check-handoff: FAIL"; else echo "check-handoff: PASS"; fi; \
@@ -284,6 +284,10 @@ check-handoff-liberty:
 	  $(call handoff_check,check_liberty.tcl,$(HANDOFF_CHECKS)/liberty_$$corner.log,CORNER=$$corner); \
 	done; \
 	exit $$failed
+
+# Each level's models against each other, for the corners in their names
+check-handoff-corners:
+	@$(PYTHON) scripts/handoff/check_corners.py $(HANDOFF) rename_tile rename_top
 
 # The figures of each SDC come from the session that wrote it, beside the
 # views in build/.
