@@ -234,10 +234,14 @@ file                  view                                 read back by
 ``LEVEL.lef``         LEF abstract                         the router: outline and every pin shape
                                                            equal to the database's
 ``LEVEL_C.lib``       Liberty model, one corner a session  the timer: pins and directions equal to
-                                                           the LEF's, a timing arc at every pin
+                                                           the LEF's, a timing arc at every pin,
+                                                           every clocked arc faster at FF than at
+                                                           TT and at TT than at SS
 ``LEVEL.v``           routed netlist (ECO stage)           the timer, with the SDC
 ``LEVEL.spef``        extracted wires, for every corner    the timer, with the SDC
 ``LEVEL_M_C.sdc``     constraints of one mode and corner   the timer, on the netlist and SPEF
+``chip_shift.sdc``    shift constraints of a chip that     the timer, on a chip of one top model,
+                      holds the top's Liberty model        against flat timing of the netlists
 ``manifest.txt``      commit and sha256 of every file      ``sha256sum``, and no file unlisted
 ====================  ===================================  ==========================================
 
@@ -252,24 +256,29 @@ layout in one mode at one corner, written out again. It needs neither
 is a plain number, counted from the clock arrival at one register that the
 file names (``-reference_pin``), the one whose arrival lies nearest the mean
 of its clock at that corner. The files of one mode therefore differ between
-corners in that register alone. In the tile's func SS file, for example, the
-spine inputs have ``-max 450`` and ``-min 40`` from
-``u_checkpoints.g_slot[5].slot_map[82]``, and at FF from a register of
-checkpoint slot 14. The check reads each file on the handed-off netlist and
-SPEF, the top linked on the tile's LEF and Liberty, and must find the worst
-setup and hold slack (of all paths, of those from the inputs and of those to
-the outputs) that the session that wrote it found with the original
-constraints.
+corners in that register alone. In the tile's func SS file of run handoff-2,
+for example, the spine inputs have ``-max 450`` and ``-min 40`` from
+``u_checkpoints.g_slot[12].slot_map[184]``. The check reads each file on the
+handed-off netlist and SPEF, the top linked on the tile's LEF and Liberty,
+and must find the worst setup and hold slack (of all paths, of those from
+the inputs and of those to the outputs) that the session that wrote it
+found with the original constraints.
+
+These SDC files serve the netlist with its SPEF and nothing else: each level
+timed by itself, or the top with the tile's LEF and Liberty. They name pins
+inside the level that no Liberty model has, namely the register that each
+port budget counts from and, at the top, the output of each phase buffer in
+the shift divider, where the shift clocks are defined. A chip that reads the
+Liberty models needs none of them, because a model times each port against
+the block's own clock pins. For the scan ports in shift it reads
+``chip_shift.sdc`` (below).
 
 The manifest names the commit of the tree that wrote the folder, with
 ``modified`` when that tree had changes. The layouts themselves are those of
 the run named in ``runs/handoff.rst``.
 
 ``test_mode`` and ``scan_en`` have no timing arc in either model, because
-every mode holds them constant. The top's models also have none to
-``scan_clk[0]`` to ``scan_clk[3]``, so the chip cannot time the forwarded
-shift clocks from them. ``make check-handoff`` fails on this, and it is
-listed as open in ``signoff/pending``.
+every mode holds them constant.
 
 The constraints assume the following at the block's edges, which the chip
 must keep:
@@ -281,6 +290,50 @@ must keep:
   those ports are static there, bounded by 2 ns and with no hold check.
 * In shift the tester ignores ``disp_*``, which tiles on all four phases
   drive, so they are bounded by one shift period with no hold check.
-* The scan ports of phases 1 to 3 count from the ideal phase edge, since the
-  top has no register of its own on those phases, and carry about 0.8 ns of
-  delay inside the top for hold.
+* In shift the tester drives and samples every scan port against the
+  ``scan_clk`` of its chain's phase at the block's pin, never against
+  ``test_clk``.
+
+
+Forwarded shift clocks in a chip
+--------------------------------
+
+The top's models time each ``scan_clk[p]`` from the rising edge of
+``test_clk``, through the divider and the phase's delay buffers (about 640
+to 840 ps at SS and 330 to 440 ps at FF, early and late). The scan ports'
+setup and hold checks and their clock-to-output arcs also count from
+``test_clk``, because the phase clocks are defined inside the block and a
+model has no pin for them. ``chip_shift.sdc`` gives a chip what it needs to
+time the scan ports against the forwarded clocks from these models:
+
+* ``test_clk`` at 800 MHz, and ``scan_clk_p`` generated on the model's
+  ``scan_clk[p]`` pin from ``test_clk`` edges ``1 + 2p``, ``3 + 2p`` and
+  ``9 + 2p``, so the timer takes each forwarded clock's latency from the
+  model's arc,
+* each chain's ``scan_in`` and ``scan_out`` against the ``scan_clk`` of its
+  phase with 0 to 2 ns outside, as the tester sees them,
+* multicycle paths of four ``test_clk`` periods for setup, and back to the
+  same edge for hold, between each ``scan_clk_p`` and ``test_clk``. Without
+  them the timer would capture a scan input at the next ``test_clk`` edge,
+  1.25 ns after the tester launches it, where the block's register takes it
+  one phase period (5 ns) later.
+
+The chip sets ``rename_instance`` to its instance of the top before it reads
+the file, and its ports must carry the block's port names (or the file is
+edited to its own). The derates, drivers and loads in the file are the
+block's own (5% either way, ``BUFx4`` drivers, 10 fF), for the chip to
+replace with its own.
+
+Timed this way, every scan port sees less slack than flat timing of the
+netlists gives it, by the credit that flat timing gives the shared clock
+path, 39 to 75 ps at SS and 19 to 39 ps at FF. The forwarded
+clock and the registers of its phase share the clock path from ``test_clk``
+through the divider and most of the phase's tree. Flat timing credits the
+derate on that shared part once for both sides. In the chip the shared part
+lies inside the model, where the timer sees only the ``test_clk`` pin as
+common, so it cannot give that credit. The model is right in every other
+respect: ``make check-handoff`` times all 184 scan ports through it and
+finds flat slack less that credit within 7 ps, and each ``scan_clk`` latency
+within 3.5 ps. In run handoff-2 the smallest hold slack through the models
+is 9.6 ps at FF (``scan_in[11]``, 36.2 ps flat). The models therefore never
+show a scan port more slack than it has.
