@@ -136,3 +136,211 @@ Not checked
 * The GDS gets no DRC or LVS here. Those are the sign-off command's.
 * The figures that the SDC check compares with stay in ``build/`` beside
   the views, outside the hand-off folder.
+
+Run handoff-2: arcs of the forwarded shift clocks
+-------------------------------------------------
+
+Run handoff-2 wrote and read back the hand-off of both levels from the
+layout of commit d30507a, built by ``make layout`` in a folder of its own
+(4 threads for floorplan and placement, 8 for the later stages) and copied.
+Its final DEFs have the sha256 ``3d899cdf1047`` (tile) and ``59faa014a23c``
+(top), so it is not route-10's layout. The stage stamps record 8 threads and
+this run used 4, so the final files were again given to make as old:
+
+.. code-block:: text
+
+   make -o build/rename_tile/6_final.odb -o ... PNR_THREADS=4 LATE_THREADS=4 handoff
+   make PNR_THREADS=4 LATE_THREADS=4 check-handoff
+
+The ``-o`` list holds ``6_final.odb``, ``.def``, ``.gds``, ``.v`` and
+``.spef`` of both levels, the tile's LEF and its three Liberty models. The
+top's views and all 18 resolved SDC files were written in the run. At
+d30507a the check failed as in handoff-1, on the top's arcs at every corner:
+
+.. code-block:: text
+
+   FAIL      rename_top SS arcs                 4 pins in no arc {scan_clk[3]} {scan_clk[2]} {scan_clk[1]} {scan_clk[0]}, 2 constant in every mode (scan_en, test_mode) (limit 0 pins)
+   check_liberty SS: FAIL, 1 of 6 items
+   check-handoff: FAIL
+
+Cause
+~~~~~
+
+The model writer gives no arc to an output that a generated clock reaches,
+and says nothing about it. A netlist of two divider flops, two phase buffers
+and two forwarded outputs showed it: with the phase clocks defined on the
+buffers the outputs had no arc, whether or not the outputs carried generated
+clocks of their own, and with no phase clock they got ``rising_edge`` arcs
+from ``test_clk``. The top's layout constraints define ``shift_clk_p`` on
+each phase buffer of the divider and ``scan_clk_p`` on each ``scan_clk[p]``,
+so all four outputs came out bare. The checks and arcs of the scan ports
+were written against ``test_clk``, since the writer refers a generated clock
+to its master.
+
+Fix
+~~~
+
+Each corner's session of the top's views (``flow/pnr/top_views.tcl``,
+commit 04ed62e) writes the model as before, then deletes the eight phase
+clocks and writes a second model, in which the divider's flops launch every
+phase as data on ``test_clk``. Its two arcs (early and late) from
+``test_clk`` to each ``scan_clk[p]`` go into the first model, with their
+lookup tables under new names. The path behind ``scan_clk[0]`` at SS, late,
+is the one that the layout balanced:
+
+.. code-block:: text
+
+    0.0   33.0 ^ u_shift_divider.token[0]$_DFF_PN0_/CLK (DFFASRHQNx1_ASAP7_75t_R)
+  100.3  133.3 ^ u_shift_divider.token[0]$_DFF_PN0_/QN (DFFASRHQNx1_ASAP7_75t_R)
+   71.7  267.3 v u_shift_divider.g_phase[0].u_phase_buffer.u_buffer/Y (BUFx4_ASAP7_75t_R)
+   68.8  565.4 v clkbuf_leaf_3_net13514/Y (BUFx8_ASAP7_75t_R)
+   41.0  782.5 v forwarded_delay19946/Y (BUFx4_ASAP7_75t_R)
+    1.3  814.2 v scan_clk[0] (out)
+
+The views' sessions take 29 to 37 s a corner, against 21 to 25 s before.
+
+Timing the scan ports through the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An arc at every pin does not show that a chip can time the scan ports from
+the models. ``chip_shift.sdc`` (commit 988e6ca) holds the shift constraints
+of a chip that instantiates the top's model, and ``make check-handoff``
+now times it (``scripts/handoff/check_shift_view.tcl``). At each corner one
+session times the handed-off netlists flat, with their SPEF and the top's
+resolved shift SDC, and a second times a chip of one model with
+``chip_shift.sdc``. For every scan port it compares the worst setup and
+hold slack and the port's clock, and for every phase the rising latency of
+``scan_clk[p]``.
+
+Compared directly, the models give every scan port 38 to 79 ps less slack
+than flat timing at SS (18 to 41 ps at FF), in setup and hold alike, and at
+SS the hold of the scan inputs on phases 1 to 3 differs by up to 61 ps. The
+reports show where that comes from:
+
+.. code-block:: text
+
+   flat, scan_in[3] hold at SS
+   -49.9  818.5   clock reconvergence pessimism
+          248.6   slack (MET)
+   models, scan_in[3] hold at SS
+     0.0   38.7   clock reconvergence pessimism
+          196.3   slack (MET)
+
+The forwarded clock and the registers of its phase share the clock path from
+``test_clk`` through the divider and most of the phase's tree, and flat
+timing takes the derate on that part back once (49.9 ps here). Through a
+model the only common point is its ``test_clk`` pin, so no timer can give
+that credit. Less the credit, the models agree with flat timing to within
+-7.0 and +2.6 ps on all 184 ports at SS, and the latencies of the forwarded
+clocks agree within 3.5 ps. So this is neither a miss, since flat timing
+meets with the margins below, nor a fault of the new arcs. A limit on the
+direct difference would only track how deep in the tree the forwarded
+clocks branch off, and could not tell a wrong arc from that. The check
+therefore takes each port's credit from the flat report and holds the
+models to flat slack less that credit within 10 ps, the hold uncertainty of
+the block's constraints. The pessimism goes to the integration notes.
+
+=================  ==================  =================  ======================  ==========================
+corner             latency, models     credit (flat)      models less credited    worst hold, models / flat
+                   against flat                           flat, all ports
+=================  ==================  =================  ======================  ==========================
+SS                 within 3.5 ps       39.1 to 75.1 ps    -7.0 to +2.6 ps         52.8 / 105.0 ps
+                                                                                  (``scan_in[11]``)
+TT                 within 3.5 ps       25.6 to 52.1 ps    -6.5 to +2.7 ps         28.8 / 64.7 ps
+                                                                                  (``scan_in[11]``)
+FF                 within 3.2 ps       18.7 to 38.9 ps    -5.3 to +2.4 ps         9.6 / 36.2 ps
+                                                                                  (``scan_in[11]``)
+=================  ==================  =================  ======================  ==========================
+
+Corners and drivers
+~~~~~~~~~~~~~~~~~~~
+
+Both levels write each corner's model in a session of its own, and each
+session's log reads the 15 cell libraries of its own corner and no other.
+Both write from ``view.sdc``, which holds no ``set_driving_cell`` line (156
+lines at the tile, 230 at the top). A new check
+(``scripts/handoff/check_corners.py``, commit f9274cf) requires every
+clock-to-output arc and clock tree path of each level to be faster at FF
+than at TT and at TT than at SS. Its finding: all 831 arcs of the tile and
+6,435 of the top are, with FF at 0.538 and 0.540 of SS and TT at 0.706 and
+0.707. A tile FF view written with SS and FF loaded in one session came out
+equal to the one written alone, so the router no longer shows that trap,
+and the flow keeps one corner a session all the same.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+========================================  ====================  ==================
+figure                                    d30507a               fe32344
+========================================  ====================  ==================
+top model pins with no arc, per corner    4 (``scan_clk``)      0
+scan ports timed through the models       none                  184 of 184, every
+                                                                item within 10 ps
+files in the hand-off                     36                    37
+``make check-handoff``                    FAIL (Liberty at SS,  PASS
+                                          TT and FF)
+========================================  ====================  ==================
+
+``make check-handoff`` at fe32344, with a clean tree, took 79 s together
+with ``make handoff`` (the views already written) and printed:
+
+.. code-block:: text
+
+   check_manifest: PASS, 37 files, commit fe32344b50a7c02960eeac49b2f5a8b9bb3a14b6 (fe32344)
+   check_lef rename_tile: PASS, 4 items
+   check_lef rename_top: PASS, 4 items
+   check_liberty SS: PASS, 6 items
+   check_liberty FF: PASS, 6 items
+   check_liberty TT: PASS, 6 items
+   check_corners: PASS, 4 items
+   check_sdc rename_tile_func_SS: PASS, 7 items
+   ...
+   check_sdc rename_top_capture_TT: PASS, 8 items
+   check_shift_view flat SS: PASS, 1 items
+   check_shift_view SS: PASS, 21 items
+   check_shift_view flat FF: PASS, 1 items
+   check_shift_view FF: PASS, 21 items
+   check_shift_view flat TT: PASS, 1 items
+   check_shift_view TT: PASS, 21 items
+   check_gds rename_tile: PASS
+   check_gds rename_top: PASS
+   check-handoff: PASS
+
+Failures on damaged files
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new check was seen to fail on a damaged copy in a scratch folder that
+linked every other file of the hand-off, with exit 1 each time:
+
+* the top's SS model without the two arcs of ``scan_clk[2]``:
+  ``FAIL rename_top SS arcs 1 pins in no arc {scan_clk[2]}``, and
+  ``FAIL SS scan_clk[2] latency view 0.0 to 0.0 ps, flat 653.1 to 744.0 ps``
+  with the four slack items of phase 2,
+* the top's SS model with the arcs of ``scan_clk[1]`` 30 ps late:
+  ``FAIL SS scan_clk[1] latency ... 35.0 ps apart`` and the four slack items
+  of phase 1 (view less credited flat up to -35.0 ps),
+* the top's SS model with the hold of ``scan_in[25]`` 20 ps higher:
+  ``FAIL SS scan_in phase 1 hold ... view less credited flat -21.0 to -0.1 ps``,
+* ``chip_shift.sdc`` with tile 1's chains on phase 0:
+  ``FAIL SS scan port clocks 184 ports, 40 on another clock in the view``
+  and the four slack items of phase 1,
+* ``chip_shift.sdc`` missing: ``cannot read .../chip_shift.sdc``,
+* the tile's SS model handed off as FF:
+  ``FAIL rename_tile corner order 831 of 831 not faster at FF than TT and at TT than SS``,
+* the top's TT model with one arc of ``scan_clk[3]`` 1.5 times slower:
+  ``FAIL rename_top corner order 1 of 6435 ... ['scan_clk[3] 385.38/759/714.71']``.
+
+Not checked
+~~~~~~~~~~~
+
+* The chip check times the scan ports in shift only. The models' functional
+  arcs are checked for presence and corner order, not against flat timing.
+* ``chip_shift.sdc`` repeats the chain-to-phase table of the top's own
+  constraints. The check finds a port on another clock, but both files must
+  change together when the chains change.
+* The flat side reads the top's resolved shift SDC, with its drivers, and
+  the chip side the same drivers from ``chip_shift.sdc``. A chip with other
+  drivers or loads was not timed.
+* The resolved SDC files still name internal registers and the divider's
+  phase buffers. The integration notes say that they serve the netlist with
+  its SPEF alone.
