@@ -1,7 +1,5 @@
-# The scan ports timed in shift at one corner, by a chip that holds the top's
-# Liberty view and reads chip_shift.sdc, against flat timing of the handed-off
-# netlists with the top's resolved shift constraints. SIDE=flat writes the
-# flat figures, and SIDE=view times the view and compares.
+# Scan ports in shift through the top's Liberty model and chip_shift.sdc,
+# against flat timing of the netlists (SIDE=flat writes the flat figures)
 
 source [file dirname [info script]]/../own/own.tcl
 
