@@ -1,9 +1,9 @@
 Rename block integration notes
 ==============================
 
-``rename_top`` is a hardened block of 598.212 x 196.020 um with all 1,919
+``rename_top`` is a hardened block of 598.374 x 196.290 um with all 1,985
 signal pins on its south edge, fed with power only from the bump array above
-it. It holds eight copies of the hardened ``rename_tile`` (65.988 x 117.180
+it. It holds eight copies of the hardened ``rename_tile`` (66.150 x 117.450
 um each) and needs nothing from the chip but its clocks, resets, test
 controls, supplies and the interfaces below. The ports and their behaviour
 are specified in ``doc/interface.rst``, and the design with its floorplan and
@@ -56,7 +56,7 @@ use, because shift leaves every scan flop in an arbitrary state.
 Test
 ----
 
-The block is full scan with 92 chains, and shift runs on four phases of a
+The block is full scan with 94 chains, and shift runs on four phases of a
 divided ``test_clk``. ``test_mode`` is high for the whole test, ``scan_en``
 is high in shift, and ``scan_run`` starts and stops the shift clocks. The
 modes are in interface section "Clocks, modes and test".
@@ -69,19 +69,19 @@ the divider's start can move by one ``test_clk`` cycle.
 ==============  ===========  =====  ===============
 chains          partition    phase  boundary clock
 ==============  ===========  =====  ===============
-0 to 11         top          0      ``scan_clk[0]``
-12 to 21        tile 0       0      ``scan_clk[0]``
-22 to 31        tile 1       1      ``scan_clk[1]``
-32 to 41        tile 2       2      ``scan_clk[2]``
-42 to 51        tile 3       3      ``scan_clk[3]``
-52 to 61        tile 4       0      ``scan_clk[0]``
-62 to 71        tile 5       1      ``scan_clk[1]``
-72 to 81        tile 6       2      ``scan_clk[2]``
-82 to 91        tile 7       3      ``scan_clk[3]``
+0 to 13         top          0      ``scan_clk[0]``
+14 to 23        tile 0       0      ``scan_clk[0]``
+24 to 33        tile 1       1      ``scan_clk[1]``
+34 to 43        tile 2       2      ``scan_clk[2]``
+44 to 53        tile 3       3      ``scan_clk[3]``
+54 to 63        tile 4       0      ``scan_clk[0]``
+64 to 73        tile 5       1      ``scan_clk[1]``
+74 to 83        tile 6       2      ``scan_clk[2]``
+84 to 93        tile 7       3      ``scan_clk[3]``
 ==============  ===========  =====  ===============
 
-No chain is longer than 800 flops. In the first placement the longest chain
-of a tile holds 534 flops and the longest of the top 754. The chain order and
+No chain is longer than 800 flops. In route-11 the longest chain of a tile
+holds 771 flops and the longest of the top 772. The chain order and
 the polarity of each cell come from the stitched netlist, because ASAP7's
 scan flop has only an inverting output, so patterns are generated from that
 netlist.
@@ -164,21 +164,21 @@ Node 0 holds the copy cap ``CAP`` and the ``CTRL.hold`` bit, which holds
 Pins
 ----
 
-All 1,919 top ports are on the south edge in the dispatch block's pin
+All 1,985 top ports are on the south edge in the dispatch block's pin
 order, which is written in ``flow/pnr/pin_order.tcl`` and is frozen with the
 RTL.
 
 ==============================  =====  ==================================  ==============
 group                           pins   place                               pin step
 ==============================  =====  ==================================  ==============
-cluster ``k``, 0 to 7           191    under tile ``k``                    0.336 um on M5
-decode, restore, release,       391    between the groups of clusters 3    0.179 um
+cluster ``k``, 0 to 7           195    under tile ``k``                    0.336 um on M5
+decode, restore, release,       425    between the groups of clusters 3    0.170 um
 scan, clock, reset, test, ring         and 4, below tiles 3 and 4
 ==============================  =====  ==================================  ==============
 
 Under tile ``k`` lie cluster ``k``'s ``cmt_count`` and then its dispatch
 lanes, each operation lane followed by the copy lane of the same number. The
-groups of clusters 3 and 4 take the centre group's step of 0.179 um instead
+groups of clusters 3 and 4 take the centre group's step of 0.170 um instead
 of 0.336 um, so the three fit under tiles 3 and 4. The decode group runs
 slot by slot.
 

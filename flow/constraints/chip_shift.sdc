@@ -35,17 +35,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Scan ports
-# Chains 0 to 11 are the top's own, on phase 0. Chains 12 + 10k to 21 + 10k
+# Chains 0 to 13 are the top's own, on phase 0. Chains 14 + 10k to 23 + 10k
 # belong to tile k, on phase k mod 4. The tester drives and samples each
 # chain against scan_clk of its phase.
 foreach phase {0 1 2 3} {
   set chains($phase) {}
 }
-for {set chain 0} {$chain < 12} {incr chain} {
+for {set chain 0} {$chain < 14} {incr chain} {
   lappend chains(0) $chain
 }
 for {set tile 0} {$tile < 8} {incr tile} {
-  for {set chain [expr {12 + 10 * $tile}]} {$chain < 22 + 10 * $tile} {incr chain} {
+  for {set chain [expr {14 + 10 * $tile}]} {$chain < 24 + 10 * $tile} {incr chain} {
     lappend chains([expr {$tile % 4}]) $chain
   }
 }
