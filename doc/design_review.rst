@@ -128,16 +128,17 @@ named by their ``+test`` argument, and all ten of them pass.
      - In a 24 um spine the top's checkpoint wires, the spine word and the
        counts came to about 1,145 east-west nets at the edge of the storage,
        against about 615 usable M4 and M6 tracks.
-     - The top's checkpoint storage sits on both sides of the global map,
-       split by register. The spine was sized at about 40 um from its wire
-       count and is 70 um as built, which makes the die 598 x 196 um (plan,
-       "Spine height").
+     - The spine was sized at about 40 um from its wire count and is 70 um
+       as built, which makes the die 598 x 196 um (plan, "Spine height").
+       The top is placed at a target density of 0.30, which spreads the
+       global map and its checkpoint storage along the spine. Storage held
+       in regions by register was tried and made the overflow far worse.
      - The first top global route at 40 um overflowed by about 63,000 tracks
        on M4 and 69,000 on M6, so the spine grew to 70 um
        (``runs/floorplan.rst``). At 70 um, against the capacity that the
-       router holds back for detailed routing, the first route of the
-       synth-11 netlist left 281 tracks on M4 and 54 on M6, and run place-4
-       on the current RTL leaves 507 and 316 (``runs/placement.rst``). Open.
+       router holds back for detailed routing, route-10 left 361 tracks on
+       M4 and 82 on M6, and route-11 at 16 checkpoints leaves 79 and 17
+       (``runs/spine.rst``), with no router violation. Open.
    * - R11
      - moderate
      - One checkpoint a group cut every group at its second branch, so code

@@ -637,15 +637,15 @@ of a tile pin lands on a track of the top.
 ==========================  ==========================================================
 quantity                    value
 ==========================  ==========================================================
-tile pitch                  0.432 x ceil((65.988 + 8) / 0.432) = 74.304 um
-channel                     74.304 - 65.988 = 8.316 um
+tile pitch                  0.432 x ceil((66.150 + 8) / 0.432) = 74.304 um
+channel                     74.304 - 66.150 = 8.154 um
 side margins                6.048 um
-die width                   2 x 6.048 + 7 x 74.304 + 65.988 = 598.212 um
+die width                   2 x 6.048 + 7 x 74.304 + 66.150 = 598.374 um
 spine                       70 um asked
 tile row                    at 8.64 x ceil((70 + 1.08) / 8.64) = 77.760 um
 spine rows                  1.08 to 74.52 um, which leaves a 3.24 um band without
                             cells under the tiles for the wires to their pins
-die height                  77.760 + 117.180 + 1.08 = 196.020 um
+die height                  77.760 + 117.450 + 1.08 = 196.290 um
 ==========================  ==========================================================
 
 The tiles block M1 to M6, M7 runs north and south and M8 and M9 carry power,

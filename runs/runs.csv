@@ -41,3 +41,22 @@ scanclk-0,2026-12-22,3592f96,rename_top,eco,0,0,-14.2,M4 118 / M6 39 in the spin
 scanclk-1,2026-12-22,e563a2c,rename_top,eco,0,0,5.4,M4 133 / M6 33 in the spine,0,73697,9954.8,scan_clk delayed to the middle of its registers (29 buffers); scan port hold 36.3 ps at FF (sign-off timing 30.4); hold buffers 2.25%; SLVT 18.7%
 route-10,2026-12-22,a1a95ed,rename_tile,eco,0,0,8.8,1 track,0,36523,5421.5,rebuilt from the clock tree on with the forwarded-clock step (unused at the tile); DEF 9cc72418f266 as route-8
 route-10,2026-12-22,a1a95ed,rename_top,eco,0,0,6.0,M4 361 / M6 82 in the spine,0,75166,10084.3,power grid of route-9 and scan_clk balancing of scanclk-1 together; check-route and own-checks pass; hold buffers 2.19%; SLVT 18.66%; shift drop 1.746% VDD and 1.591% VSS (own-5)
+synth-12,2026-12-22,409dd72,rename_tile,synthesis,-71,-5290,,,,27863,4570.8,checkpoints by group at 16; 7709 flops; equal to the RTL
+synth-13,2026-12-22,409dd72,rename_top,synthesis,-328,-30746,,,,41965,6632.6,checkpoints by group at 16; 10805 flops; eight tile instances; equal to the RTL
+spine-1,2026-12-22,d30507a,rename_top,groute,-5,-5,,M4 385 / M6 80 in the spine,,,,route-10 rebuilt; place density 0.60
+spine-2,2026-12-22,d30507a,rename_top,groute,0,0,,M4 162 / M6 69 in the spine,,,,place density 0.40
+spine-3,2026-12-22,d30507a,rename_top,groute,-42,-42,,M4 184 / M6 61 in the spine,,,,place density 0.35
+spine-4,2026-12-22,d30507a,rename_top,groute,0,0,,M4 114 / M6 13 in the spine,,,,place density 0.30
+spine-5,2026-12-22,d30507a,rename_top,groute,0,0,,M4 110 / M6 62 in the spine,,,,place density 0.30; M5 straps at 10.8 um in the spine
+spine-6,2026-12-22,d30507a,rename_top,eco,0,0,5.5,M4 57 / M6 10 in the spine,0,,,place density 0.25; shift drop 1.615% VDD and 1.669% VSS
+spine-7,2026-12-22,e9258a2,rename_top,eco,1.7,0,,M4 256 / M6 79 in the spine,0,,,16 checkpoints; place density 0.60
+spine-8,2026-12-22,e9258a2,rename_top,eco,-5.8,-37,5.9,M4 76 / M6 18 in the spine,0,,,place density 0.25; restore judgement to dispatch valid misses
+spine-9,2026-12-22,e9258a2,rename_top,groute,-19,-267,,M4 2437 / M6 1721 in the spine,,,,place density 0.25; checkpoint storage in eight regions by register
+spine-10,2026-12-22,e9258a2,rename_top,eco,-0.1,,5.5,M4 20 / M6 8 in the spine,0,,,place density 0.25; spine 78 um
+spine-11,2026-12-22,90548a2,rename_top,eco,23.4,0,5.8,M4 51 / M6 7 in the spine,0,,,place density 0.25; restore judged at the pins
+spine-12,2026-12-22,90548a2,rename_top,eco,,,,M4 20 / M6 2 in the spine,0,,,place density 0.25; spine 78 um
+spine-13,2026-12-22,a19300c,rename_top,eco,-14.4,,4.7,M4 137 / M6 35 in the spine,0,,,place density 0.25; restore pins to the judgement miss
+spine-14,2026-12-22,409dd72,rename_top,eco,-1.0,,,M4 107 / M6 18 in the spine,0,,,place density 0.25; judgement split across its register
+spine-15,2026-12-22,409dd72,rename_top,eco,5.5,0,5.2,M4 509 / M6 375 in the spine,0,,,place density 0.25; checkpoint control in a region by the retire pins
+route-11,2026-12-22,6a278dc,rename_tile,eco,15.7,0,7.9,26 tracks,0,32670,5558.1,16 checkpoints; check-route and own-checks pass; hold buffers 1.26%; SLVT 4.62%; shift drop 0.572% VDD and 0.532% VSS
+route-11,2026-12-22,6a278dc,rename_top,eco,10.8,0,5.0,M4 79 / M6 17 in the spine,0,71108,10075.5,16 checkpoints; place density 0.30; check-route and own-checks pass; hold buffers 3.03%; SLVT 18.69%; shift drop 1.324% VDD and 1.337% VSS
