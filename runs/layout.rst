@@ -205,3 +205,48 @@ passed. The four failures had two causes:
 
 The bench runs now take 60 s at each level, which the sign-off command notes
 as over the 40 s that keeps gatesim and mutants quick.
+
+Route-11: checkpoints by group at 16
+------------------------------------
+
+Run route-11 is the layout flow of commit 6a278dc on the RTL of 409dd72
+(``runs/synthesis.rst``, "Checkpoints by group"), with 14 top chains, the
+pin order frozen again and the top placed at a target density of 0.30
+(``runs/spine.rst``). Both levels were built from synthesis on. The tile
+grew to 66.150 x 117.450 um and the top to 598.374 x 196.290 um.
+
+.. code-block:: text
+
+   check_route rename_tile func/setup/SS     pass  worst slack 15.7 ps
+   check_route rename_tile func/hold/FF      pass  worst slack 7.9 ps
+   check_route rename_top  func/setup/SS     pass  worst slack 10.8 ps
+   check_route rename_top  func/hold/FF      pass  worst slack 5.0 ps
+   check_route rename_top  shift/setup/SS    pass  worst slack 209.9 ps
+   check_route rename_top  shift/hold/FF     pass  worst slack 5.0 ps
+   check_route rename_top  scan ends         pass  14 chains, 0 not ending on their stitched flop
+   check_route rename_top  drc               pass  0 router violations
+   spine overflow M4: 79 tracks
+   spine overflow M6: 17 tracks
+
+============================  ==============  ==============
+figure (route-11)             tile            top
+============================  ==============  ==============
+cells (taps, fill left out)   32,670          71,108
+cell area                     5,558.1 um2     10,075.5 um2
+hold buffers                  1.26%           3.03%
+SLVT cells                    4.62%           18.69%
+longest chain                 771 flops       772 flops
+router violations             0               0
+flow hold WNS (FF)            +7.9 ps         +5.0 ps
+============================  ==============  ==============
+
+Every routed-level check passes in every mode (``make check-route``), both
+final netlists are proved equal to the RTL (``make equivalence``), the
+floorplan, scan, pin-order and bump feed targets pass (``make
+check-layout``), and so do the own checks (own-6), the scan shift and reset
+simulations (``runs/scan_shift.rst``) and the hand-off views with their
+read-back (``make handoff``, ``make check-handoff``). The decode inputs,
+which had 3.5 ps of setup in route-10, are no longer the worst paths; the
+worst setup path at SS now runs into the retire side of the checkpoint
+control. The final DEFs have sha256 32d0e3b25bd3 (tile) and 667c81a356a3
+(top).

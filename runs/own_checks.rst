@@ -394,6 +394,47 @@ largest via array current, tile 0.34 mA (M5 to M6)                 not judged
 The top's VDD drop has 0.054 points of margin. The drop maps of this run are
 ``doc/images/rename_{tile,top}_{VDD,VSS}_shift_drop.png``.
 
+Run own-6
+---------
+
+Run own-6 is ``make own-checks`` on the layouts of run route-11 (commit
+6a278dc), the first at 16 checkpoints by group. Every check passes.
+
+==============================  =================================  ===========
+item                            own-6                              limit
+==============================  =================================  ===========
+setup func and capture, SS/FF   +13.6 / +191.8 ps                  0
+setup shift, SS / FF            +214.3 / +702.7 ps                 0
+hold func and capture, SS/FF    +18.9 / +5.0 ps                    0
+hold shift, SS / FF             +18.9 / +5.0 ps                    0
+skew inside a tile, SS / FF     19.6 / 17.4 ps (func), 24.1 ps     60 ps
+                                (shift, SS)
+skew over the block, clk, SS    62.0 ps                            120 ps
+skew over the block, shift, SS  49.3 ps (phase 0), 32.6, 49.5,     120 ps
+                                47.0 ps (phases 1 to 3)
+tile outline and utilization    1.776 to 1, 61.96%                 1.8 within 2%,
+                                                                   62 +- 1%
+SLVT cells                      4.62% tile, 18.69% top             25%
+hold-buffer area                1.26% tile, 3.03% top              under 7%
+IR shift, tile                  0.572% (VDD), 0.532% (VSS)         0.6%
+                                at 11.80 mW
+IR shift, top VDD               1.324% (9.27 mV) at 124.46 mW      1.8%
+IR shift, top VSS               1.337% (9.36 mV)                   1.8%
+largest strap current, top      9.37 mA (M9, next to a bump)       not judged
+largest via array current, top  1.24 mA (M8 to M9)                 not judged
+==============================  =================================  ===========
+
+The top's shift drop fell from 1.746% to 1.324% on VDD, because its logic
+now spreads along the spine (``runs/spine.rst``). The tile's VDD drop rose
+from 0.472% to 0.572%, 0.028 points under its limit: the tile holds 2,373
+more flops, most of them in the checkpoint storage, whose clock gates all
+open in shift. The first pass of own-6 failed ``rename_top tile feeds VSS``
+on every tile. At the new tile width of 66.150 um the VSS feed series
+(1.35 + 12 x 5.4 um) reaches the tile's east edge, where the top lays no
+strap, so the tile's drop run had taken a column of feeds that does not
+exist. The check now counts a feed only where the whole strap lies over the
+tile (commit 6a278dc), and the tile's VSS figure did not change.
+
 Failures on bad inputs
 ----------------------
 

@@ -226,3 +226,27 @@ passed:
    SCAN PASS
 
 The tile's netlist is the one of route-8, so its own run was not repeated.
+
+Route-11
+--------
+
+``make gatesim`` on run route-11 (commit 6a278dc), the first layout at 16
+checkpoints by group with 14 top chains, passed at both levels, and the
+four-state reset simulation passed too:
+
+.. code-block:: text
+
+   scan_netlist: rename_tile, 10 chains, 7709 flops, 1 lockup latches
+   shift checks 1923, captured bits checked 15418, of them predicted 662, errors 0
+   protocol faults 0
+   SCAN PASS
+   scan_netlist: rename_top, 94 chains, 72467 flops, 1 lockup latches
+   shift checks 18633, captured bits checked 144934, of them predicted 1110, errors 0
+   protocol faults 0
+   SCAN PASS
+   control output bits checked 55744, errors 0
+   RESET PASS
+
+The top's count leaves out 10 flops that are on no chain: the shift
+divider's and the reset synchronizers'.
+
