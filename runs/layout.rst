@@ -248,6 +248,5 @@ simulations (``runs/scan_shift.rst``) and the hand-off views with their
 read-back (``make handoff``, ``make check-handoff``). The decode inputs,
 which had 3.5 ps of setup in route-10, are no longer the worst paths; the
 worst setup path at SS now runs from a commit count input (``cmt_count``)
-into its input register, whose 500 ps budget leaves the wire from the pin
-of a far cluster to the register. The final DEFs have sha256 32d0e3b25bd3 (tile) and 667c81a356a3
+into its input register (9.2 ps in the flow's report). The final DEFs have sha256 32d0e3b25bd3 (tile) and 667c81a356a3
 (top).
