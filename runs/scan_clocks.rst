@@ -128,3 +128,22 @@ Not run
 The tile was not rebuilt, and its route-8 views were used. The top's
 hand-off views and the pictures in ``doc/images`` were not made again, and
 of the sign-off command's checks only timing was run on the new top.
+
+Route-11
+--------
+
+``make own-scan-clocks`` on route-11 (14 top chains) gives every scan port
+its 0 to 2 ns budget against its forwarded ``scan_clk`` pin, with the
+tile's views and flat alike. The report first grouped the ports by the old
+chain table of 12 top chains, and now takes 14 (commit after 8b0c017).
+
+.. code-block:: text
+
+   worst flat SS scan_in phase 0: setup 2152.8 ps (scan_in[17]), hold 92.0 ps (scan_in[3])
+   worst flat SS scan_out phase 0: setup 1922.3 ps (scan_out[21]), hold 179.8 ps (scan_out[5])
+   worst flat FF scan_in phase 0: setup 2588.5 ps (scan_in[17]), hold 38.1 ps (scan_in[3])
+   worst flat FF scan_out phase 0: setup 2441.2 ps (scan_out[21]), hold 89.3 ps (scan_out[6])
+   worst flat FF scan_in phase 3: setup 2564.9 ps (scan_in[90]), hold 111.1 ps (scan_in[49])
+
+The least hold margin is 38.1 ps at FF on a top chain, against 30.4 ps in
+scanclk-1.

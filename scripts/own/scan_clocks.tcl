@@ -98,7 +98,7 @@ foreach port [concat [get_ports scan_in*] [get_ports scan_out*]] {
     error "cannot read the scan port $name"
   }
   set direction [expr {$kind eq "in" ? "-from" : "-to"}]
-  set phase [expr {$chain < 12 ? 0 : (($chain - 12) / 10) % 4}]
+  set phase [expr {$chain < 14 ? 0 : (($chain - 14) / 10) % 4}]
   set setup [port_slack max $direction $port]
   set hold [port_slack min $direction $port]
   puts [format "port %s %s phase %d: setup %.1f ps, hold %.1f ps" $view $name $phase $setup $hold]
