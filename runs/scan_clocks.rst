@@ -135,7 +135,7 @@ Route-11
 ``make own-scan-clocks`` on route-11 (14 top chains) gives every scan port
 its 0 to 2 ns budget against its forwarded ``scan_clk`` pin, with the
 tile's views and flat alike. The report first grouped the ports by the old
-chain table of 12 top chains, and now takes 14 (commit after 8b0c017).
+chain table of 12 top chains, and now takes 14.
 
 .. code-block:: text
 
