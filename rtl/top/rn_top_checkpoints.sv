@@ -1,9 +1,9 @@
 // Checkpoint control: branch masks, generations and ages.
-// A part with a branch takes the lowest free checkpoint, whose mask then
-// holds the part's branch slots and whose generation bit toggles. Releases
-// and the restore name a branch by checkpoint, generation and slot, and act
-// only on a live branch. An age matrix orders the live checkpoints, so that
-// a restore can free every younger one.
+// A part with a branch takes the lowest free checkpoint, which then holds the
+// part's branch slots in its mask and toggles its generation. Releases and
+// restores act only on a live branch, and a restore is judged as it enters
+// its register (RS0), so RS0 holds live restores alone. An age matrix orders
+// the live checkpoints, so that a restore can free every younger one.
 module rn_top_checkpoints
   import rename_pkg::*;
 (
@@ -18,10 +18,12 @@ module rn_top_checkpoints
   output logic [CHECKPOINTS-1:0]                     take_hot,
   output logic                                       free_any,
 
-  // RS0 and the release input registers
-  input  logic                                       restore_valid,
-  input  logic [7:0]                                 restore_id,
+  // Restore pins, RS0 and the release input registers
+  input  logic                                       restore_presented,
+  input  logic [4:0]                                 restore_pin_id,
   output logic                                       restore_live,
+  input  logic [3:0]                                 restore_checkpoint,
+  input  logic [2:0]                                 restore_slot,
   input  logic [RELEASE_PORTS-1:0]                   release_valid,
   input  logic [RELEASE_PORTS-1:0][7:0]              release_id
 );
@@ -37,9 +39,11 @@ module rn_top_checkpoints
   logic [CHECKPOINTS-1:0]                  taken;
   logic [CHECKPOINTS-1:0][SLOTS-1:0]       release_clear;
   logic [CHECKPOINTS-1:0][SLOTS-1:0]       restore_clear;
-  logic [CHECKPOINTS-1:0]                  restore_hot;
-  logic [2:0]                              restore_slot;
+  logic [CHECKPOINTS-1:0][SLOTS-1:0]       kept;
   logic [SLOTS-1:0]                        restore_tail_slots;
+  logic                                    restore_held;
+  logic [SLOTS-1:0]                        restore_kept;
+  logic                                    restore_generation_match;
 
   // Lowest free checkpoint
   always_comb begin
@@ -57,30 +61,14 @@ module rn_top_checkpoints
   assign take_generation = ~|(generation & take_hot);
   assign taken = take_valid ? take_hot : '0;
 
-  // Restore judgement
-  // The restore acts on the masks as they stand before this cycle's
-  // releases, so a release of the same branch in the same cycle has no
-  // effect of its own.
-  // An ID beyond the last checkpoint names nothing.
-  assign restore_slot = restore_id[7:5];
-
-  always_comb begin
-    restore_live = 1'b0;
-    for (int k = 0; k < CHECKPOINTS; k++) begin
-      restore_hot[k] = restore_valid && restore_id[3:0] == 4'(k);
-      if (restore_hot[k] && mask[k][restore_slot] && generation[k] == restore_id[4]) begin
-        restore_live = 1'b1;
-      end
-    end
-  end
-
+  // Restore of RS0
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       restore_tail_slots[i] = 3'(i) >= restore_slot;
     end
     restore_clear = '0;
     for (int k = 0; k < CHECKPOINTS; k++) begin
-      if (restore_live && restore_hot[k]) begin
+      if (restore_live && restore_checkpoint == 4'(k)) begin
         restore_clear[k] = restore_tail_slots;
         for (int j = 0; j < CHECKPOINTS; j++) begin
           if (younger_than[k][j]) begin
@@ -110,13 +98,34 @@ module rn_top_checkpoints
   // this cycle can name it.
   always_comb begin
     for (int k = 0; k < CHECKPOINTS; k++) begin
-      if (taken[k]) begin
-        next_mask[k] = take_branch;
-      end else begin
-        next_mask[k] = mask[k] & ~release_clear[k] & ~restore_clear[k];
-      end
+      kept[k] = mask[k] & ~release_clear[k] & ~restore_clear[k];
+      next_mask[k] = taken[k] ? take_branch : kept[k];
     end
   end
+
+  // Judgement of a restore across its register
+  // A restore presented now acts in the next cycle, on the masks as this
+  // cycle leaves them. Releases presented in the same cycle clear their
+  // bits only then, so they do not take the restore's branch away. A
+  // checkpoint that RN2 takes now was free, and its branches are not yet
+  // dispatched, so no restore can name its new generation, and the take can
+  // be left out. The pins pick the named checkpoint's kept mask and
+  // generation, and RS0 picks the slot, so that neither the 500 ps retire
+  // budget nor the dispatch clear behind RS0 carries the whole judgement.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restore_held <= 1'b0;
+    end else begin
+      restore_held <= restore_presented;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    restore_kept <= kept[restore_pin_id[3:0]];
+    restore_generation_match <= restore_pin_id[4] == generation[restore_pin_id[3:0]];
+  end
+
+  assign restore_live = restore_held & restore_generation_match & restore_kept[restore_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
