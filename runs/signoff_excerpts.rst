@@ -7,8 +7,36 @@ signoff/LEVEL.toml -j 6 --record`` (tile) and ``-j 5 --record`` (top) into
 ``build/signoff/LEVEL``, and partial runs with ``--only`` into folders of
 their own. The figures of a check are those of the run named above it.
 
-Tile, whole run
----------------
+Tile, whole run on route-11
+---------------------------
+
+The tile's first whole run at 16 checkpoints was made on route-11 (DEF
+sha256 32d0e3b25bd3) with ``signoff run signoff/rename_tile.toml -j 6``,
+without ``--record``, and with the bench of commit 777329f. It took about
+28 minutes and failed two checks:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 987 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[0]
+   FAIL  record       13 of 19 items passed, 0 s
+           fail synth_cells: 27863, recorded as 31183 (within 624)
+   SIGNOFF FAIL rename_tile (not signed off): 26 passed; failed: electrical, record;
+     not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Every other check passed, the audits of the constraints (``sdc``,
+``constrained``, ``exceptions``, ``clocks``) and the new outline goal
+(``die_area_um2`` = 7,769.3) among them. ``record`` failed only because
+``runs/signoff.csv`` still held the figures of route-8, which a run with
+``--record`` replaces. The port buffer of ``scan_out[0]`` had been placed
+by the flow and then removed by setup repair in the clock tree stage
+(``RSZ-0059 Removed 266 buffers``), which leaves the port on the chain's
+last flop. The placement stage now keeps every signal port's buffer as
+placed, and the forwarded clocks' buffers free, since the clock tree stage
+delays them.
+
+Tile, whole run on route-8
+--------------------------
 
 The tile's whole run started at the layout of route-8 (DEF sha256
 9cc72418f266, GDS ef0224ab4332) with the bench as it stood between commits

@@ -49,6 +49,26 @@ scan_stitch $scan_chains
 # cells drive its outputs and load its inputs alone.
 buffer_ports -inputs -outputs
 
+# The later repairs remove buffers that they find idle, port buffers among
+# them (scan_out[0] of the tile lost its own in the clock tree stage), so
+# the port buffers are kept as placed. The forwarded clocks' buffers stay
+# free, because the clock tree stage delays them.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match scan_clk* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "port buffers kept: $kept"
+
 estimate_parasitics -placement
 repair_design
 
