@@ -9,7 +9,7 @@ R13 to R18 were found later, in a second reading of the plan against the
 interface, and each of them changed the architecture. Where the built design
 answers a row in another way than the first fix, the row gives the fix as
 built (R3 and R10). The bench runs are those of the top-level testbench,
-named by their ``+test`` argument, and all ten of them pass.
+named by their ``+test`` argument, and all of them pass.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ named by their ``+test`` argument, and all ten of them pass.
      - Superseded by R15. The first answer was none, to save the second set
        of snapshot write ports, but the block now takes two checkpoints a
        part.
-     - ``+test=two_branch``, as for R15.
+     - ``+test=branches`` with two branches a group, as for R15.
    * - R12
      - moderate
      - With the restore passed through the spine word register, the tiles
@@ -187,10 +187,9 @@ named by their ``+test`` argument, and all ten of them pass.
        top and every tile, each write taking the map version after its own
        branch. The cut moves to the third branch, and groups with three or
        more branches still run slower (plan, "Rate").
-     - ``+test=two_branch``, with each branch released 4 cycles after its
-       dispatch, printing ``FIGURE two_branch_renamed_per_cycle`` against the
-       requirement of 8. It passes with 8.000, because a released
-       checkpoint is free in the next cycle (``runs/bench.rst``).
+     - Superseded by checkpoints by group (R19 to R29). The two-branch run
+       passed with 8.000 on the RTL of commit ad5da21 and has since given
+       way to ``+test=branches``.
    * - R16
      - serious
      - A ring access while the core domain was in reset sent a request that
@@ -241,11 +240,11 @@ top grid for that current (``runs/power_grid.rst``), and the top now meets
 its share in shift at 1.75% (run own-5). The tile's pin count has since grown with the interface to 664, of
 which 646 are on the south edge, and still fits (plan, "Pins").
 
-All ten bench runs pass on the RTL of commit ad5da21 (``runs/bench.rst``):
-``workload``, ``random`` with seeds 1 and 2, ``reset_core``,
-``reset_ring``, ``ring``, ``directed``, ``mispredicts``, ``two_branch`` and
-``shift``, and the eleventh, ``checkpoints``, added later, passes too. The
-scan shift simulation passes on the routed netlists of both levels
+Every bench run passes on the RTL of checkpoints by group at commit
+c598439 (``runs/bench.rst``): ``workload``, ``random`` with seeds 1 and 2,
+``directed``, ``ring``, ``reset_core``, ``reset_ring``, ``shift``,
+``checkpoints`` and ``mispredicts``, and the runs named in rows R19 to R29
+below. The scan shift simulation passes on the routed netlists of both levels
 (``runs/scan_shift.rst``), which completes the cover of rows R7, R14 and
 R17. The spine of row R10 routes with no violation, but still overflows
 against the global router's derated capacity (run route-8).
@@ -257,7 +256,7 @@ The change to one checkpoint a part with saved per-slot updates was reviewed
 three times: the plan's revision (R19 to R22), the specification's own
 detail of it (R23 to R26) and the decisions that followed the first attempt
 to lay it out (R27 to R31). The bench runs named here are written from the
-specification, and the rows say which of them have been run.
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +280,11 @@ specification, and the rows say which of them have been run.
        that plus the tile's allocations in slots 0 to ``s`` and drops the
        prefetched tags. The release-queue tail and the allocation counters
        follow the same rule.
-     - ``+test=mispredicts`` (restores to every slot) and ``+test=slots``,
-       with the assertion that every tag is in exactly one place.
+     - ``+test=mispredicts`` (24 mispredicts in a row, every slot
+       restored) and ``+test=slots`` (a part with a branch in every slot,
+       restored from slot 7 down to 0), with the model's check after every
+       restore that every tag is in exactly one place and the top's free
+       count read through the cut. Both pass on commit c598439.
    * - R20
      - serious
      - Part P with branches at slots 2 and 5, a younger part takes tag 33.
@@ -294,7 +296,8 @@ specification, and the rows say which of them have been run.
        Prefetched tags are dropped at every restore.
      - ``+test=slots``: a restore of a later slot, a younger part, then a
        restore of an earlier slot of the same part, with the exactly-one-
-       place assertion.
+       place check and the top's count of tile 1 read through the cut. It
+       passes on commit c598439.
    * - R21
      - moderate
      - The saved updates (about 128 bits a checkpoint in the top and 120 to
@@ -314,7 +317,8 @@ specification, and the rows say which of them have been run.
        is gone. The frozen pin order of both south edges changes with this
        change as its reason.
      - ``make check-pin-order`` on the new order, and ``+test=branches``
-       with 0 to 8 branches a group.
+       with 0 to 8 branches a group, which passes on commit c598439 with
+       every rate on the formula.
    * - R23
      - serious
      - The allocation counters saved at a checkpoint were read a cycle
@@ -325,9 +329,9 @@ specification, and the rows say which of them have been run.
      - The saved counters include the allocations of the part just before,
        taken from the same adder that updates the counters.
      - ``+test=restores``, case "counters a cycle early": back-to-back
-       parts allocating in one tile, a restore to the second, and the
-       top's free counts against the model through the ring's ``FREE``
-       registers and the cut.
+       parts allocating in tile 2, a restore to the second, and with
+       retire held the top must stop allocating there exactly when the
+       model's free count reaches zero. It passes on commit c598439.
    * - R24
      - serious
      - A restore adds the replayed slots' allocation counts one cycle after
@@ -335,8 +339,10 @@ specification, and the rows say which of them have been run.
        restore's late counts were added on top of the second reload.
      - A reload cancels the replayed counts that an earlier restore has
        still on their way.
-     - ``+test=restores``, case "two restores": restores one and two cycles
-       apart, the second to an older checkpoint.
+     - ``+test=restores``, case "two restores": restores one and two
+       cycles apart, the second to an older checkpoint, each followed by
+       the top's count of tile 2 through the cut. ``+test=meetings`` has
+       both orders. Both pass on commit c598439.
    * - R25
      - serious
      - In the reload cycle RN2 still renamed its part, wrote the map and the
@@ -344,18 +350,22 @@ specification, and the rows say which of them have been run.
        branch.
      - In the reload cycle RN2's part changes nothing and takes no
        checkpoint.
-     - ``+test=restores``, case "part in RN2": a branch part in RN2 in the
-       reload cycle, with the checkpoint count and map checked against the
-       model.
+     - ``+test=restores``, case "part in RN2": a restore in a stream of
+       branch parts that move the homes of x24 to x31, then the map read
+       from every holder and from a cluster that does not hold each
+       register, the top's count of tile 3, and all sixteen checkpoints
+       taken after a drain. It passes on commit c598439.
    * - R26
      - moderate
      - A restore of a checkpoint that a restore of an older one had already
        freed reloaded stale state.
      - A restore that names no live branch has no effect (later extended to
        generations, R27).
-     - ``+test=restores``, case "no effect": restores of freed checkpoints
-       and cleared slots, with every output checked unchanged against the
-       model.
+     - ``+test=restores``, case "no effect": restores of a freed
+       checkpoint, a cleared slot and the other generation, each with a
+       transfer in its cycle that must be renamed, and every output checked
+       against the model. It passes on commit
+       c598439.
    * - R27
      - serious
      - A restore of (C1, 2) at t frees the younger C2 at t+1, and a new part
@@ -368,11 +378,14 @@ specification, and the rows say which of them have been run.
        sent out in the checkpoint ID. Releases and restores carry it, and
        the top drops one whose generation does not match the live
        checkpoint. ``release_`` grows to 36 bits and ``restore_`` to 9.
-     - ``+test=generation``: restore, reuse of the freed checkpoint within
-       four cycles, then a late release and a late restore of the old
-       generation, with the exactly-one-place assertion and a check that
-       the new part's checkpoint survives. ``+test=meetings`` covers every
-       case of interface section "Requests that meet".
+     - ``+test=generation``: restore, the freed checkpoint taken again
+       four cycles after it was freed, late releases of the old generation
+       in eight cycles around that take, then a late restore of the old
+       generation, with the exactly-one-place check and a check that the
+       new part's checkpoint survives. ``+test=meetings`` covers every
+       checkpoint case of interface section "Requests that meet". Both
+       pass on commit c598439, and both fail on a copy of the RTL without
+       the generation compare.
    * - R28
      - moderate
      - At 16 checkpoints a tile holds about 7,800 flops, so about 9 chains a
@@ -391,8 +404,12 @@ specification, and the rows say which of them have been run.
      - The rate is stated as 8 x min(1, 4 / b, 16 / L), and margin is
        claimed only up to three branches a group (plan, "Rate").
      - ``+test=branches`` with 0 to 8 branches a group, each printing a
-       FIGURE line and its release latency, checked against the formula,
-       and ``+test=mixed`` (one group in four with three branches).
+       FIGURE line and its release latency, checked against the formula
+       from below and above, and ``+test=mixed`` (one group in four with
+       three branches). On commit c598439 every rate lands on the formula
+       (6.400 at two branches and ``L = 20``, 8.000 at three and ``L =
+       16``, 6.400, 5.333, 4.571 and 4.000 at five to eight), and the mixed
+       stream renames 8.000 a cycle (``runs/bench.rst``).
    * - R30
      - moderate
      - If the top's audits of the constraints are listed as a fault of the
@@ -427,6 +444,6 @@ failure, that thinning the spine's M5 and M7 straps might cost functional
 drop margin in the spine's centre, and that the snapshot and restore wires
 of spread storage could take back some of the gain.
 
-The RTL on main still takes up to two checkpoints a part. The bench runs
-named in rows R19 to R29 are written with the RTL of checkpoints by group
-and are not yet run at this commit.
+The bench runs named in rows R19 to R29 pass on the RTL of checkpoints by
+group at commit c598439, together with every other run of the bench
+(``runs/bench.rst``).
