@@ -1,19 +1,28 @@
 name,figure,value
+rename_tile,bench_branches_0_renamed_per_cycle,8
+rename_tile,bench_branches_1_renamed_per_cycle,8
+rename_tile,bench_branches_2_renamed_per_cycle,6.4
+rename_tile,bench_branches_3_renamed_per_cycle,8
+rename_tile,bench_branches_4_renamed_per_cycle,8
+rename_tile,bench_branches_5_renamed_per_cycle,6.4
+rename_tile,bench_branches_6_renamed_per_cycle,5.333
+rename_tile,bench_branches_7_renamed_per_cycle,4.571
+rename_tile,bench_branches_8_renamed_per_cycle,4
 rename_tile,bench_cycles,1508
+rename_tile,bench_mixed_renamed_per_cycle,8
 rename_tile,bench_renamed_per_cycle,8
-rename_tile,bench_two_branch_renamed_per_cycle,8
 rename_tile,bench_workload_end_ns,426.972
 rename_tile,bench_workload_start_ns,141.372
-rename_tile,cell_area_um2,5421.46
-rename_tile,core_area_um2,7318.07
-rename_tile,die_area_um2,7708.34
+rename_tile,cell_area_um2,5589.08
+rename_tile,core_area_um2,7377.41
+rename_tile,die_area_um2,7769.32
 rename_tile,excepted_endpoints,1814
 rename_tile,exceptions,14
-rename_tile,hold_slack_ns,0.008705
+rename_tile,hold_slack_ns,0.008087
 rename_tile,max_delays_ns,0.952
 rename_tile,period_ns,0.952
-rename_tile,power_mw,4.7672
-rename_tile,setup_slack_ns,0.029946
-rename_tile,synth_cells,31183
-rename_tile,timed_endpoints,32628
-rename_tile,wire_length_um,281772
+rename_tile,power_mw,4.69495
+rename_tile,setup_slack_ns,0.029106
+rename_tile,synth_cells,27863
+rename_tile,timed_endpoints,46878
+rename_tile,wire_length_um,265331

@@ -1,11 +1,41 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the sign-off command's reports on the route-8 layouts
+Short excerpts of the sign-off command's reports on the route-8, route-11 and route-12 layouts
 (README, "Status"). Whole runs were made with ``signoff run
 signoff/LEVEL.toml -j 6 --record`` (tile) and ``-j 5 --record`` (top) into
 ``build/signoff/LEVEL``, and partial runs with ``--only`` into folders of
 their own. The figures of a check are those of the run named above it.
+
+Tile, whole run on route-12
+---------------------------
+
+The tile's whole run on route-12 (DEF sha256 2f45293f3c53), on commit
+48adb12 with ``signoff run signoff/rename_tile.toml -j 6 --record``, ended
+in SIGNOFF PASS after 1,636 s and wrote its figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  power        4 of 4 items passed, 1044 s
+   PASS  ir           2 of 2 items passed, 1224 s
+   PASS  coverage     3 of 3 items passed, 1261 s
+   PASS  drc          3 of 3 items passed, 1361 s
+   PASS  gatesim      24 of 24 items passed, 1362 s
+   PASS  mutants      2 of 2 items passed, 1446 s
+           note: survivor 0 (all): rtl/tile/rename_tile.sv:318: slot_old_producer[2] stuck at 1
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          31 of 31 items passed, 1636 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS rename_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Every other check (placement, size, grid, structure, design, lvs,
+crossings, parasitics, corners, equiv, rtl, routing, clocks, exceptions)
+passed too. ``record`` is not applicable in a run that writes the record.
 
 Tile, whole run on route-11
 ---------------------------
