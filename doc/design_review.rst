@@ -137,8 +137,9 @@ named by their ``+test`` argument, and all of them pass.
        on M4 and 69,000 on M6, so the spine grew to 70 um
        (``runs/floorplan.rst``). At 70 um, against the capacity that the
        router holds back for detailed routing, route-10 left 361 tracks on
-       M4 and 82 on M6, and route-11 at 16 checkpoints leaves 79 and 17
-       (``runs/spine.rst``), with no router violation. Open.
+       M4 and 82 on M6, and at 16 checkpoints route-11 leaves 79 and 17 and
+       route-12 168 and 34 (``runs/spine.rst``), with no router violation.
+       Open.
    * - R11
      - moderate
      - One checkpoint a group cut every group at its second branch, so code

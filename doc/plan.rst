@@ -22,13 +22,13 @@ visible at the ports and at the ring registers is specified in
 =====  ===============  ============================  =============  ============
 level  module           instances                     planned cells  placed cells
 =====  ===============  ============================  =============  ============
-tile   ``rename_tile``  ``u_tile_0`` to ``u_tile_7``  38,000 each    30,947 each
-top    ``rename_top``   1                             48,000 own     55,683 own
+tile   ``rename_tile``  ``u_tile_0`` to ``u_tile_7``  38,000 each    30,986 each
+top    ``rename_top``   1                             48,000 own     56,247 own
 =====  ===============  ============================  =============  ============
 
 The top instantiates the tile with no parameter override and ties each copy's
 ``cluster_id``. ``CHECKPOINTS`` comes from ``rtl/rename_pkg.sv`` and is 16.
-The placed counts come from run route-11, before the clock tree (see Size). The integration notes are in ``doc/integration.rst`` and the review
+The placed counts come from run route-12, before the clock tree (see Size). The integration notes are in ``doc/integration.rst`` and the review
 of this plan in ``doc/design_review.rst``.
 
 
@@ -663,7 +663,7 @@ registers of cluster ``k`` sit under tile ``k``, next to that cluster's
 ``cmt_count`` and dispatch pins, and each tile's outputs drop straight down
 on M5 and M7 to the pins below it. The top's own logic synthesizes to
 41,965 cells and 10,805 flops in 6,633 um2 (run synth-13), and placement
-grows it to 55,683 cells in about 8,720 um2 (route-11), mostly repeaters
+grows it to 56,247 cells in about 8,800 um2 (route-12), mostly repeaters
 along the spine. That fills about 20% of the spine's rows, so the spine is sized by its wires
 and its spare area can take decap cells. The top routes signals on M2 to
 M7.
@@ -713,7 +713,7 @@ logic is packed into the middle third of the spine next to the decode pins,
 and every spine net fans out along the south edges of all eight tiles. At
 16 checkpoints a target density of 0.30 instead of 0.60 spreads the logic
 along the spine and cuts the overflow from 256 and 79 tracks to 79 and 17
-(route-11). Thinner M5 straps changed nothing, storage in regions made it
+(route-11; 168 and 34 in route-12). Thinner M5 straps changed nothing, storage in regions made it
 far worse, and a 78 um spine still left 20 and 2 tracks for 4.4% more die
 area, so the spine stays at 70 um. What remains lies in the band below the
 tiles and next to the decode pins (``runs/spine.rst``, review item R10).
@@ -905,15 +905,15 @@ figure at 16 checkpoints              tile         top (own)    block
 planned cells                         38,000       48,000       352,000
 synthesized cells (synth-12, -13)     27,863       41,965       264,869
 synthesized flops                     7,709        10,805       72,477
-placed cells (route-11)               30,947       55,683       303,259
-routed cells (route-11)               32,670       71,108       332,468
+placed cells (route-12)               30,986       56,247       304,135
+routed cells (route-12)               32,730       71,553       333,393
 ``CHECKPOINTS`` chosen                                          16
 ====================================  ===========  ===========  =============
 
 The placed counts are taken before the clock tree and the routed counts
 after the ECO stage. Both leave out the tap and end-cap cells (1,283 a tile
 and 3,695 in the top) and the fill cells. Placement adds 11% to the tile and
-33% to the top, where most of the added cells are repeaters along the spine.
+34% to the top, where most of the added cells are repeaters along the spine.
 The top's 10,805 flops need 14 scan chains of at most 800 flops and a tile's
 7,709 keep its 10 chains.
 
@@ -934,8 +934,8 @@ Open items
 ----------
 
 * The 70 um spine still overflows against the capacity that the global
-  router keeps for detailed routing, by 79 tracks on M4 and 17 on M6 in run
-  route-11 (see Spine height), although the router then routes it with no
+  router keeps for detailed routing, by 168 tracks on M4 and 34 on M6 in run
+  route-12 (see Spine height), although the router then routes it with no
   violation (review item R10).
 * At four branches a group the release ports are exactly full, so the rate
   of eight a cycle holds only while releases arrive evenly (see Rate).

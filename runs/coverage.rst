@@ -58,3 +58,11 @@ The coverage build's conversion to C++ took 315 s before and 177 to 256 s
 in the runs after, since the bench's own generated C++ shrank (see "Bench
 time and build size" in ``runs/bench.rst``). The machine was shared, so
 these times are only a guide.
+
+Checkpoints by group
+--------------------
+
+With the RTL at 16 checkpoints (409dd72) and the bench of twelve runs, the
+coverage check passes at both levels with 100% of lines and branches: in the
+rehearsal of ``.ci/run`` on commit 9a76a7c, and in the tile's whole run on
+route-12 (``runs/signoff_excerpts.rst``).

@@ -250,3 +250,44 @@ which had 3.5 ps of setup in route-10, are no longer the worst paths; the
 worst setup path at SS now runs from a commit count input (``cmt_count``)
 into its input register (9.2 ps in the flow's report). The final DEFs have sha256 32d0e3b25bd3 (tile) and 667c81a356a3
 (top).
+
+Route-12: port buffers kept
+---------------------------
+
+The tile's first whole run on route-11 failed ``electrical`` because
+``scan_out[0]`` met the chain's last flop with no buffer between
+(``runs/signoff_excerpts.rst``). The flow had buffered the port at
+placement, and setup repair in the clock tree stage then removed the buffer
+with 265 others. The placement stage now marks every signal port's buffer
+``dont_touch`` (commit d39c313), all but the forwarded clocks', whose
+buffers the clock tree stage must delay. Run route-12 rebuilt both levels
+from placement on.
+
+.. code-block:: text
+
+   check_route rename_tile func/setup/SS     pass  worst slack 22.3 ps
+   check_route rename_tile func/hold/FF      pass  worst slack 8.2 ps
+   check_route rename_top  func/setup/SS     pass  worst slack 12.9 ps
+   check_route rename_top  func/hold/FF      pass  worst slack 5.4 ps
+   check_route rename_top  shift/setup/SS    pass  worst slack 297.9 ps
+   check_route rename_top  shift/hold/FF     pass  worst slack 5.4 ps
+   spine overflow M4: 168 tracks
+   spine overflow M6: 34 tracks
+
+Every routed-level check passes in every mode, both final netlists are
+proved equal to the RTL, ``make check-layout`` passes, the scan shift and
+reset simulations pass with the figures of route-11, and ``make
+check-handoff`` passes. The top has 71,553 cells in 10,116.3 um2 (3.04% hold
+buffers, 21.95% SLVT) and the tile 32,730 in 5,589.1 um2. The final DEFs
+have sha256 2f45293f3c53 (tile) and ed367cf66ab2 (top). The spine's overflow
+rose from 79 and 17 tracks to 168 and 34 with the changed placement, within
+the spread that ``runs/spine.rst`` shows from run to run.
+
+The own flat timing check fails on route-12 (own-7 in
+``runs/own_checks.rst``): a path from the restore's slot register
+``restore_slot[0]`` through the restore judgement to ``disp_cpy_valid[17]``
+misses setup by 13.8 ps at SS in func and capture, while the top alone on
+the tile's views meets it by 12.9 ps. Flat timing takes the output budget's
+reference at the mean arrival of the whole block, which the tiles' gated
+checkpoint flops set (a tile register in this path), and so it asks about
+27 ps more of the top's outputs than the top's own run. This is open.

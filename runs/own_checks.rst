@@ -435,6 +435,29 @@ strap, so the tile's drop run had taken a column of feeds that does not
 exist. The check now counts a feed only where the whole strap lies over the
 tile (commit 6a278dc), and the tile's VSS figure did not change.
 
+Run own-7
+---------
+
+Run own-7 is ``make own-checks`` on route-12 (commit d39c313). It fails
+flat setup in func and capture at SS, and every other check passes.
+
+.. code-block:: text
+
+   FAIL      setup func SS                      worst -13.8 ps, total negative -60.0 ps (limit slack >= 0 ps)
+   FAIL      setup capture SS                   worst -13.8 ps, total negative -60.0 ps (limit slack >= 0 ps)
+   PASS      hold func FF                       worst 5.4 ps, total negative 0.0 ps (limit slack >= 0 ps)
+   PASS      block func SS clk                  49.4 ps over 71657 registers, arrivals 612.9 to 662.3 ps (limit 120.0 ps)
+   PASS      rename_tile shift VDD              worst 2.82 mV (0.403%) over 98268 pins, 264 sources, 12.00 mW (limit 0.6% of 0.7 V)
+   PASS      rename_top shift VDD               worst 9.42 mV (1.346%) over 1240270 pins, 16 sources, 126.72 mW (limit 1.8% of 0.7 V)
+   PASS      rename_top shift VSS               worst 9.55 mV (1.364%) over 1240270 pins, 17 sources, 126.72 mW (limit 1.8% of 0.7 V)
+   PASS      rename_top SLVT cells              21.95% (15705 of 71553 cells) (limit 25.0%)
+
+The failing path runs from ``restore_slot[0]`` to ``disp_cpy_valid[17]``
+(``runs/layout.rst``, "Route-12"). The top alone meets it by 12.9 ps on
+the tile's views, so the two analyses differ in the output budget's
+reference, not in the path. The tile's shift drop fell to 0.403% with the
+new placement.
+
 Failures on bad inputs
 ----------------------
 
