@@ -38,6 +38,30 @@ proc net_shapes {} {
 }
 set before [net_shapes]
 
+# Output budgets that the repair aims at, tighter than the SDC's
+# The block's flat timing takes a port budget's reference at the mean clock
+# arrival of all its registers, most of them in the tiles, and in the
+# routed top that lies up to about 40 ps before the mean of the top's own
+# registers, which the top's sign-off takes (route-12: disp_cpy_valid[17]
+# met by 23.5 ps against the top's reference at SS and missed by 13.8 ps
+# flat). The top's outputs are therefore repaired against budgets 45 ps
+# tighter than the SDC's 380 ps, so that both references meet; the
+# hold repair below then keeps that much setup slack on them too. Checks
+# read the SDC again and judge the SDC's budgets.
+set eco_output_budgets [dict create rename_top {disp_* 425}]
+if {[dict exists $eco_output_budgets $level]} {
+  set reference [at_mean_arrival clk]
+  foreach {pattern latest} [dict get $eco_output_budgets $level] {
+    set ports [get_ports $pattern]
+    if {![llength $ports]} {
+      error "eco: no output matches $pattern"
+    }
+    set_output_delay {*}$reference -max $latest $ports
+    puts "eco: [llength $ports] outputs $pattern repaired against $latest ps"
+  }
+  report_worst_slack -max
+}
+
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
