@@ -44,11 +44,17 @@ set before [net_shapes]
 # routed top that lies up to about 40 ps before the mean of the top's own
 # registers, which the top's sign-off takes (route-12: disp_cpy_valid[17]
 # met by 23.5 ps against the top's reference at SS and missed by 13.8 ps
-# flat). The top's outputs are therefore repaired against budgets 45 ps
-# tighter than the SDC's 380 ps, so that both references meet; the
+# flat). The top's outputs are therefore repaired against budgets
+# 40 ps tighter than the SDC's 380 ps, so that both references meet; the
 # hold repair below then keeps that much setup slack on them too. Checks
 # read the SDC again and judge the SDC's budgets.
-set eco_output_budgets [dict create rename_top {disp_* 425}]
+set eco_output_budgets [dict create rename_top {disp_* 420}]
+# At the top no cell is sized down: on route-12 that cut the restore
+# judgement's load for the outputs and left a counter register behind it
+# 2.4 ps short. The top's setup margin of 8 ps keeps the paths that share
+# that judgement (restore_id to restore_kept) from ending near zero.
+set eco_setup_margins [dict create rename_tile 0 rename_top 8]
+set eco_setup_flags [dict create rename_tile {} rename_top -skip_size_down]
 if {[dict exists $eco_output_budgets $level]} {
   set reference [at_mean_arrival clk]
   foreach {pattern latest} [dict get $eco_output_budgets $level] {
@@ -65,7 +71,8 @@ if {[dict exists $eco_output_budgets $level]} {
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -setup -setup_margin [dict get $eco_setup_margins $level] -skip_pin_swap \
+  {*}[dict get $eco_setup_flags $level]
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement
