@@ -291,3 +291,60 @@ the tile's views meets it by 12.9 ps. Flat timing takes the output budget's
 reference at the mean arrival of the whole block, which the tiles' gated
 checkpoint flops set (a tile register in this path), and so it asks about
 27 ps more of the top's outputs than the top's own run. This is open.
+
+Route-12e: the top's outputs repaired for flat timing
+-----------------------------------------------------
+
+Route-12e is route-12 with the top's ECO stage run again (commit f70e162);
+every earlier stage of both levels, and the tile's ECO, are unchanged (the
+tile's DEF and GDS are the same bytes, sha256 2f45293f3c53 and
+df9fcf114fc2).
+
+Cause. The path that flat timing failed on route-12 starts at the top's
+``restore_slot[0]`` register, whose clock arrives at 620.9 ps at SS, and
+fans the restore judgement out to all 1,536 dispatch outputs through a
+chain of buffers. Flat timing takes the output budget's reference at the
+mean clock arrival of all 72,467 registers, most of them in the tiles; its
+chosen pin, a tile's gated checkpoint register, is clocked about 50 ps
+before the mean of the top's own registers (589.8 ps), which is what the
+top's own run takes. With the difference in common-path credit, the path
+read 23.5 ps of slack on the top alone at SS and -13.8 ps flat.
+
+Fix. The ECO stage now repairs the top's 1,536 dispatch outputs against an
+output budget 40 ps tighter than the SDC's (420 ps in place of 380), sizes
+no cell down at the top, and aims for 8 ps of setup margin there
+(``flow/pnr/eco.tcl``). The checks read the SDC again and judge its own
+budgets. A first try at 425 ps with sizing down allowed (commit f65a2c1)
+repaired the outputs by 24 ps but sized down cells beside the restore
+judgement, and a counter register behind it missed setup by 2.4 ps in
+check-route and flat; a second, with no cell sized down and no margin,
+passed at +4.0 ps in both. The third is route-12e.
+
+.. code-block:: text
+
+   check_route rename_top func/setup/SS      pass  worst slack 7.8 ps
+   check_route rename_top func/hold/FF       pass  worst slack 5.5 ps
+   check_route rename_top capture/setup/SS   pass  worst slack 7.8 ps
+   check_route rename_top shift/setup/SS     pass  worst slack 296.9 ps
+   check_route rename_top shift/hold/FF      pass  worst slack 5.5 ps
+   PASS      setup func SS                      worst 8.1 ps, total negative 0.0 ps (limit slack >= 0 ps)
+   PASS      hold func FF                       worst 5.5 ps, total negative 0.0 ps (limit slack >= 0 ps)
+
+The ECO resized 2,156 cells (1,635 of them to a faster threshold) and added
+389 buffers. The top has 71,951 cells in 10,175.9 um2, with 3.04% hold
+buffers and 24.12% SLVT cells (limit 25%). Its final DEF has sha256
+a4775b32ab1d. On route-12e every routed-level check passes in every mode,
+both final netlists are proved equal to the RTL, ``make check-layout``,
+``make check-handoff``, the scan shift and reset simulations and every own
+check pass (own-8 in ``runs/own_checks.rst``).
+
+The top's worst setup paths at SS, timed on the top alone with only the
+slow corner loaded (as the sign-off command times it), read less than the
+flow's check, which loads the slow and the fast corner in one session:
+``restore_id[2]`` into ``u_checkpoints.restore_kept[1]`` meets by 1.5 ps,
+and the decode input ``dec_src2`` into ``u_input.group_src2[24]`` by
+3.1 ps, against 7.8 ps worst in ``make check-route``. The input budgets
+count from a reference register, and the register chosen with two corners
+loaded is not the one chosen with one. This is a weakness of the flow's
+checks; the sign-off command's own figure is in
+``runs/signoff_excerpts.rst``.

@@ -458,6 +458,30 @@ the tile's views, so the two analyses differ in the output budget's
 reference, not in the path. The tile's shift drop fell to 0.403% with the
 new placement.
 
+Run own-8
+---------
+
+Run own-8 is ``make own-checks`` on route-12e (commit f70e162), the top's
+ECO run again with its dispatch outputs repaired against a tighter budget
+(``runs/layout.rst``, "Route-12e"). Every check passes.
+
+.. code-block:: text
+
+   PASS      setup func SS                      worst 8.1 ps, total negative 0.0 ps (limit slack >= 0 ps)
+   PASS      setup capture SS                   worst 8.1 ps, total negative 0.0 ps (limit slack >= 0 ps)
+   PASS      hold func FF                       worst 5.5 ps, total negative 0.0 ps (limit slack >= 0 ps)
+   PASS      block func SS clk                  50.2 ps over 71657 registers, arrivals 615.5 to 665.7 ps (limit 120.0 ps)
+   PASS      rename_tile shift VDD              worst 2.82 mV (0.403%) over 98268 pins, 264 sources, 12.00 mW (limit 0.6% of 0.7 V)
+   PASS      rename_top shift VDD               worst 9.42 mV (1.346%) over 1238637 pins, 16 sources, 127.02 mW (limit 1.8% of 0.7 V)
+   PASS      rename_top shift VSS               worst 9.55 mV (1.364%) over 1238637 pins, 17 sources, 127.02 mW (limit 1.8% of 0.7 V)
+   PASS      rename_top SLVT cells              24.12% (17358 of 71951 cells) (limit 25.0%)
+   PASS      rename_top hold buffer area        3.04% (4622 buffers, 308.8 of 10175.9 um2) (limit under 7.0%)
+
+Flat setup went from -13.8 ps to +8.1 ps at SS. The tile's figures are
+those of own-7, since its layout did not change. The top's SLVT share rose
+from 21.95% to 24.12%, 0.88 points under its limit, because the ECO swapped
+1,635 cells to a faster threshold.
+
 Failures on bad inputs
 ----------------------
 
