@@ -430,7 +430,9 @@ specification.
        audits take about 15 hours a mode, not 10.
      - The figure is corrected, and any decision rests on a rate measured
        on an idle machine.
-     - The audit measurement in ``runs/audit_time.rst``.
+     - The audit measurement in ``runs/audit_time.rst``, and the top's
+       whole run on route-12e, whose audits of all three modes passed and
+       ended 5,386 s into the run (``runs/signoff_excerpts.rst``).
 
 The reviews of R19 to R22 and of R27 to R31 also worked through and found
 sound the restore timing (the top reloads at t+1 and replays at t+2, the

@@ -906,12 +906,13 @@ planned cells                         38,000       48,000       352,000
 synthesized cells (synth-12, -13)     27,863       41,965       264,869
 synthesized flops                     7,709        10,805       72,477
 placed cells (route-12)               30,986       56,247       304,135
-routed cells (route-12)               32,730       71,553       333,393
+routed cells (route-12, top -12e)     32,730       71,951       333,791
 ``CHECKPOINTS`` chosen                                          16
 ====================================  ===========  ===========  =============
 
 The placed counts are taken before the clock tree and the routed counts
-after the ECO stage. Both leave out the tap and end-cap cells (1,283 a tile
+after the ECO stage; the top's routed count is that of route-12e, route-12
+with the top's ECO stage run again (``runs/layout.rst``). Both leave out the tap and end-cap cells (1,283 a tile
 and 3,695 in the top) and the fill cells. Placement adds 11% to the tile and
 34% to the top, where most of the added cells are repeaters along the spine.
 The top's 10,805 flops need 14 scan chains of at most 800 flops and a tile's

@@ -74,3 +74,12 @@ Decision
 ``rename_top:clocks`` are not listed. The top's whole run stays the bar, and
 at about an hour a mode for these checks it fits a session when it starts
 early. It has not been made yet (row ``top-signoff-run``).
+
+Whole run on route-12e
+----------------------
+
+The top's whole run on route-12e (commit f70e162, ``-j 6``,
+``runs/signoff_excerpts.rst``) ran the four audits for all three modes
+beside its other checks. They passed and ended 5,377 to 5,386 s into the
+run, which itself took 5,798 s; the audits therefore need no entry in
+``signoff/pending``, and the row ``top-signoff-run`` is dropped.

@@ -344,3 +344,11 @@ Not checked
 * The resolved SDC files still name internal registers and the divider's
   phase buffers. The integration notes say that they serve the netlist with
   its SPEF alone.
+
+Route-12e
+---------
+
+``make handoff`` and ``make check-handoff`` on route-12e (commit f70e162),
+where only the top's ECO stage changed, pass in full (``check-handoff:
+PASS``), the comparison of the top's models with flat timing less the
+common-path credit included.

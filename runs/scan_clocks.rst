@@ -147,3 +147,18 @@ chain table of 12 top chains, and now takes 14.
 
 The least hold margin is 38.1 ps at FF on a top chain, against 30.4 ps in
 scanclk-1.
+
+Route-12e
+---------
+
+``make own-scan-clocks`` on route-12e (commit f70e162), where only the
+top's ECO stage changed, at FF:
+
+.. code-block:: text
+
+   worst flat FF scan_in phase 0: setup 2590.7 ps (scan_in[14]), hold 41.6 ps (scan_in[5])
+   worst flat FF scan_out phase 0: setup 2514.1 ps (scan_out[21]), hold 58.4 ps (scan_out[6])
+   worst views FF scan_in phase 0: setup 2590.6 ps (scan_in[14]), hold 41.6 ps (scan_in[5])
+   worst views FF scan_out phase 0: setup 2513.0 ps (scan_out[21]), hold 58.4 ps (scan_out[6])
+
+The least hold margin of any scan port is 41.6 ps at FF, on a top chain.

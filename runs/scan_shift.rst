@@ -250,3 +250,12 @@ four-state reset simulation passed too:
 The top's count leaves out 10 flops that are on no chain: the shift
 divider's and the reset synchronizers'.
 
+
+Route-12e
+---------
+
+``make gatesim`` on route-12e (commit f70e162), where only the top's ECO
+stage changed, gave the same counts as above: the tile's and the top's scan
+shift simulations print ``SCAN PASS`` with 0 errors and 0 protocol faults
+(94 chains, 72,467 flops at the top), and the reset simulation prints
+``RESET PASS`` with 55,744 control output bits checked and no error.

@@ -26,3 +26,30 @@ rename_tile,setup_slack_ns,0.029106
 rename_tile,synth_cells,27863
 rename_tile,timed_endpoints,46878
 rename_tile,wire_length_um,265331
+rename_top,bench_branches_0_renamed_per_cycle,8
+rename_top,bench_branches_1_renamed_per_cycle,8
+rename_top,bench_branches_2_renamed_per_cycle,6.4
+rename_top,bench_branches_3_renamed_per_cycle,8
+rename_top,bench_branches_4_renamed_per_cycle,8
+rename_top,bench_branches_5_renamed_per_cycle,6.4
+rename_top,bench_branches_6_renamed_per_cycle,5.333
+rename_top,bench_branches_7_renamed_per_cycle,4.571
+rename_top,bench_branches_8_renamed_per_cycle,4
+rename_top,bench_cycles,1508
+rename_top,bench_mixed_renamed_per_cycle,8
+rename_top,bench_renamed_per_cycle,8
+rename_top,bench_workload_end_ns,426.972
+rename_top,bench_workload_start_ns,141.372
+rename_top,cell_area_um2,10175.9
+rename_top,core_area_um2,43786
+rename_top,die_area_um2,117455
+rename_top,excepted_endpoints,5182
+rename_top,exceptions,25
+rename_top,hold_slack_ns,0.004418
+rename_top,max_delays_ns,19.202
+rename_top,period_ns,0.952
+rename_top,power_mw,44.5433
+rename_top,setup_slack_ns,0.017818
+rename_top,synth_cells,41957
+rename_top,timed_endpoints,80544
+rename_top,wire_length_um,1.23333e+06

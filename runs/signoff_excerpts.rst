@@ -1,11 +1,60 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the sign-off command's reports on the route-8, route-11 and route-12 layouts
+Short excerpts of the sign-off command's reports on the route-8, route-11, route-12 and route-12e layouts
 (README, "Status"). Whole runs were made with ``signoff run
-signoff/LEVEL.toml -j 6 --record`` (tile) and ``-j 5 --record`` (top) into
-``build/signoff/LEVEL``, and partial runs with ``--only`` into folders of
+signoff/LEVEL.toml -j 5`` or ``-j 6``, with ``--record`` where a section says
+so, into ``build/signoff/LEVEL``, and partial runs with ``--only`` into folders of
 their own. The figures of a check are those of the run named above it.
+
+Top, whole run on route-12e
+---------------------------
+
+The top's whole run on route-12e (top DEF sha256 a4775b32ab1d, the tile's
+route-12 GDS and views unchanged), on commit f70e162 with ``signoff run
+signoff/rename_top.toml -j 6 --record``, with the tile's whole-run report
+of route-12 under ``build/signoff/rename_tile``, ended in SIGNOFF PASS
+after 5,798 s and wrote its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 820 s
+   PASS  gatesim      24 of 24 items passed, 1064 s
+   PASS  power        4 of 4 items passed, 1771 s
+           note: each rename_tile counts with the 4.695 mW of its own run
+   PASS  electrical   19 of 19 items passed, 2302 s
+   PASS  slack        63 of 63 items passed, 2304 s
+           note: timed by the project's Liberty views as given, not flat: rename_tile
+   PASS  ir           2 of 2 items passed, 2466 s
+   PASS  drc          3 of 3 items passed, 3032 s
+   PASS  mutants      2 of 2 items passed, 3127 s
+           note: survivor 24 (all): rtl/common/rn_reset_sync.sv:10: u_ring_reset_sync.first_stage stuck at 1
+           note: survivor 91 (control): rtl/tile/tile_rename.sv:180: u_tile_5.u_rename.quiet stuck at 0 in '!quiet', in the logic of u_tile_5.u_rename.take_apply
+   PASS  clocks       21 of 21 items passed, 5377 s
+   PASS  exceptions   3 of 3 items passed, 5377 s
+   PASS  sdc          31 of 31 items passed, 5381 s
+   PASS  constrained  26 of 26 items passed, 5386 s
+   PASS  routing      6 of 6 items passed, 5798 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS rename_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   slack setup/func/SS pass 0.017818 ns (at least 0), restore_id[2] to u_checkpoints.restore_kept[1]$_DFF_P_/D
+   slack output_setup/func/SS pass 0.098396 ns (at least 0), restore_slot[0]$_DFF_P_/QN to disp_op_valid[28]
+   slack hold/func/FF pass 0.005383 ns (at least 0), u_rename.cpy_dest[7]$_DFF_P_/QN to u_rename.grp_src1[39]$_DFF_P_/SI
+   slack hold/shift/FF pass 0.004418 ns (at least 0), u_ring_node.held_read_data[16]$_DFFE_PP_/QN to u_ring_node.read_data[16]$_DFFE_PP_/D
+   power total pass 44.54 mW on the run test=workload, mode func, corner TT
+   ir drop/VDD pass 0.46086 % (at most 1.8), 3.23 mV at clkbuf_4_1_0__10943_ (192.672, 40.77)
+   ir drop/VSS pass 0.419 % (at most 1.8), 2.93 mV at clkbuf_1_0_0_clk (230.31, 73.44)
+   levels rename_tile pass build/signoff/rename_tile/report.json says PASS
+
+Every other check (lock, size, structure, design, crossings, equiv,
+placement, rtl, coverage, lvs, grid, parasitics, corners, macros) passed
+too. Of the 44.54 mW, 37.56 mW are the eight tiles at the power of the
+tile's own run and 6.98 mW the top's own cells. The four timing audits
+(clocks, exceptions, sdc, constrained) ended 5,377 to 5,386 s into the run,
+beside the other checks (``runs/audit_time.rst``). The run was made with
+the machine shared by a CI rehearsal for its first 19 minutes.
 
 Tile, whole run on route-12
 ---------------------------
@@ -328,5 +377,5 @@ on VDD and 0.42% on VSS against 1.8%. The run was not recorded, so
 ``runs/signoff.csv`` still holds no figure of the top.
 
 ``runs/signoff.csv`` is written by the sign-off command (``--record``) from
-the tile's whole run.
+the tile's whole run on route-12 and the top's on route-12e.
 
