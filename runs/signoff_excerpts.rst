@@ -56,6 +56,14 @@ tile's own run and 6.98 mW the top's own cells. The four timing audits
 beside the other checks (``runs/audit_time.rst``). The run was made with
 the machine shared by a CI rehearsal for its first 19 minutes.
 
+The tile's run (commit 48adb12) and the top's (commit f70e162) read the
+same tile: between the two commits no file under ``rtl/``, ``tb/``,
+``model/``, ``designs/``, ``flow/constraints/``, ``tools/`` or
+``scripts/`` changed, nor any sign-off configuration or limits file, and
+the tile's ECO stage, run again for route-12e, gave the same DEF and GDS
+bytes. Only the project rows of ``signoff/pending`` differ. The top's
+``levels`` check found the tile's report PASS on that GDS and RTL.
+
 Tile, whole run on route-12
 ---------------------------
 
