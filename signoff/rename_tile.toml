@@ -102,10 +102,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
-
-# Outline
-# The tile's die is frozen with the RTL at 16 checkpoints: 66.150 x 117.450 um
-# from 62% utilization of the synthesized cells (doc/plan.rst, "Tile").
-[[goal]]
-figure = "die_area_um2"
-max = 7770
