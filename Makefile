@@ -341,6 +341,13 @@ signoff: layout handoff
 	signoff run signoff/rename_top.toml -j 6 --out $(BUILD)/signoff/rename_top
 	$(MAKE) own-checks gatesim
 
+# Release: both levels rebuilt from the RTL, the hand-off with its reports and
+# check, both whole runs under --release, the own checks and the netlist
+# simulations, with each stage's time in build/release/stages.txt
+.PHONY: release
+release:
+	scripts/release.sh
+
 # GDS
 # The cells' drawn layouts replace their abstracts. Arguments: DEF, GDS,
 # top cell, GDS of blocks.
