@@ -1,4 +1,4 @@
-# Timing and clock reports of both levels on the routed layouts, in
+# Timing, clock and IR reports of both levels on the routed layouts, in
 # build/reports. The inputs are those of the own checks (scripts/own.mk).
 
 REPORTS := build/reports
@@ -53,7 +53,42 @@ reports-clocks: own-skew
 	  > $(REPORTS)/clocks.rpt
 
 # IR drop
-# The IR reports will go into $(REPORTS)/ir. Until then the shift drop is
-# only the own check's (make own-ir-shift).
+# Static drop of each level and rail in shift and at the workload's power.
+# The workload's instance powers come from the whole sign-off runs, which
+# must have run first. The tile goes first in each mode, since the top
+# takes its power for each of its tiles.
+SIGNOFF_OUT ?= build/signoff
+IR_REPORTS := $(REPORTS)/ir
+
+# Runs the report of one level and mode. Arguments: level, mode, variables.
+define ir_report
+log=$(IR_REPORTS)/$(2)/$(1).log; \
+env $(OWN_COMMON) LEVEL=$(1) MODE=$(2) OUT_DIR=$(IR_REPORTS)/$(2) $(3) $(PNR) scripts/reports/ir.tcl > $$log 2>&1 \
+  && grep '^ir report' $$log \
+  || { failed=1; grep -E '^(Error|\[ERROR)' $$log | tail -3; echo "reports-ir: $(1) $(2) failed, see $$log"; }
+endef
+
 reports-ir:
-	@echo "reports-ir: no IR report is written yet"
+	@test -n "$(PNR)" || { echo "PNR is not defined: tools/tools.mk is missing"; exit 1; }
+	@for level in rename_tile rename_top; do \
+	  test -d $(SIGNOFF_OUT)/$$level || { echo "reports-ir: $(SIGNOFF_OUT)/$$level is absent, and the workload's drop needs that level's whole sign-off run"; exit 1; }; \
+	done
+	@rm -rf $(IR_REPORTS) && mkdir -p $(IR_REPORTS)/shift $(IR_REPORTS)/func
+	@failed=0; \
+	$(call ir_report,rename_tile,shift,LAYOUT=$(TILE_ROUTED) SPEF=$(OWN_TILE_SPEF) SDC=$(TILE_SDC)); \
+	$(call ir_report,rename_top,shift,LAYOUT=$(TOP_ROUTED) SPEF=$(OWN_TOP_SPEF) SDC=$(TOP_SDC) \
+	  SOURCES=signoff/rename_top.toml TILE_LIB=$(TILE_VIEWS)/rename_tile_TT.lib TILE_POWER=$(IR_REPORTS)/shift/rename_tile.power); \
+	$(call ir_report,rename_tile,func,LAYOUT=$(TILE_ROUTED) \
+	  POWER_TABLE=$(SIGNOFF_OUT)/rename_tile/power/instances.tsv LEVEL_REPORT=$(SIGNOFF_OUT)/rename_tile/report.json); \
+	$(call ir_report,rename_top,func,LAYOUT=$(TOP_ROUTED) SOURCES=signoff/rename_top.toml TILE_LIB=$(TILE_VIEWS)/rename_tile_TT.lib \
+	  POWER_TABLE=$(SIGNOFF_OUT)/rename_top/power/instances.tsv LEVEL_REPORT=$(SIGNOFF_OUT)/rename_top/report.json \
+	  TILE_REPORT=$(SIGNOFF_OUT)/rename_tile/report.json); \
+	if [ $$failed -ne 0 ]; then echo "reports-ir: FAIL, no summary written"; exit 1; fi; \
+	for mode in shift func; do \
+	  for level in rename_tile rename_top; do \
+	    $(PYTHON) scripts/own/drop_map.py $(IR_REPORTS)/$$mode $$level signoff/$$level.limits.toml || failed=1; \
+	  done; \
+	done; \
+	$(PYTHON) scripts/reports/ir_summary.py $(IR_REPORTS) $(SIGNOFF_OUT) signoff || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "reports-ir: FAIL"; exit 1; fi; \
+	echo "reports-ir: written to $(IR_REPORTS)"
