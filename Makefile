@@ -466,7 +466,8 @@ FORCE:
 IMAGES := doc/images
 images: $(IMAGES)/rename_tile_place.png $(IMAGES)/rename_top_place.png $(IMAGES)/rename_top_congestion.png \
     $(IMAGES)/rename_tile_routed.png $(IMAGES)/rename_top_routed.png $(IMAGES)/rename_top_grid.png \
-    $(foreach level,rename_tile rename_top,$(foreach net,VDD VSS,$(IMAGES)/$(level)_$(net)_shift_drop.png))
+    $(foreach level,rename_tile rename_top,$(foreach net,VDD VSS,$(IMAGES)/$(level)_$(net)_shift_drop.png)) \
+    $(foreach level,rename_tile rename_top,$(foreach net,VDD VSS,$(IMAGES)/$(level)_$(net)_func_drop.png))
 
 # Drop maps of the own shift check, drawn by make own-ir-shift
 define drop_map_image
@@ -475,6 +476,15 @@ $(IMAGES)/$(1)_$(2)_shift_drop.png: $(BUILD)/own/ir/$(1).$(2).drop.png
 	convert $$< -resize 600x -strip $$@
 endef
 $(foreach level,rename_tile rename_top,$(foreach net,VDD VSS,$(eval $(call drop_map_image,$(level),$(net)))))
+
+# Workload drop maps, drawn by make reports-ir. The maps are drawn a pixel a
+# grid point, so they are scaled without smoothing to stay small.
+define func_drop_map_image
+$(IMAGES)/$(1)_$(2)_func_drop.png: $(BUILD)/reports/ir/func/$(1).$(2).drop.png
+	@mkdir -p $$(@D)
+	convert $$< -filter point -resize 600x -strip $$@
+endef
+$(foreach level,rename_tile rename_top,$(foreach net,VDD VSS,$(eval $(call func_drop_map_image,$(level),$(net)))))
 
 $(IMAGES)/rename_tile_place.png: $(TILE)/2_place.png
 	@mkdir -p $(@D)
