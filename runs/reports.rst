@@ -1,5 +1,5 @@
-Timing and clock reports
-========================
+Timing, clock and IR reports
+============================
 
 Run reports-1 wrote the timing and clock reports of both levels on the final
 layouts of run route-8 (layout flow of commit 956ba54), with the report
@@ -111,6 +111,11 @@ port table (``timing/rename_top_func_SS.rpt``):
    scan_in                inp -             bound 2000.0    925.7             -        -  scan_in[43]
    scan_out               out -             bound 2000.0   1120.3             -        -  scan_out[11]
 
+The scan rows above come from reports-1, when the scan ports were timed
+against the phase clocks. The constraints now time each scan port at its
+``scan_clk`` pin, on which the forwarded shift clock ``scan_clk_p`` is
+defined (``runs/scan_clocks.rst``).
+
 In the tile alone the spine inputs carry 450 ps and 40 ps, and ``cpy_dest``
 has the least setup slack of them (+26.5 ps at SS). The ports without a
 timed path are the clocks, ``test_mode`` and ``scan_en`` (held in every
@@ -139,6 +144,94 @@ insertion delay:
 Phase 0 clocks the top's own registers as well as tiles 0 and 4, and has the
 largest skew over the block.
 
+IR drop
+-------
+
+Run reports-ir-1 wrote the IR reports of both levels on the final layouts of
+route-12 (tile) and route-12e (top), with the report scripts of commit
+ccfe069. ``make reports-ir`` took 54 s on 4 threads. It solves the static
+drop of each rail in two cases. In shift every scan flop toggles, as in the
+own shift check (``make own-ir-shift``), whose lines were the same before and
+after the change. At the workload's power each instance takes its total
+power from the table of the level's whole sign-off run
+(``build/signoff/LEVEL/power/instances.tsv``). That table lists each tile
+of the top at 0 W, so each tile takes instead the 4.695 mW of ``power_mw``
+in the tile's own run (``build/signoff/rename_tile/report.json``), as the
+sign-off run's power check does. The tables add up to the runs' own figures
+(4.695 and 44.543 mW). Both cases feed the tile where the top's M7 straps
+cross its M6 pins (264 points) and the top at its bumps (16 VDD and 17 VSS
+points).
+
+==================================  ==================================================
+file in ``build/reports/ir``        contents
+==================================  ==================================================
+``summary.rpt``                     each level's drop against its split, both levels
+                                    at 1.25 times their power against 3% a rail, and
+                                    the workload drop against the sign-off runs'
+``MODE/LEVEL.rpt``                  the power behind the figures, the worst drop of
+                                    each rail with its place and layer, the ten worst
+                                    cells, and the largest current in a strap piece
+                                    and in a via array of each layer
+``MODE/LEVEL.NET.drop.png``         drop map (``doc/images/*_func_drop.png`` for the
+                                    workload)
+``MODE/*.csv``, ``MODE/*.log``      the solver's voltages and currents, and the logs
+==================================  ==================================================
+
+The reports judge nothing. ``make reports-ir`` exits 0 once every file is
+written, and fails when an input is missing or cannot be read, when the
+power table names an instance that the layout does not hold or leaves one
+out, and when ``build/signoff/LEVEL`` is absent. The functional part reads
+the whole sign-off runs, so the release runs it after them.
+
+From ``summary.rpt`` of reports-ir-1:
+
+.. code-block:: text
+
+   mode   rail    tile mW   tile %  of split    top mW    top %  of split  at 1.25 x %   of 3 %
+   shift  VDD      12.000   0.4029     67.1%   127.022   1.3464     74.8%       2.1866    72.9%
+   shift  VSS      12.000   0.4013     66.9%   127.022   1.3640     75.8%       2.2066    73.6%
+   func   VDD       4.695   0.3113     51.9%    44.543   0.5334     29.6%       1.0559    35.2%
+   func   VSS       4.695   0.3314     55.2%    44.543   0.5264     29.2%       1.0723    35.7%
+
+   level        rail  sign-off %   here % difference  sign-off's worst instance
+   rename_tile  VDD       0.2260   0.3113    +0.0853  u_checkpoints.g_checkpoint[12].copy_reg[2]$_DFF_P_ (64.017, 5.13)
+   rename_tile  VSS       0.2551   0.3314    +0.0763  u_free_list.entry[60]$_SDFFE_PP0P_ (64.287, 108.54)
+   rename_top   VDD       0.4609   0.5334    +0.0726  clkbuf_4_1_0__10943_ (192.672, 40.77)
+   rename_top   VSS       0.4190   0.5264    +0.1074  clkbuf_1_0_0_clk (230.31, 73.44)
+
+Shift uses three quarters of the budget and the workload a little over a
+third. The tile uses more of its split than the top in the workload, and
+the top more in shift, where each tile draws 12 mW. The sum adds each
+level's worst drop wherever it lies, so it is an upper bound.
+
+Our workload drop lies 0.07 to 0.11 points above the sign-off runs' at both
+levels, with the same power and, for the top's VDD, the same worst
+instance. We tried three causes on copies of the report script outside the
+repository:
+
+* Feed of the tile. The sign-off run holds all 66 M6 pin shapes of the tile
+  ideal, where we feed 264 points on them. With a source every 0.27 um
+  along every pin shape (5,390 points) the tile's VDD drop fell from 2.179 to
+  2.095 mV and VSS stayed at 2.320 mV. This explains 0.012 points of VDD and
+  nothing of VSS.
+* Resistance above M7. The grid of M8 and M9 is solved at 0.4 ohm a square.
+  At the kit's 0.34 and 0.36 the top's drop fell to 3.560 mV on VDD
+  (0.5086%) and 3.334 mV on VSS (0.4763%), about a third of the VDD gap and
+  half of the VSS gap. The sign-off run's value above M7 was not read, so
+  this is a likely cause, not a shown one. The platform's wire and via values made
+  no difference: without them the tile's figures were the same.
+* Tile power at the top. The solver draws each tile's power at one point
+  and reports the tile there, so our top's worst VSS drop lies at
+  ``u_tile_0`` (3.685 mV), while the sign-off run's lies at
+  ``clkbuf_1_0_0_clk``, where we have 3.377 mV (0.4824%). This moves where
+  the worst lies but leaves our figure at the same cell 0.064 points higher.
+
+What remains (about 0.07 points at the tile, where no layer above M6
+takes part) is not explained. It lies in how the two solvers model the
+cells' supply pins and the via arrays, which we did not examine. Our
+figures are the higher ones, so the use of the budget above holds for
+both.
+
 Checks of the reports
 ---------------------
 
@@ -148,15 +241,19 @@ the tile in func at SS, 5,091 endpoints have 50 to 100 ps of hold slack and
 ``ring_clk`` rows. The timing report judges one item, the wires, and fails
 when a budget or a figure cannot be read. Given the routed stage's SPEF
 with the final netlist, it printed ``FAIL rename_tile parasitics func SS
-9 loaded drivers without wires`` and exited 1.
+9 loaded drivers without wires`` and exited 1. The IR report was run once
+with a tile power table that had one more line, for an instance
+``u_spare_buffer`` that the tile does not hold. It printed ``instances.tsv
+lists u_spare_buffer, which rename_tile does not hold``, wrote no summary
+and exited 2. Without the table it printed ``cannot read
+.../instances.tsv``, and with the sign-off folder absent it stopped before
+any run.
 
 Not in these reports
 --------------------
 
-* IR drop. ``make reports-ir`` holds the place of the IR reports and writes
-  none yet.
+* Current density. The largest currents are reported, not judged against
+  a limit.
 * The typical corner, and the tile's own views as the top reads them (see
   ``runs/handoff.rst`` for the figures with the tiles as models).
-* The scan ports against the forwarded ``scan_clk`` pins. They are timed
-  against the phase clocks (``scan-clock-timing`` in ``signoff/pending``).
 * ASAP7 has one set of extraction rules, so SS and FF read the same SPEF.
