@@ -218,8 +218,8 @@ repository:
   At the kit's 0.34 and 0.36 the top's drop fell to 3.560 mV on VDD
   (0.5086%) and 3.334 mV on VSS (0.4763%), about a third of the VDD gap and
   half of the VSS gap. The sign-off run's value above M7 was not read, so
-  this is a likely cause, not a shown one. The platform's wire and via values made
-  no difference: without them the tile's figures were the same.
+  this is a likely cause, not a shown one. The platform's wire and via
+  values made no difference: without them the tile's figures were the same.
 * Tile power at the top. The solver draws each tile's power at one point
   and reports the tile there, so our top's worst VSS drop lies at
   ``u_tile_0`` (3.685 mV), while the sign-off run's lies at
