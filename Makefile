@@ -242,6 +242,21 @@ handoff: $(foreach level,$(TILE) $(TOP),$(foreach kind,odb def gds v spef,$(leve
 	cp $(TILE_MODE_SDC) $(TOP_MODE_SDC) $(CONSTRAINTS)/chip_shift.sdc $(HANDOFF)/
 	scripts/handoff/manifest.sh write $(HANDOFF)
 
+# The timing and IR reports join the hand-off once written, and the manifest
+# is written again to list them.
+.PHONY: handoff-reports
+handoff-reports:
+	@test -f $(HANDOFF)/manifest.txt || { echo "handoff-reports: no hand-off in $(HANDOFF)"; exit 1; }
+	@rm -rf $(HANDOFF)/reports
+	@mkdir -p $(HANDOFF)/reports/timing $(HANDOFF)/reports/ir/shift $(HANDOFF)/reports/ir/func
+	cp $(BUILD)/reports/flat_timing.rpt $(BUILD)/reports/clocks.rpt $(HANDOFF)/reports/
+	cp $(BUILD)/reports/timing/*.rpt $(HANDOFF)/reports/timing/
+	cp $(BUILD)/reports/ir/summary.rpt $(HANDOFF)/reports/ir/
+	for mode in shift func; do \
+	  cp $(BUILD)/reports/ir/$$mode/*.rpt $(BUILD)/reports/ir/$$mode/*.drop.png $(HANDOFF)/reports/ir/$$mode/ || exit 1; \
+	done
+	scripts/handoff/manifest.sh write $(HANDOFF)
+
 # Hand-off checks
 # Every view is read back from build/handoff as it stands: the databases
 # beside the LEF abstracts by the router, the Liberty models beside the LEF
@@ -341,9 +356,10 @@ signoff: layout handoff
 	signoff run signoff/rename_top.toml -j 6 --out $(BUILD)/signoff/rename_top
 	$(MAKE) own-checks gatesim
 
-# Release: both levels rebuilt from the RTL, the hand-off with its reports and
-# check, both whole runs under --release, the own checks and the netlist
-# simulations, with each stage's time in build/release/stages.txt
+# Release: both levels rebuilt from the RTL, the hand-off, both whole runs
+# under --release, the own checks and the netlist simulations, the timing and
+# IR reports added to the hand-off, and the hand-off read back, with each
+# stage's time in build/release/stages.txt
 .PHONY: release
 release:
 	scripts/release.sh

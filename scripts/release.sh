@@ -52,11 +52,10 @@ wait_stage layout
 start_stage handoff make handoff
 wait_stage handoff
 
-# The tile's whole run beside the timing reports and the hand-off check
+# The tile's whole run beside the timing reports
 start_stage tile.signoff signoff_release rename_tile
 start_stage reports make reports-flat reports-timing reports-clocks
-start_stage check-handoff make check-handoff
-wait_stage reports check-handoff tile.signoff
+wait_stage reports tile.signoff
 
 # The top's whole run, which reads the tile's report, beside the own checks
 # and the netlist simulations
@@ -66,9 +65,14 @@ wait_stage own-checks
 start_stage gatesim make gatesim
 wait_stage gatesim top.signoff
 
-# The IR reports take the workload's power from both whole runs.
+# The IR reports take the workload's power from both whole runs. The
+# reports then join the hand-off, which is read back last.
 start_stage reports-ir make reports-ir
 wait_stage reports-ir
+start_stage handoff-reports make handoff-reports
+wait_stage handoff-reports
+start_stage check-handoff make check-handoff
+wait_stage check-handoff
 
 echo "ended $(date -u '+%Y-%m-%d %H:%M:%S UTC')" >> "$out/commit.txt"
 echo

@@ -15,7 +15,7 @@ case $action in
       state=modified
     fi
     rm -f "$folder/$manifest.new"
-    files=$(cd "$folder" && find . -maxdepth 1 -type f ! -name $manifest -printf '%f\n' | sort)
+    files=$(cd "$folder" && find . -type f ! -path ./$manifest -printf '%P\n' | sort)
     [ -n "$files" ] || { echo "manifest: $folder holds no file"; exit 1; }
     {
       echo "# Rename block hand-off"
@@ -33,7 +33,7 @@ case $action in
     grep -qE '^# commit [0-9a-f]{40} ' $manifest || { echo "check_manifest: FAIL, no commit line"; exit 1; }
     grep -qE '^# tree (clean|modified)$' $manifest || { echo "check_manifest: FAIL, no tree line"; exit 1; }
     listed=$(grep -v '^#' $manifest | awk '{print $2}' | sort)
-    present=$(find . -maxdepth 1 -type f ! -name $manifest -printf '%f\n' | sort)
+    present=$(find . -type f ! -path ./$manifest -printf '%P\n' | sort)
     unlisted=$(comm -13 <(echo "$listed") <(echo "$present"))
     if [ -n "$unlisted" ]; then
       echo "check_manifest: FAIL, files not in the manifest: $unlisted"
