@@ -320,6 +320,21 @@ ring reset (``ring_rst_n``) alone         the ring nodes clear; ``ring_out_*``
                                           a request already seen by the core
                                           domain completes there; the core
                                           domain and ``CAP`` are unchanged
+first frame after a ring reset            with edge 1 the first ``ring_clk``
+                                          rising edge after ``ring_rst_n``
+                                          rises, a frame whose start byte is
+                                          on ``ring_in_*`` at edge 3 or later
+                                          is taken: the nodes follow it as at
+                                          any other time, and it comes back
+                                          whole on ``ring_out_*``. One that
+                                          starts at edge 1 or 2 is ignored:
+                                          no start bit comes back for it, and
+                                          its other bytes pass as loose
+                                          bytes. Exact when ``ring_rst_n``
+                                          rises outside the synchronizer's
+                                          recovery window of edge 1; inside
+                                          it, the count may start one edge
+                                          later
 transfer in the first cycle after reset   not taken: ``dec_ready`` is still low;
                                           the group stays offered
 ========================================  =====================================
