@@ -11,9 +11,11 @@ figures below come from the sign-off command's bench check on commit
 c598439 (``signoff run signoff/rename_tile.toml --only
 lock,design,bench,coverage,mutants -j 4``, and the same for
 ``rename_top``), in which all twelve runs passed at both levels with 18.1 s
-of simulation CPU time in all. The bench's only later change, the
-``+max_errors`` limit, leaves every run as it was, and all twelve runs
-pass on it in a local Verilator build.
+of simulation CPU time in all. The bench's later changes, the
+``+max_errors`` limit and the ring reset's release latency in
+``reset_ring``, leave every other run as it was. On commit 66c8a37 the same
+check passed all twelve runs at both levels again, with 18.6 s of
+simulation CPU time in the tile's build (table below).
 
 The sign-off command allows twelve runs, so related runs share one
 simulation. A ``+test`` list such as ``reset_core,reset_ring`` runs each
@@ -38,7 +40,12 @@ run                              result  figure or content
                                          of node 0 with counting off
 ``+test=reset_core,reset_ring``  pass    each reset alone in mid-traffic, cap back to 4 after
                                          a core reset and kept after a ring reset, reset
-                                         pulses over each node's request
+                                         pulses over each node's request; the ring reset's
+                                         release latency, a read starting at each of edges 1
+                                         to 4 after a release 0.37 ns after an edge and at
+                                         edges 2 to 4 after one 0.4 ns before an edge: the
+                                         reads at edges 1 and 2 are ignored and those from
+                                         edge 3 on come back whole and done
 ``+test=shift``                  pass    12 pulses on each shift phase, in order, all low
                                          before ``scan_en`` falls
 ``+test=checkpoints``            pass    eight rounds of sixteen live checkpoints, 206
@@ -243,20 +250,24 @@ Mutants
 
 The sign-off command's mutant check passes its bars at both levels. The
 first check ran on commits c4393b2 (tile) and a56e670 (top), the second on
-commit c598439, with the tests below added for the survivors of the first.
+commit c598439 and the third on 66c8a37, with the tests below added for
+the survivors of the one before. The third ran both levels at once on a
+shared machine, each at ``-j 4``.
 
-=====  ============  =====  ======  ======  ======================
-level  draw          bar    first   second  time of the second
-=====  ============  =====  ======  ======  ======================
-tile   all, 30       26     28      29      514 s at -j 4
-tile   control, 20   14     20      20
-top    all, 30       26     27      29      962 s at -j 4
-top    control, 20   14     19      19
-=====  ============  =====  ======  ======  ======================
+=====  ============  =====  ======  ======  =====  ==================
+level  draw          bar    first   second  third  time of the third
+=====  ============  =====  ======  ======  =====  ==================
+tile   all, 30       26     28      29      29     493 s at -j 4
+tile   control, 20   14     20      20      20
+top    all, 30       26     27      29      30     1007 s at -j 4
+top    control, 20   14     19      19      19
+=====  ============  =====  ======  ======  =====  ==================
 
-The draw follows the RTL, so the two checks drew the same mutants only
-where the RTL had not changed between them (the top's restore judgement
-moved across its register in between).
+The draw follows the RTL, so the first two checks drew the same mutants
+only where the RTL had not changed between them (the top's restore
+judgement moved across its register in between). The third drew the same
+mutants, number for number, as the last sign-off run before it on the
+frozen RTL, whose survivors were tile 0 and top 24 and 91.
 
 ==========  ========  ==========================================  ======================================
 level       mutant    fault                                       finding
@@ -265,7 +276,12 @@ tile        0         slot 0's old-producer field, bit 2 stuck    survives, equi
                       at 1                                        slot 0 never has an earlier producer
                                                                   in its part, so the top never sets
                                                                   bit 3 of its field and bit 2 is
-                                                                  never read
+                                                                  never read. No legal input reaches
+                                                                  it: the top loads slot 0's field
+                                                                  every cycle from producer bits
+                                                                  ``m < 0``, a constant 0, and the tile
+                                                                  reads bits 2 to 0 of a field only
+                                                                  under its bit 3
 tile        3         checkpoint 11's saved destination of        caught by checkpoints since a56e670,
                       slot 7, bit 3 stuck at 1                    which restores every checkpoint at a
                                                                   branch in slot 7
@@ -275,20 +291,40 @@ top         1         tile 4, checkpoint 14's saved destination   caught by chec
 top         27        tile 2, checkpoint 7's saved tag 4, bit 1   caught by checkpoints since c598439,
                       stuck at 0                                  whose parts each allocate eight tags
                                                                   in one tile
-top         24        the ring reset synchronizer's first stage   survives, not visible: the interface
-                      stuck at 1                                  gives no release latency for the ring
-                                                                  reset
+top         24        the ring reset synchronizer's first stage   caught by reset_core,reset_ring since
+                      stuck at 1                                  66c8a37, which checks the release
+                                                                  latency now in the interface: a frame
+                                                                  starting at edge 2 after the release
+                                                                  is ignored, and one at edge 3 is the
+                                                                  first taken
 top         91        tile 5 writes a checkpoint for a part that  survives, equivalent through the top:
                       it drops in a reload or replay cycle        such a part took its checkpoint in RN2
                                                                   before the restore, the restore freed
                                                                   it, and the next take writes every
-                                                                  saved field again
+                                                                  saved field again. No legal input
+                                                                  reaches it: the tile clears its
+                                                                  ``take_branch`` in a replay cycle,
+                                                                  and a part dropped in a reload cycle
+                                                                  is younger than the restored branch,
+                                                                  which had dispatched before the
+                                                                  restore could name it; the next part
+                                                                  to take that checkpoint rewrites it in
+                                                                  RN4, before it can dispatch and be
+                                                                  named
 ==========  ========  ==========================================  ======================================
 
 Each caught survivor was first seen to fail on a copy of the RTL with that
 fault and without its assertions, as the mutant check simulates it (for
 example "slot 2 src1 x13 read tag 25, cluster 2 holds it in tag 27" for
-top mutant 27).
+top mutant 27). Top mutant 24 was applied by hand to a copy of the RTL in
+``/var/cache/scratch/bench_rel_m24`` (the ring synchronizer alone, through
+a copy of ``rn_reset_sync`` whose first stage is set to 1 in reset too; no
+assertion bears on the ring), built with Verilator as the sign-off bench
+builds it. ``+test=reset_core,reset_ring`` then failed twice: "ring reset
+released 0.37 ns after an edge: frame with its start at edge 2 was taken
+(status 01), expected ignored until edge 3", and the same at 9.60 ns. On
+the RTL the first frame taken starts at edge 3 after both releases. In the
+third mutant check the same run failed mutant 24 with the same two lines.
 
 Bench time and build size
 -------------------------
@@ -296,22 +332,24 @@ Bench time and build size
 ===============================  ======  =====
 run                              cycles  CPU s
 ===============================  ======  =====
-``workload``                     1508    0.44
-``random +seed=1``               3640    0.86
-``random +seed=2``               3651    0.88
-``directed``                     5027    1.19
-``ring``                         19020   4.96
-``reset_core,reset_ring``        9319    2.50
-``shift``                        2763    0.71
-``checkpoints``                  6970    1.81
-``mispredicts``                  2548    0.63
-``branches,mixed``               7303    2.31
-``generation,meetings``          3206    0.80
-``restores,slots``               3354    1.02
-all                              68309   18.11
+``workload``                     1508    0.45
+``random +seed=1``               3640    1.11
+``random +seed=2``               3651    0.93
+``directed``                     5027    1.61
+``ring``                         19020   4.86
+``reset_core,reset_ring``        12040   3.00
+``shift``                        2763    0.64
+``checkpoints``                  6970    1.68
+``mispredicts``                  2548    0.81
+``branches,mixed``               7303    1.90
+``generation,meetings``          3206    0.78
+``restores,slots``               3354    0.82
+all                              71030   18.58
 ===============================  ======  =====
 
-The CPU times are those of the tile's sign-off build on a shared machine.
+The CPU times are those of the tile's sign-off build on a shared machine,
+in the run on commit 66c8a37 (the ring reset's latency trials add 2721
+cycles to ``reset_core,reset_ring``).
 
 The sign-off build copies a module's task or function into every place that
 calls it, so the bench keeps the slot write and the plain and allocating
