@@ -352,3 +352,17 @@ Route-12e
 where only the top's ECO stage changed, pass in full (``check-handoff:
 PASS``), the comparison of the top's models with flat timing less the
 common-path credit included.
+
+Release-1
+---------
+
+In release-1 (commit d5449ba, ``runs/release.rst``) the hand-off was
+written from a clean checkout, and ``make handoff-reports`` then copied the
+timing and IR reports into ``build/handoff/reports``. The manifest now
+lists the files of subfolders too, so it holds 64 files: the 37 views of
+route-12e and 27 reports. ``make check-handoff`` read the whole folder back
+and passed (``check_manifest: PASS, 64 files, commit d5449ba5b488...``).
+Given a folder with an unlisted report, the manifest check printed
+``files not in the manifest: reports/ir/summary.rpt.new``, and given a
+changed ``reports/ir/summary.rpt`` it printed ``reports/ir/summary.rpt:
+FAILED`` and exited 1.

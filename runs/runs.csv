@@ -63,3 +63,5 @@ route-11,2026-12-22,6a278dc,rename_top,eco,10.8,0,5.0,M4 79 / M6 17 in the spine
 route-12,2026-12-22,d39c313,rename_tile,eco,22.3,0,8.2,6 tracks,0,32730,5589.1,port buffers kept from placement on; check-route and own-checks pass; hold buffers 1.31%; SLVT 6.95%; shift drop 0.403% VDD and 0.401% VSS (own-7)
 route-12,2026-12-22,d39c313,rename_top,eco,12.9,0,5.4,M4 168 / M6 34 in the spine,0,71553,10116.3,port buffers kept from placement on; check-route passes; flat setup -13.8 ps at SS (own-7); hold buffers 3.04%; SLVT 21.95%; shift drop 1.346% VDD and 1.364% VSS
 route-12e,2026-12-22,f70e162,rename_top,eco,7.8,0,5.5,M4 168 / M6 34 in the spine,0,71951,10175.9,ECO again with dispatch outputs repaired against 420 ps and 8 ps setup margin; check-route and own-checks pass; flat setup +8.1 ps at SS (own-8); one-corner SS worst +1.5 ps; hold buffers 3.04%; SLVT 24.12%; shift drop 1.346% VDD and 1.364% VSS
+release-1,2026-12-23,d5449ba,rename_tile,release,22.3,0,8.2,6 tracks,0,32730,5589.1,make release on a clean clone; final DEF the same bytes as route-12 (2f45293f3c53); whole run under --release SIGNOFF PASS with 28 checks (setup +29.1 ps; hold +8.1 ps; 4.69 mW); slacks of check-route in ci-release on the same commit
+release-1,2026-12-23,d5449ba,rename_top,release,7.8,0,5.5,M4 168 / M6 34 in the spine,0,71951,10175.9,make release on a clean clone; final DEF the same bytes as route-12e (a4775b32ab1d); whole run under --release SIGNOFF PASS with 30 checks (setup +17.8 ps; hold +4.4 ps; 44.54 mW; workload drop 0.461% VDD and 0.419% VSS); slacks of check-route in ci-release on the same commit

@@ -1,11 +1,21 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the sign-off command's reports on the route-8, route-11, route-12 and route-12e layouts
+Short excerpts of the sign-off command's reports on the route-8, route-11, route-12 and route-12e layouts, and of release-1
 (README, "Status"). Whole runs were made with ``signoff run
 signoff/LEVEL.toml -j 5`` or ``-j 6``, with ``--record`` where a section says
 so, into ``build/signoff/LEVEL``, and partial runs with ``--only`` into folders of
 their own. The figures of a check are those of the run named above it.
+
+Release-1
+---------
+
+Both whole runs of release-1 (commit d5449ba, ``signoff run
+signoff/LEVEL.toml --release -j 6``, on layouts that are the same bytes as
+route-12 and route-12e) ended in SIGNOFF PASS: the tile with 28 checks in
+1,464 s and the top with 30 in 5,687 s. The ``record`` check of each found
+the figures within 2% of ``runs/signoff.csv``. The excerpts are in
+``runs/release.rst``.
 
 Top, whole run on route-12e
 ---------------------------
