@@ -451,3 +451,44 @@ of spread storage could take back some of the gain.
 The bench runs named in rows R19 to R29 pass on the RTL of checkpoints by
 group at commit c598439, together with every other run of the bench
 (``runs/bench.rst``).
+
+Release 1.0
+-----------
+
+Every row is covered again on the release commit d5449ba, by the release
+run release-1 (``make release`` on a clean clone, ``runs/release.rst``) or
+by the rehearsal of ``.ci/run`` on a clean clone of the same commit
+(ci-release), or stays open as named.
+
+============================================  ==============================================  ===================
+rows                                          run on commit d5449ba                           state
+============================================  ==============================================  ===================
+R1 to R6, R8, R9, R11 to R13, R15, R16,       the bench check of both whole runs of           closed
+R19, R20, R23 to R25, R27, R29                release-1, which runs every ``+test`` of the
+                                              rows on the RTL
+R26                                           the same bench runs                             closed, with a
+                                                                                              known deviation
+R7, R14, R17, R28                             ``make gatesim`` of release-1 (scan shift       closed
+                                              through all 94 chains of both routed levels),
+                                              the sign-off ``gatesim`` check of both runs,
+                                              and ``+test=shift``
+R10                                           the top's global route in release-1             open
+R18                                           ``make own-scan-clocks`` of release-1 and the   closed
+                                              top's whole run, which times every scan port
+                                              at its ``scan_clk`` pin
+R21                                           synthesis and placement of release-1            closed
+R22                                           ``make check-pin-order`` in ci-release, and     closed
+                                              ``+test=branches`` in release-1
+R30                                           ``make reports`` of release-1 (port budgets     closed
+                                              of the routed top)
+R31                                           the top's whole run of release-1, whose         closed
+                                              audits of all three modes ended
+============================================  ==============================================  ===================
+
+Row R10 stays open as ``spine-overflow`` in ``signoff/pending``: the top's
+global route in release-1 leaves 168 tracks on M4 and 34 on M6 of overflow against the
+router's derated capacity, and detailed routing leaves no violation. Row
+R26 holds the one known deviation of release 1.0. A restore that names no
+live checkpoint still lowers ``dec_ready`` for one cycle, where
+``doc/interface.rst`` gives it no effect, and the bench does not check
+``dec_ready`` in that case.

@@ -140,6 +140,25 @@ The port budgets leave the outside 430 ps for the decode inputs and
 ``dec_ready``, 500 ps for commit, restore and release, and 380 ps for the
 dispatch outputs.
 
+Known deviations of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A restore that names no live checkpoint (a freed one, a cleared slot or
+  the other generation) renames nothing wrongly, but it lowers
+  ``dec_ready`` for one cycle, where the interface gives it no effect at
+  all. Decode sees one lost cycle and must hold its group, as it does for
+  any low ``dec_ready``. The bench does not check ``dec_ready`` in this
+  case.
+* Timed by itself with one corner loaded, the top reads 1.5 ps of setup at
+  SS on the path from ``restore_id`` to the restore judgement and 3.1 ps on
+  a decode input, where the sign-off run reads 17.8 ps and the routed-level
+  check 7.8 ps. The port budgets count from a reference register whose
+  arrival moves with the corners loaded. A chip that times the top's
+  netlist at one corner should expect these figures.
+* The spine still overflows the global router's derated capacity by 168
+  tracks on M4 and 34 on M6. Detailed routing is clean, so this matters
+  only to an ECO that must reroute in the spine.
+
 
 Register ring
 -------------
@@ -205,19 +224,39 @@ The block's static drop budget is 2.4% of the supply at the workload's power
 inside a tile and 1.8% in the top, and the same limits hold in shift with
 every scan flop toggling. The drop in the package and in the chip up to the
 bumps is outside this budget. The plan's first estimate of the power was 60
-to 85 mW in functional mode and about 45 mW in shift. In shift with every
-scan flop toggling the routed block draws 145 mW at the typical corner, of
-which the eight tiles draw 113 mW, and the top drops 1.69% on VDD and 1.63%
-on VSS and a tile 0.47% (run own-4, ``runs/power_grid.rst``).
+to 85 mW in functional mode and about 45 mW in shift. The release run
+(release-1, ``runs/release.rst``) measured the following at the typical
+corner, each level's drop from its own feed.
+
+==========================  ==========  ==========  ===========  ===========
+case                        tile power  top power   tile drop    top drop
+                                        with tiles  VDD, VSS     VDD, VSS
+==========================  ==========  ==========  ===========  ===========
+workload, sign-off ``ir``   4.69 mW     44.54 mW    0.226%,      0.461%,
+                                                    0.255%       0.419%
+workload, own report        4.69 mW     44.54 mW    0.311%,      0.533%,
+                                                    0.331%       0.526%
+shift, every scan flop      12.00 mW    127.02 mW   0.403%,      1.346%,
+                                                    0.401%       1.364%
+==========================  ==========  ==========  ===========  ===========
+
+The top's figures include its eight tiles, each at its own run's power.
+Added at 1.25 times each level's power, the two levels drop at most
+1.07% of the supply in the workload and 2.21% in shift, against 3%
+(``build/handoff/reports/ir/summary.rpt``). The own report's workload drop
+lies 0.07 to 0.11 points above the sign-off command's, so it is the one to
+budget with (``runs/reports.rst``, "IR drop").
 
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff``
-from the final routed layouts, and ``make check-handoff`` reads each of
-them back. They are build outputs, not committed, and none is signed off
-(README, "Status"). Setup is signed off at the slow corner (0.63 V, 100 C)
+from the final routed layouts, ``make handoff-reports`` adds the timing and
+IR reports once they are written, and ``make check-handoff`` reads each
+file back. They are build outputs, not committed. ``make release`` writes
+the whole folder from a clean checkout, and the layouts in it are the ones
+signed off in release 1.0 (``runs/release.rst``). Setup is signed off at the slow corner (0.63 V, 100 C)
 and hold at the slow and fast corners, with the typical corner alongside.
 In the names below ``LEVEL`` is ``rename_tile`` or ``rename_top``, ``C`` a
 corner (SS, TT, FF) and ``M`` a mode (func, shift, capture).
@@ -244,6 +283,33 @@ file                  view                                 read back by
                       holds the top's Liberty model        against flat timing of the netlists
 ``manifest.txt``      commit and sha256 of every file      ``sha256sum``, and no file unlisted
 ====================  ===================================  ==========================================
+
+The hand-off that the requirements ask for lies in the folder as follows.
+
+======================================  ==================================================
+deliverable                             files in ``build/handoff``
+======================================  ==================================================
+routed databases                        ``rename_tile.odb`` and ``rename_top.odb``, with
+                                        the same layouts as DEF
+GDS                                     ``rename_tile.gds``, and ``rename_top.gds`` with
+                                        the tile's merged in
+functional timing reports               ``reports/timing/LEVEL_func_C.rpt`` and
+                                        ``LEVEL_capture_C.rpt`` at SS and FF, the block
+                                        flat in ``reports/flat_timing.rpt``, skew and
+                                        insertion delay in ``reports/clocks.rpt``
+shift timing reports                    ``reports/timing/LEVEL_shift_C.rpt`` at SS and FF,
+                                        and the shift rows of the two flat files
+IR reports                              ``reports/ir/func/LEVEL.rpt`` at the workload's
+                                        power and ``reports/ir/shift/LEVEL.rpt`` with
+                                        every scan flop toggling, each with drop maps
+                                        (``LEVEL.NET.drop.png``), and
+                                        ``reports/ir/summary.rpt`` with both levels'
+                                        drops added at 1.25 times their power
+======================================  ==================================================
+
+The timing reports are described in ``runs/reports.rst``. Each judges
+nothing by itself. The verdicts are the two whole sign-off runs of the
+release.
 
 The netlist is proved equal to the RTL through the synthesized netlist.
 ASAP7 has one set of extraction rules, so one SPEF serves every corner.
