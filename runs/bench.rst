@@ -13,8 +13,8 @@ lock,design,bench,coverage,mutants -j 4``, and the same for
 ``rename_top``), in which all twelve runs passed at both levels with 18.1 s
 of simulation CPU time in all. The bench's later changes, the
 ``+max_errors`` limit and the ring reset's release latency in
-``reset_ring``, leave every other run as it was. On commit 66c8a37 the same
-check passed all twelve runs at both levels again, with 18.6 s of
+``reset_ring``, leave every other run as it was. On the bench of commit
+e8e503d the same check passed all twelve runs at both levels again, with 18.6 s of
 simulation CPU time in the tile's build (table below).
 
 The sign-off command allows twelve runs, so related runs share one
@@ -250,9 +250,12 @@ Mutants
 
 The sign-off command's mutant check passes its bars at both levels. The
 first check ran on commits c4393b2 (tile) and a56e670 (top), the second on
-commit c598439 and the third on 66c8a37, with the tests below added for
-the survivors of the one before. The third ran both levels at once on a
-shared machine, each at ``-j 4``.
+commit c598439 and the third on the RTL and bench of commit e8e503d, with
+the tests below added for the survivors of the one before. The third ran
+both levels at once on a shared machine, each at ``-j 4``. Both whole runs
+of release-1 (commit d5449ba, ``runs/release.rst``) ran the check again
+with the same draw and caught the same mutants: tile 29 of 30 and 20 of 20,
+top 30 of 30 and 19 of 20.
 
 =====  ============  =====  ======  ======  =====  ==================
 level  draw          bar    first   second  third  time of the third
@@ -292,7 +295,7 @@ top         27        tile 2, checkpoint 7's saved tag 4, bit 1   caught by chec
                       stuck at 0                                  whose parts each allocate eight tags
                                                                   in one tile
 top         24        the ring reset synchronizer's first stage   caught by reset_core,reset_ring since
-                      stuck at 1                                  66c8a37, which checks the release
+                      stuck at 1                                  e8e503d, which checks the release
                                                                   latency now in the interface: a frame
                                                                   starting at edge 2 after the release
                                                                   is ignored, and one at edge 3 is the
@@ -348,7 +351,7 @@ all                              71030   18.58
 ===============================  ======  =====
 
 The CPU times are those of the tile's sign-off build on a shared machine,
-in the run on commit 66c8a37 (the ring reset's latency trials add 2721
+in the run on the bench of commit e8e503d (the ring reset's latency trials add 2721
 cycles to ``reset_core,reset_ring``).
 
 The sign-off build copies a module's task or function into every place that

@@ -149,7 +149,8 @@ IR drop
 
 Run reports-ir-1 wrote the IR reports of both levels on the final layouts of
 route-12 (tile) and route-12e (top), with the report scripts of commit
-ccfe069. ``make reports-ir`` took 54 s on 4 threads. It solves the static
+04d6676. Release-1 (commit d5449ba) wrote the same summary on the same
+layouts. ``make reports-ir`` took 54 s on 4 threads. It solves the static
 drop of each rail in two cases. In shift every scan flop toggles, as in the
 own shift check (``make own-ir-shift``), whose lines were the same before and
 after the change. At the workload's power each instance takes its total
