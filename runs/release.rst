@@ -168,8 +168,8 @@ and 5,798 s).
 Before the release
 ------------------
 
-A whole run of the tile under ``--release`` on commit 46ef89d, on the
-route-12 build of the last session, ended in SIGNOFF PASS with 28 checks
+A whole run of the tile under ``--release`` on commit 46ef89d, on an
+earlier build of route-12 in the build cache, ended in SIGNOFF PASS with 28 checks
 in 1,728 s. It showed that the project row in ``signoff/pending`` does not
 keep a release run open, and that the tile's outline goal passes once it
 stands only in the locked limits.
