@@ -20,11 +20,27 @@ proc extract {} {
   write_spef $::env(BUILD)/6_final.spef
   read_spef $::env(BUILD)/6_final.spef
 }
+# Worst paths from the restore and decode inputs at each corner
+proc report_input_paths {label} {
+  foreach group {restore_* dec_*} {
+    foreach corner {SS FF} {
+      foreach delay {max min} {
+        puts "eco: $label, $group, $corner, $delay"
+        report_checks -from [get_ports $group] -path_delay $delay -scenes $corner -path_group clk \
+          -format full_clock_expanded -digits 1
+      }
+    }
+  }
+}
+
 define_process_corner -ext_model_index 0 X
 extract
 puts "eco: 1.0 top before the patch"
 report_worst_slack -max
 report_worst_slack -min
+report_input_paths "1.0 routed"
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
 
 # Netlist walking
 proc driver_of {net} {
@@ -351,6 +367,7 @@ while {[set slack [tap_hold_slack $transfer_loads]] < $tap_hold_target} {
   estimate_parasitics -placement
 }
 puts [format "eco: transfer taps at %.1f ps of hold" [tap_hold_slack $transfer_loads]]
+report_input_paths "placed"
 report_checks -through [get_pins eco_*/Y] -path_delay max -format full_clock_expanded -digits 1
 report_checks -through [get_pins eco_*/Y] -path_delay min -format full_clock_expanded -digits 1
 
@@ -405,11 +422,20 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $::env(BUILD)/6_final.v
 
 extract
 report_cell_shares "after the functional ECO"
+# The patch may not cost the 1.0 top any margin.
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
+puts [format "eco: worst setup %.2f ps before, %.2f after; worst hold %.2f before, %.2f after" \
+  $setup_before $setup_after $hold_before $hold_after]
 report_latency_spread
 report_wns
 report_tns
 report_worst_slack -min
 report_checks -through [get_pins eco_*/Y] -path_delay max -format full_clock_expanded -digits 1
 report_checks -through [get_pins eco_*/Y] -path_delay min -format full_clock_expanded -digits 1
+report_input_paths "routed"
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
+if {$setup_after < $setup_before || $hold_after < $hold_before} {
+  error "eco: the patched top has less margin than the 1.0 top"
+}
