@@ -47,13 +47,14 @@ missing and sys.exit("no file matches " + ", ".join(missing)); \
 print("\n".join(name for files in found for name in files))' designs/$(1).json
 endef
 
-# Synthesis of level $(1), with the modules in $(2) kept as black boxes
+# Synthesis of level $(1), with the modules in $(2) kept as black boxes, from
+# the files of design $(3) (the level's own by default), beside the netlist
 define synthesize
-@mkdir -p $(SYNTH_DIR)
-$(call design_files,$(1)) > $(SYNTH_DIR)/$(1).f
-SYNTH_BLACKBOX="$(2)" $(SYNTH) $(1) $(SYNTH_DIR)/$(1).f $@ > $(SYNTH_DIR)/$(1).log 2>&1 \
-  || { tail -n 30 $(SYNTH_DIR)/$(1).log; rm -f $@; exit 1; }
-@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(SYNTH_DIR)/$(1).log
+@mkdir -p $(@D)
+$(call design_files,$(or $(3),$(1))) > $(@D)/$(1).f
+SYNTH_BLACKBOX="$(2)" $(SYNTH) $(1) $(@D)/$(1).f $@ > $(@D)/$(1).log 2>&1 \
+  || { tail -n 30 $(@D)/$(1).log; rm -f $@; exit 1; }
+@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/$(1).log
 endef
 
 $(SYNTH_DIR)/rename_tile.v: designs/rename_tile.json $(RTL_COMMON) $(RTL_TILE) \
@@ -68,15 +69,16 @@ $(SYNTH_DIR)/rename_top.v: designs/rename_top.json $(RTL_COMMON) $(RTL_TILE) $(R
 # $(3) with the clocks $(4); the modules in $(5) are black boxes in both.
 # Output ports in $(6) are taken off both sides, the job holds the inputs
 # of $(7) (name: value) constant, and $(8) (name: value) is the reset,
-# held for four cycles, which passes the reset synchronizers. The checker
-# refuses paths through a link and inputs in its own folder, so it
+# held for four cycles, which passes the reset synchronizers. The RTL is
+# read from the files of design $(9), the level's own by default. The
+# checker refuses paths through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs one below.
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
 define prove_equal
 @rm -rf $(3) && mkdir -p $(3)/in
-$(call design_files,$(1)) > $(3)/in/sources.f
+$(call design_files,$(or $(9),$(1))) > $(3)/in/sources.f
 $(GATESYN) ref --top $(1) $(addprefix --blackbox ,$(5)) $(addprefix --lib ,$(EQUIV_LIBS)) \
   $(addprefix --remove-port ,$(6)) --findings $(3)/in/ref.found -o $(3)/in/ref.v -f $(3)/in/sources.f > $(3)/ref.log 2>&1 \
   || { tail -n 20 $(3)/ref.log; exit 1; }
@@ -118,12 +120,12 @@ $(SYNTH_DIR)/rename_top.equiv: $(SYNTH_DIR)/rename_top.v
 # The chains drive the scan outputs, which the synthesized netlist ties low,
 # so those come off both sides, shift is held off, and registers are matched
 # from a reset of four cycles. Arguments: level, netlist, folder, clocks,
-# black boxes.
+# black boxes, and the folder of the synthesized netlist if not SYNTH_DIR.
 define prove_routed
 @rm -rf $(3) && mkdir -p $(3)/in
-python3 scripts/drop_ports.py $(SYNTH_DIR)/$(1).v $(3)/in/gold.v $(1) scan_out
+python3 scripts/drop_ports.py $(or $(6),$(SYNTH_DIR))/$(1).v $(3)/in/gold.v $(1) scan_out
 python3 scripts/drop_ports.py $(2) $(3)/in/net.v $(1) scan_out
-$(if $(5),cp $(SYNTH_DIR)/$(1).equiv.d/in/ref.v.boxes $(3)/in/boxes)
+$(if $(5),cp $(or $(6),$(SYNTH_DIR))/$(1).equiv.d/in/ref.v.boxes $(3)/in/boxes)
 { echo "input_paths:"; \
   echo "  - $(if $(5),['in/gold.v'$(comma) 'in/boxes'],'in/gold.v')"; \
   echo "  - $(if $(5),['in/net.v'$(comma) 'in/boxes'],'in/net.v')"; \
@@ -149,6 +151,31 @@ build/rename_tile/6_final.equiv: build/rename_tile/6_final.v $(SYNTH_DIR)/rename
 
 build/rename_top/6_final.equiv: build/rename_top/6_final.v $(SYNTH_DIR)/rename_top.equiv
 	$(call prove_routed,rename_top,$<,build/rename_top/equiv.d,clk ring_clk test_clk,rename_tile)
+
+# Release 1.1
+# The top's patched copy (build/eco/src, from make eco-sources) is
+# synthesized with the 1.0 top's script and settings, and proved against the
+# patched RTL. The copy is written again when a patch changes, so a stamp of
+# the checksums of its design files stands in for them.
+ECO_SYNTH_DIR := build/eco/synth
+
+$(ECO_SYNTH_DIR)/rename_top.sha: FORCE build/eco/src/patched.txt designs/rename_top_eco.json tools/synth.tcl \
+    flow/constraints/rename_top.sdc
+	@mkdir -p $(@D)
+	@set -o pipefail; \
+	{ echo "$(SYNTH)"; $(call design_files,rename_top_eco) | xargs -r sha256sum; \
+	  sha256sum $(filter-out FORCE build/eco/src/patched.txt,$^); } > $@.new.$$$$ || { rm -f $@.new.$$$$; exit 1; }; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+
+$(ECO_SYNTH_DIR)/rename_top.v: $(ECO_SYNTH_DIR)/rename_top.sha
+	$(call synthesize,rename_top,rename_tile,rename_top_eco)
+
+$(ECO_SYNTH_DIR)/rename_top.equiv: $(ECO_SYNTH_DIR)/rename_top.v
+	$(call prove_equal,rename_top,$<,$(ECO_SYNTH_DIR)/rename_top.equiv.d,clk ring_clk test_clk,rename_tile,,,,rename_top_eco)
+
+# The ECO's routed netlist against the patched synthesis
+build/rename_top_eco/6_final.equiv: build/rename_top_eco/6_final.v $(ECO_SYNTH_DIR)/rename_top.equiv
+	$(call prove_routed,rename_top,$<,build/rename_top_eco/equiv.d,clk ring_clk test_clk,rename_tile,$(ECO_SYNTH_DIR))
 
 # Every tool that the flow calls must be on the path
 .PHONY: tool-check
