@@ -26,6 +26,11 @@ PYTHON ?= python3
 TILE := $(BUILD)/rename_tile
 TOP := $(BUILD)/rename_top
 VIEWS := $(TILE)/views
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_BENCH_ONLY := $(ECO)/bench_only
+TOP_ECO := $(BUILD)/rename_top_eco
+ECO_VIEWS := $(TOP_ECO)/views
 FLOW := flow/pnr
 CORNERS := SS FF TT
 
@@ -528,3 +533,4 @@ $(IMAGES)/rename_top_congestion.png: $(TOP)/4_groute_congestion.png
 include scripts/sim.mk
 include scripts/own.mk
 include scripts/reports.mk
+include scripts/eco.mk

@@ -159,7 +159,11 @@ if {$mode eq "func"} {
   # A later reorder that moved it broke the routed netlist's equivalence
   # once.
   set stitched {}
-  set log [open [need_file $build/2_place.log]]
+  set stitch_log $build/2_place.log
+  if {[info exists ::env(CHECK_STITCH_LOG)]} {
+    set stitch_log $::env(CHECK_STITCH_LOG)
+  }
+  set log [open [need_file $stitch_log]]
   while {[gets $log line] >= 0} {
     if {[regexp {^scan: chain (\d+) ends at (\S+)$} $line -> chain name]} {
       dict set stitched $chain $name
@@ -167,7 +171,7 @@ if {$mode eq "func"} {
   }
   close $log
   if {[dict size $stitched] == 0} {
-    error "no chain ends in $build/2_place.log"
+    error "no chain ends in $stitch_log"
   }
   set moved_ends {}
   dict for {chain name} $stitched {

@@ -11,6 +11,10 @@ SCAN_TILE_LEF ?= build/rename_tile/views/rename_tile.lef
 SCAN_TILE_OUT := $(GATESIM_DIR)/rename_tile/$(basename $(notdir $(SCAN_TILE_DEF)))
 SCAN_TOP_OUT := $(GATESIM_DIR)/rename_top/$(basename $(notdir $(SCAN_TOP_DEF)))
 
+# Benches, and the design whose RTL the reset simulation reads
+TB_DIR ?= tb
+RESET_DESIGN ?= rename_top
+
 # Plusargs, and a chain list in place of the layout's
 SCAN_SHIFT_ARGS ?=
 SCAN_CHAIN_LIST ?=
@@ -88,12 +92,12 @@ define simulate
     || { echo "gatesim: failed (exit $$status), see $(1)"; exit 1; }
 endef
 
-SCAN_TB_FILES := tb/scan_shift_pkg.sv tb/scan_clock_watch.sv
+SCAN_TB_FILES := $(TB_DIR)/scan_shift_pkg.sv $(TB_DIR)/scan_clock_watch.sv
 
 scan-shift-tile: $(GATESIM_DIR)/cells/cells.f $(SCAN_TILE_OUT)/netlist.v
 	@echo "gatesim: tile scan shift on $(SCAN_TILE_DEF)"
 	$(call simulate,$(SCAN_TILE_OUT)/scan_shift.log,SCAN PASS,-f $(GATESIM_DIR)/cells/cells.f \
-	  $(SCAN_TILE_OUT)/netlist.v $(SCAN_TB_FILES) $(SCAN_TILE_OUT)/watch.sv tb/scan_shift_tile_tb.sv \
+	  $(SCAN_TILE_OUT)/netlist.v $(SCAN_TB_FILES) $(SCAN_TILE_OUT)/watch.sv $(TB_DIR)/scan_shift_tile_tb.sv \
 	  --top scan_shift_tile_tb +chains=$(or $(SCAN_CHAIN_LIST),$(SCAN_TILE_OUT)/chains.txt) \
 	  +capture=$(SCAN_TILE_OUT)/capture.txt $(SCAN_SHIFT_ARGS))
 
@@ -101,14 +105,14 @@ scan-shift-top: $(GATESIM_DIR)/cells/cells.f $(SCAN_TILE_OUT)/netlist.v $(SCAN_T
 	@echo "gatesim: top scan shift on $(SCAN_TOP_DEF) with tiles from $(SCAN_TILE_DEF)"
 	$(call simulate,$(SCAN_TOP_OUT)/scan_shift.log,SCAN PASS,-f $(GATESIM_DIR)/cells/cells.f \
 	  $(SCAN_TILE_OUT)/netlist.v $(SCAN_TOP_OUT)/netlist.v $(SCAN_TB_FILES) $(SCAN_TILE_OUT)/watch.sv \
-	  $(SCAN_TOP_OUT)/watch.sv tb/scan_shift_tb.sv --top scan_shift_tb \
+	  $(SCAN_TOP_OUT)/watch.sv $(TB_DIR)/scan_shift_tb.sv --top scan_shift_tb \
 	  +chains=$(or $(SCAN_CHAIN_LIST),$(SCAN_TOP_OUT)/chains.txt) +capture=$(SCAN_TOP_OUT)/capture.txt \
 	  $(SCAN_SHIFT_ARGS))
 
 # Reset simulation
 reset-sim: $(GATESIM_DIR)/cells/cells.f
 	@mkdir -p $(GATESIM_DIR)/reset
-	@$(call design_files,rename_top) > $(GATESIM_DIR)/reset/rtl.f
-	@test -s $(GATESIM_DIR)/reset/rtl.f || { echo "gatesim: no RTL file list for rename_top" >&2; exit 1; }
+	@$(call design_files,$(RESET_DESIGN)) > $(GATESIM_DIR)/reset/rtl.f
+	@test -s $(GATESIM_DIR)/reset/rtl.f || { echo "gatesim: no RTL file list for $(RESET_DESIGN)" >&2; exit 1; }
 	$(call simulate,$(GATESIM_DIR)/reset/reset_sim.log,RESET PASS,-f $(GATESIM_DIR)/cells/cells.f \
-	  -f $(GATESIM_DIR)/reset/rtl.f tb/reset_tb.sv --top reset_tb $(RESET_SIM_ARGS))
+	  -f $(GATESIM_DIR)/reset/rtl.f $(TB_DIR)/reset_tb.sv --top reset_tb $(RESET_SIM_ARGS))
