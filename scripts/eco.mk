@@ -46,6 +46,7 @@ define eco_copy
 	@mkdir -p $(1)
 	@rsync -r --checksum --delete $(1).new/ $(1)/
 	@rm -rf $(1).new
+	@touch $(1)/patched.txt
 	@echo "eco: $(1) patched with $(foreach entry,$(2),$(firstword $(subst :, ,$(entry))))"
 endef
 
@@ -125,8 +126,9 @@ $(foreach mode,$(MODES),check-route-eco-$(mode)): check-route-eco-%: $(TOP_ECO)/
 # tile, each in a folder of its own so that the 1.0 results stay
 OWN_ECO := $(BUILD)/own_eco
 GATESIM_ECO := $(BUILD)/gatesim_eco
-ECO_OWN_VARIABLES = OWN_OUT=$(OWN_ECO) TOP_ROUTED=$(TOP_ECO)/6_final.odb \
-  TOP_ROUTED_NETLIST=$(TOP_ECO)/6_final.v TOP_SPEF=$(TOP_ECO)/6_final.spef
+ECO_TOP_VARIABLES = TOP_ROUTED=$(TOP_ECO)/6_final.odb TOP_ROUTED_NETLIST=$(TOP_ECO)/6_final.v \
+  TOP_SPEF=$(TOP_ECO)/6_final.spef
+ECO_OWN_VARIABLES = OWN_OUT=$(OWN_ECO) $(ECO_TOP_VARIABLES)
 ECO_GATESIM_VARIABLES = GATESIM_DIR=$(GATESIM_ECO) SCAN_TOP_DEF=$(TOP_ECO)/6_final.def \
   TB_DIR=$(ECO_SRC)/tb RESET_DESIGN=rename_top_eco
 
@@ -139,3 +141,12 @@ own-scan-clocks-eco:
 
 gatesim-eco: $(ECO_SRC)/patched.txt
 	@$(MAKE) --no-print-directory gatesim $(ECO_GATESIM_VARIABLES)
+
+# Reports of release 1.1 in build/reports, with the ECO's top and its whole
+# run in build/signoff/rename_top_eco
+.PHONY: reports-eco reports-ir-eco
+reports-eco:
+	@$(MAKE) --no-print-directory reports-flat reports-timing reports-clocks $(ECO_TOP_VARIABLES)
+
+reports-ir-eco:
+	@$(MAKE) --no-print-directory reports-ir $(ECO_TOP_VARIABLES) TOP_SIGNOFF_RUN=$(BUILD)/signoff/rename_top_eco

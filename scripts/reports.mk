@@ -58,6 +58,7 @@ reports-clocks: own-skew
 # must have run first. The tile goes first in each mode, since the top
 # takes its power for each of its tiles.
 SIGNOFF_OUT ?= build/signoff
+TOP_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/rename_top
 IR_REPORTS := $(REPORTS)/ir
 
 # Runs the report of one level and mode. Arguments: level, mode, variables.
@@ -70,8 +71,8 @@ endef
 
 reports-ir:
 	@test -n "$(PNR)" || { echo "PNR is not defined: tools/tools.mk is missing"; exit 1; }
-	@for level in rename_tile rename_top; do \
-	  test -d $(SIGNOFF_OUT)/$$level || { echo "reports-ir: $(SIGNOFF_OUT)/$$level is absent, and the workload's drop needs that level's whole sign-off run"; exit 1; }; \
+	@for run in $(SIGNOFF_OUT)/rename_tile $(TOP_SIGNOFF_RUN); do \
+	  test -d $$run || { echo "reports-ir: $$run is absent, and the workload's drop needs that level's whole sign-off run"; exit 1; }; \
 	done
 	@rm -rf $(IR_REPORTS) && mkdir -p $(IR_REPORTS)/shift $(IR_REPORTS)/func
 	@failed=0; \
@@ -81,7 +82,7 @@ reports-ir:
 	$(call ir_report,rename_tile,func,LAYOUT=$(TILE_ROUTED) \
 	  POWER_TABLE=$(SIGNOFF_OUT)/rename_tile/power/instances.tsv LEVEL_REPORT=$(SIGNOFF_OUT)/rename_tile/report.json); \
 	$(call ir_report,rename_top,func,LAYOUT=$(TOP_ROUTED) SOURCES=signoff/rename_top.toml TILE_LIB=$(TILE_VIEWS)/rename_tile_TT.lib \
-	  POWER_TABLE=$(SIGNOFF_OUT)/rename_top/power/instances.tsv LEVEL_REPORT=$(SIGNOFF_OUT)/rename_top/report.json \
+	  POWER_TABLE=$(TOP_SIGNOFF_RUN)/power/instances.tsv LEVEL_REPORT=$(TOP_SIGNOFF_RUN)/report.json \
 	  TILE_REPORT=$(SIGNOFF_OUT)/rename_tile/report.json); \
 	if [ $$failed -ne 0 ]; then echo "reports-ir: FAIL, no summary written"; exit 1; fi; \
 	for mode in shift func; do \
@@ -89,6 +90,6 @@ reports-ir:
 	    $(PYTHON) scripts/own/drop_map.py $(IR_REPORTS)/$$mode $$level signoff/$$level.limits.toml || failed=1; \
 	  done; \
 	done; \
-	$(PYTHON) scripts/reports/ir_summary.py $(IR_REPORTS) $(SIGNOFF_OUT) signoff || failed=1; \
+	$(PYTHON) scripts/reports/ir_summary.py $(IR_REPORTS) $(SIGNOFF_OUT) signoff $(TOP_SIGNOFF_RUN) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "reports-ir: FAIL"; exit 1; fi; \
 	echo "reports-ir: written to $(IR_REPORTS)"

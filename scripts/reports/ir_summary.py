@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Summary of the IR reports: ir_summary.py REPORTS SIGNOFF_OUT LIMITS_DIR"""
+"""Summary of the IR reports: ir_summary.py REPORTS SIGNOFF_OUT LIMITS_DIR [TOP_RUN]
+
+TOP_RUN is the folder of the top's whole run, SIGNOFF_OUT/rename_top by default.
+"""
 
 import json
 import re
@@ -66,12 +69,15 @@ def read_signoff(path):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
-    reports, signoff_out, limits_dir = sys.argv[1:]
+    reports, signoff_out, limits_dir = sys.argv[1:4]
+    runs = {level: f"{signoff_out}/{level}" for level in LEVELS}
+    if len(sys.argv) == 5:
+        runs["rename_top"] = sys.argv[4]
     split = {level: read_split(f"{limits_dir}/{level}.limits.toml") for level in LEVELS}
     figures = {(mode, level): read_figures(f"{reports}/{mode}/{level}.figures") for mode in MODES for level in LEVELS}
-    signoff = {level: read_signoff(f"{signoff_out}/{level}/report.json") for level in LEVELS}
+    signoff = {level: read_signoff(f"{runs[level]}/report.json") for level in LEVELS}
 
     lines = [
         f"Static IR drop of both levels, in % of {SUPPLY} V at TT",
@@ -98,7 +104,7 @@ def main():
 
     lines += [
         "",
-        f"Workload drop against the whole sign-off runs' ir check ({signoff_out}/LEVEL/report.json)",
+        f"Workload drop against the whole sign-off runs' ir check ({', '.join(runs[level] + '/report.json' for level in LEVELS)})",
         f"{'level':12} {'rail':5} {'sign-off %':>10} {'here %':>8} {'difference':>10}  sign-off's worst instance",
     ]
     for level in LEVELS:
