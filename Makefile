@@ -203,12 +203,16 @@ $(TOP_VIEWS)/rename_top_%.lib: $(TOP_VIEWS)/views.sha
 
 # Hand-off
 # The views of both levels for chip integration, in build/handoff with a
-# manifest of their checksums
+# manifest of their checksums. The top is the ECO's of release 1.1;
+# make handoff-1.0 writes the hand-off of release 1.0 instead.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP ?= $(TOP_ECO)
 HANDOFF_MODES := func shift capture
 HANDOFF_CHECKS := $(BUILD)/handoff_checks
 TILE_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(mode)_$(corner).sdc))
 TOP_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(TOP_VIEWS)/rename_top_$(mode)_$(corner).sdc))
+HANDOFF_TOP_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS), \
+  $(HANDOFF_TOP)/views/rename_top_$(mode)_$(corner).sdc))
 
 # Each mode's constraints as the routed layout reads them at one corner, with
 # the port budgets counted from a named register. Arguments: stem
@@ -230,22 +234,24 @@ $(TOP_MODE_SDC): $(TOP_VIEWS)/rename_top_%.sdc: $(TOP)/6_final.odb $(TOP)/6_fina
 	$(call resolve_sdc,$*,$(TOP)/6_final.odb,$(TOP)/6_final.spef,$(TOP_SDC),TILE_VIEWS=$(VIEWS))
 
 # The router's database goes with a DEF, which open tools can read.
-.PHONY: handoff
-handoff: $(foreach level,$(TILE) $(TOP),$(foreach kind,odb def gds v spef,$(level)/6_final.$(kind))) \
-    $(VIEWS)/rename_tile.lef $(TOP_VIEWS)/rename_top.lef \
-    $(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(corner).lib $(TOP_VIEWS)/rename_top_$(corner).lib) \
-    $(TILE_MODE_SDC) $(TOP_MODE_SDC) $(CONSTRAINTS)/chip_shift.sdc scripts/handoff/manifest.sh
+.PHONY: handoff handoff-1.0
+handoff: $(foreach level,$(TILE) $(HANDOFF_TOP),$(foreach kind,odb def gds v spef,$(level)/6_final.$(kind))) \
+    $(VIEWS)/rename_tile.lef $(HANDOFF_TOP)/views/rename_top.lef \
+    $(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(corner).lib $(HANDOFF_TOP)/views/rename_top_$(corner).lib) \
+    $(TILE_MODE_SDC) $(HANDOFF_TOP_MODE_SDC) $(CONSTRAINTS)/chip_shift.sdc scripts/handoff/manifest.sh
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	@for level in rename_tile rename_top; do \
-	  for kind in odb def gds v spef; do \
-	    cp $(BUILD)/$$level/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; \
-	  done; \
+	@for kind in odb def gds v spef; do \
+	  cp $(TILE)/6_final.$$kind $(HANDOFF)/rename_tile.$$kind || exit 1; \
+	  cp $(HANDOFF_TOP)/6_final.$$kind $(HANDOFF)/rename_top.$$kind || exit 1; \
 	done
-	cp $(VIEWS)/rename_tile.lef $(TOP_VIEWS)/rename_top.lef $(HANDOFF)/
-	cp $(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(corner).lib $(TOP_VIEWS)/rename_top_$(corner).lib) $(HANDOFF)/
-	cp $(TILE_MODE_SDC) $(TOP_MODE_SDC) $(CONSTRAINTS)/chip_shift.sdc $(HANDOFF)/
-	scripts/handoff/manifest.sh write $(HANDOFF)
+	cp $(VIEWS)/rename_tile.lef $(HANDOFF_TOP)/views/rename_top.lef $(HANDOFF)/
+	cp $(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(corner).lib $(HANDOFF_TOP)/views/rename_top_$(corner).lib) $(HANDOFF)/
+	cp $(TILE_MODE_SDC) $(HANDOFF_TOP_MODE_SDC) $(CONSTRAINTS)/chip_shift.sdc $(HANDOFF)/
+	scripts/handoff/manifest.sh write $(HANDOFF) "level rename_tile $(TILE)" "level rename_top $(HANDOFF_TOP)"
+
+handoff-1.0:
+	@$(MAKE) --no-print-directory handoff HANDOFF_TOP=$(TOP)
 
 # The timing and IR reports join the hand-off once written, and the manifest
 # is written again to list them.
@@ -318,8 +324,9 @@ check-handoff-sdc:
 	  for mode in $(HANDOFF_MODES); do \
 	    for corner in $(CORNERS); do \
 	      name=$${level}_$${mode}_$$corner; \
+	      views=$$([ $$level = rename_tile ] && echo $(VIEWS) || echo $(HANDOFF_TOP)/views); \
 	      $(call handoff_check,check_sdc.tcl,$(HANDOFF_CHECKS)/sdc_$$name.log, \
-	        LEVEL=$$level CORNER=$$corner CHECK_SDC=$(HANDOFF)/$$name.sdc FIGURES=$(BUILD)/$$level/views/$$name.sdc.figures); \
+	        LEVEL=$$level CORNER=$$corner CHECK_SDC=$(HANDOFF)/$$name.sdc FIGURES=$$views/$$name.sdc.figures); \
 	    done; \
 	  done; \
 	done; \
@@ -353,10 +360,18 @@ check-handoff-gds:
 	done; \
 	exit $$failed
 
-# Sign-off: every level rebuilt as needed, the sign-off command on the tile
-# and then the top, and the project's own checks and simulations
-.PHONY: signoff
-signoff: layout handoff
+# Sign-off of release 1.1: every level rebuilt as needed with the ECO, the
+# sign-off command on the tile and then the ECO's top, and the project's own
+# checks and simulations of the ECO's top. The frozen 1.0 top is signed off
+# by make signoff-1.0.
+.PHONY: signoff signoff-1.0
+signoff: layout eco handoff
+	signoff run signoff/rename_tile.toml -j 6 --out $(BUILD)/signoff/rename_tile
+	signoff run signoff/rename_top_eco.toml -j 6 --out $(BUILD)/signoff/rename_top_eco
+	$(MAKE) own-checks-eco gatesim-eco
+
+signoff-1.0: layout
+	$(MAKE) handoff-1.0
 	signoff run signoff/rename_tile.toml -j 6 --out $(BUILD)/signoff/rename_tile
 	signoff run signoff/rename_top.toml -j 6 --out $(BUILD)/signoff/rename_top
 	$(MAKE) own-checks gatesim

@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
 # Writes the manifest of a hand-off folder, or checks the folder against it:
-# manifest.sh write|check FOLDER
+# manifest.sh write|check FOLDER [NOTE...]
+# Each note, such as "level rename_top build/rename_top_eco", becomes a
+# comment line. Written again without notes, the manifest keeps its old ones.
 set -euo pipefail
 
 action=$1
 folder=$2
+shift 2
 manifest=manifest.txt
 
 case $action in
@@ -17,11 +20,19 @@ case $action in
     rm -f "$folder/$manifest.new"
     files=$(cd "$folder" && find . -type f ! -path ./$manifest -printf '%P\n' | sort)
     [ -n "$files" ] || { echo "manifest: $folder holds no file"; exit 1; }
+    if [ $# -gt 0 ]; then
+      notes=$(printf '# %s\n' "$@")
+    elif [ -f "$folder/$manifest" ]; then
+      notes=$(grep '^# level ' "$folder/$manifest" || true)
+    else
+      notes=
+    fi
     {
       echo "# Rename block hand-off"
       echo "# commit $commit ($(git describe --always --tags --dirty=-modified))"
       echo "# tree $state"
       echo "# written $(date -u +%Y-%m-%dT%H:%M:%SZ)"
+      [ -z "$notes" ] || echo "$notes"
       (cd "$folder" && sha256sum $files)
     } > "$folder/$manifest.new"
     mv "$folder/$manifest.new" "$folder/$manifest"
