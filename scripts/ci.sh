@@ -46,6 +46,10 @@ wait_for() {
   done
 }
 
+# Patched copies of release 1.1, which the ECO's bench and synthesis read
+run_check eco-sources make eco-sources
+wait_for eco-sources
+
 # Function checks of both levels (the bench passes, so coverage and
 # mutants too), beside the flow
 for level in rename_tile rename_top; do
@@ -53,26 +57,37 @@ for level in rename_tile rename_top; do
     signoff/$level.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff/$level.function"
 done
 
+# The ECO's bench on both patches
+run_check rename_top_eco.bench signoff_check "$out/rename_top_eco.bench.verdict" \
+  signoff/rename_top_eco.toml --only lock,design,bench -j 4 --out "$out/signoff/rename_top_eco.bench"
+
 # The ring node's own test
 run_check ring-node bash tests/ring_node/run.sh
 
 # Flow at full size through detailed routing and GDS at both levels
 run_check layout bash -c 'make build/synth/rename_tile.v build/synth/rename_top.v && make layout'
-wait_for layout
 
-# Floorplan and scan targets, the routed levels, and equivalence of each
-# level's last netlist with its RTL
-# One make runs them all, since two at once would race on the stage stamps.
-run_check checks make -j 3 check-layout check-route equivalence
+# Synthesis of the patched top, proved equal to the patched RTL
+run_check eco-synthesis make build/eco/synth/rename_top.equiv
+wait_for layout eco-synthesis
+
+# The ECO stage on the routed top, with its GDS and views
+run_check eco make eco
 
 # Constraints and taps on the placed levels
 for level in rename_tile rename_top; do
   run_check "$level.early" signoff_check "$out/$level.early.verdict" \
     signoff/$level.toml --early build/$level/2_place.def -j 2 --out "$out/signoff/$level.early"
 done
+wait_for eco
+
+# Floorplan and scan targets, the routed levels with the ECO's top, and
+# equivalence of each level's last netlist with its RTL
+# One make runs them all, since two at once would race on the stage stamps.
+run_check checks make -j 3 check-layout check-route equivalence check-route-eco equivalence-eco
 
 wait_for ring-node checks rename_tile.early rename_top.early \
-  rename_tile.function rename_top.function
+  rename_tile.function rename_top.function rename_top_eco.bench
 
 echo
 if [ $failed -gt 0 ]; then
