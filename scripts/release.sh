@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release run of both levels from committed files
+# Release run of the tile and the ECO's top from committed files
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
@@ -49,25 +49,30 @@ start_stage layout bash -c 'make build/synth/rename_tile.v build/synth/rename_to
 wait_stage layout
 [ ${#failed[@]} -eq 0 ] || { echo "release: the layout failed, nothing else was run"; exit 1; }
 
+# The ECO on the routed top, with the patched synthesis and both proofs
+start_stage eco bash -c 'make eco-sources && make eco equivalence-eco'
+wait_stage eco
+[ ${#failed[@]} -eq 0 ] || { echo "release: the ECO failed, nothing else was run"; exit 1; }
+
 start_stage handoff make handoff
 wait_stage handoff
 
 # The tile's whole run beside the timing reports
 start_stage tile.signoff signoff_release rename_tile
-start_stage reports make reports-flat reports-timing reports-clocks
+start_stage reports make reports-eco
 wait_stage reports tile.signoff
 
-# The top's whole run, which reads the tile's report, beside the own checks
-# and the netlist simulations
-start_stage top.signoff signoff_release rename_top
-start_stage own-checks make own-checks own-scan-clocks
+# The ECO's whole run, which reads the tile's report, beside the own checks
+# and the netlist simulations of the ECO's top
+start_stage top.signoff signoff_release rename_top_eco
+start_stage own-checks make own-checks-eco own-scan-clocks-eco
 wait_stage own-checks
-start_stage gatesim make gatesim
+start_stage gatesim make gatesim-eco
 wait_stage gatesim top.signoff
 
 # The IR reports take the workload's power from both whole runs. The
 # reports then join the hand-off, which is read back last.
-start_stage reports-ir make reports-ir
+start_stage reports-ir make reports-ir-eco
 wait_stage reports-ir
 start_stage handoff-reports make handoff-reports
 wait_stage handoff-reports

@@ -8,7 +8,13 @@ import os
 import re
 import sys
 
+# The sign-off run of each level of release 1.1, and the build folder that
+# the hand-off takes each level from
 LEVELS = ("rename_tile", "rename_top")
+RUNS = {"rename_tile": "rename_tile", "rename_top": "rename_top_eco"}
+SOURCES = {"rename_tile": "build/rename_tile", "rename_top": "build/rename_top_eco"}
+OWN = "own_eco"
+GATESIM = "gatesim_eco"
 
 
 class Missing(Exception):
@@ -35,7 +41,7 @@ def stages(build):
 
 
 def signoff(build, level):
-    report = json.loads(read(f"{build}/signoff/{level}/report.json"))
+    report = json.loads(read(f"{build}/signoff/{RUNS[level]}/report.json"))
     figures = report["figures"]
     checks = report["checks"]
     passed = sum(1 for check in checks.values() if check["status"] == "pass")
@@ -69,6 +75,9 @@ def manifest(build):
     tree = re.search(r"^# tree (.+)$", text, re.M)
     if not commit or not tree:
         raise Missing("manifest without its commit or tree line")
+    for level, source in SOURCES.items():
+        if not re.search(rf"^# level {level} {re.escape(source)}$", text, re.M):
+            raise Missing(f"the manifest does not take {level} from {source}")
     hashes = {}
     for line in text.splitlines():
         if line.startswith("#") or not line.strip():
@@ -97,7 +106,7 @@ def summaries(pattern, regex, skip=None):
 
 def scan_port_hold(build):
     worst = {}
-    for path in sorted(glob.glob(f"{build}/own/scan_clocks_*_*.log")):
+    for path in sorted(glob.glob(f"{build}/{OWN}/scan_clocks_*_*.log")):
         for match in re.finditer(r"^worst (\w+) (\w+) scan_\w+ phase \d: setup [-0-9.]+ ps \(\S+\), hold ([-0-9.]+) ps \((\S+)\)$",
                                  read(path), re.M):
             key = (match.group(1), match.group(2))
@@ -111,7 +120,7 @@ def scan_port_hold(build):
 
 def worst_items(build):
     """The least margin of each own figure that the README's tables quote."""
-    text = {path: read(path) for path in sorted(glob.glob(f"{build}/own/*.log"))}
+    text = {path: read(path) for path in sorted(glob.glob(f"{build}/{OWN}/*.log"))}
     lines = []
     patterns = [
         ("flat setup", r"flat_timing_\w+\.log", r"^PASS\s+setup (\w+ \w+)\s+worst ([-0-9.]+) ps", min),
@@ -123,7 +132,7 @@ def worst_items(build):
         found = [(float(match.group(2)), match.group(1)) for path, body in text.items() if re.search(file_regex, path)
                  for match in re.finditer(item_regex, body, re.M)]
         if not found:
-            raise Missing(f"no {label} item in {build}/own")
+            raise Missing(f"no {label} item in {build}/{OWN}")
         value, where = pick(found)
         lines.append(f"{label}: {value:.1f} ps ({where})")
     for path, body in text.items():
@@ -141,10 +150,10 @@ def main():
         stage_rows = stages(build)
         levels = {level: signoff(build, level) for level in LEVELS}
         commit, tree, hashes = manifest(build)
-        own = summaries(f"{build}/own/*.log", r"^[a-z-]+ .*: (PASS|FAIL), \d+ items?$", skip=r"/scan_clocks_")
+        own = summaries(f"{build}/{OWN}/*.log", r"^[a-z-]+ .*: (PASS|FAIL), \d+ items?$", skip=r"/scan_clocks_")
         scan_ports = scan_port_hold(build) + worst_items(build)
-        gatesim = summaries(f"{build}/gatesim/*/*/scan_shift.log", r"^SCAN (PASS|FAIL)")
-        gatesim += summaries(f"{build}/gatesim/reset/reset_sim.log", r"^RESET (PASS|FAIL)")
+        gatesim = summaries(f"{build}/{GATESIM}/*/*/scan_shift.log", r"^SCAN (PASS|FAIL)")
+        gatesim += summaries(f"{build}/{GATESIM}/reset/reset_sim.log", r"^RESET (PASS|FAIL)")
         handoff = summaries(f"{build}/release/check-handoff.log", r"^check-handoff: (PASS|FAIL)")
     except Missing as error:
         print(f"release figures: {error}", file=sys.stderr)
@@ -155,7 +164,7 @@ def main():
         print(f"{name:16} {result:8} {seconds:7}")
     print(f"total                     {sum(row[2] for row in stage_rows):7} (stages run side by side count each)")
     print()
-    print(f"{'figure':22} {'rename_tile':>14} {'rename_top':>14}")
+    print(f"{'figure':22} {'rename_tile':>14} {'rename_top_eco':>14}")
     for key in ("verdict", "release", "passed", "setup_ps", "hold_ps", "power_mw", "ir_drop_pct", "synth_cells",
                 "placed_cells", "mutants_pct", "control_mutants_pct", "lines_pct"):
         print(f"{key:22} {str(levels['rename_tile'][key]):>14} {str(levels['rename_top'][key]):>14}")
@@ -179,7 +188,7 @@ def main():
     if bad or failed:
         print(f"release figures: not signed off ({', '.join(bad) or str(failed) + ' own lines failed'})")
         return 1
-    print("release figures: both levels SIGNOFF PASS under --release, every stage passed")
+    print("release figures: the tile and the ECO's top SIGNOFF PASS under --release, every stage passed")
     return 0
 
 
