@@ -33,7 +33,7 @@ define eco_copy
 	  touched=$$(grep -E '^\+\+\+ ' $$patch | awk '{print $$2}' | cut -d/ -f2 | sort -u); \
 	  for folder in $$touched; do \
 	    case ",$$allowed," in *,$$folder,*) ;; \
-	      *) echo "eco: $$patch touches $$folder/, which it may not"; rm -rf $(1).new; exit 1;; esac; \
+	      *) echo "eco: $$patch touches $$folder/, which it may not"; rm -rf $(1) $(1).new*; exit 1;; esac; \
 	  done; \
 	  patch -d $(1).new -p1 --forward --fuzz=0 --batch --dry-run < $$patch > $(1).new.log 2>&1 \
 	    || { cat $(1).new.log; echo "eco: $$patch does not apply to $(1)"; rm -rf $(1) $(1).new*; exit 1; }; \
