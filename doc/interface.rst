@@ -69,9 +69,50 @@ port                width  dir   meaning
 A transfer happens in a cycle with ``dec_valid`` and ``dec_ready`` both high.
 A group with no valid slot is taken and has no effect. ``dec_ready`` is low
 while the core reset is active and for at least two cycles after it ends,
-from the cycle after a restore is presented until the top is reloaded,
-while ``CTRL.hold`` is set, and whenever both the group register and the skid
-are full.
+in the second cycle after a restore of a live branch is presented, in the
+cycle after one with ``CTRL.hold`` set, and in the cycle after the skid
+fills. A restore that names no live branch leaves ``dec_ready`` as it was.
+
+Decode ready
+~~~~~~~~~~~~
+
+A transferred group goes into the group register (RN0). RN0 moves on in a
+cycle in which it is empty or RN2 finishes the group that it holds, and RN2
+then takes RN0's group for the next cycle. A group transferred while RN0
+cannot move on waits in a skid of one group, and ``dec_ready`` is a
+register, so it falls one cycle after the skid fills. From its first rise
+after a core reset, ``dec_ready`` in cycle ``n + 1`` is high exactly when, in
+cycle ``n``, the skid is empty at the end of the cycle, ``CTRL.hold`` is clear
+and ``n`` is not the RS0 cycle of a live restore (the cycle after the
+restore is presented).
+
+RN0 and the skid change at the end of cycle ``n`` as follows.
+
+=============================  ================================================
+in cycle ``n``                 at the end of cycle ``n``
+=============================  ================================================
+RN0 moves on                   RN2 takes RN0's group. RN0 takes the skid's
+                               group, or else a group transferred in ``n``,
+                               and the skid is empty.
+RN0 cannot move on             RN0 keeps its group, and a group transferred in
+                               ``n`` goes into the skid.
+RS0 cycle of a live restore    What RN0 and the skid held is dropped. A group
+                               transferred in ``n`` goes into RN0 if RN0 could
+                               move on in ``n``, and into the skid if not. RN2
+                               takes the restored part, which it finishes in
+                               the next cycle.
+=============================  ================================================
+
+RN2 finishes its group in cycle ``n`` when it holds none, when it holds a
+group with no valid slot, or when the part that reaches the dispatch outputs
+in ``n + 3`` is the group's last. A group that RN2 cuts before its first
+remaining slot shows no part in ``n + 3``. A live restore presented in cycle
+``t`` hides RN2's cycles ``t - 2`` to ``t + 2`` from the dispatch outputs, so a
+testbench keeps both outcomes of those cycles and lets the later values of
+``dec_ready`` decide. For example, with a group in RN0 and RN2 in the first
+of two cycles of a group that the cut splits, a group transferred in the RS0
+cycle goes into the skid and reaches the dispatch outputs one cycle later
+than it would from RN0.
 
 Dispatch outputs
 ~~~~~~~~~~~~~~~~
@@ -242,11 +283,16 @@ event in cycle t                           outcome
 transfer, whole group accepted at once     dispatch outputs in cycle t+5
 restore of a live branch presented         the top holds the restored state at
                                            the end of t+2 and every tile at the
-                                           end of t+3; ``dec_ready`` is low in
-                                           t+1 and t+2; from t+1 on, no dispatch
-                                           valid is set until the first
+                                           end of t+3; ``dec_ready`` is high in
+                                           t+1 and low in t+2; from t+1 on, no
+                                           dispatch valid is set until the first
                                            operation of a group transferred
-                                           after the restore
+                                           after the restore; a group
+                                           transferred in t+1 is kept and
+                                           reaches the dispatch outputs in t+6,
+                                           or in t+7 when it went into the skid
+restore that names no live branch          no effect; ``dec_ready`` and every
+presented                                  group in flight are as without it
 release presented                          a checkpoint that it frees can be
                                            taken by a part that RN2 accepts
                                            from cycle t+2 on
@@ -279,12 +325,16 @@ case                                      outcome
 restore and a transfer in one cycle       the transfer is dropped, together
                                           with every group still in the top or
                                           the tiles
+restore in cycle t and a transfer in      the transfer comes after the restore
+t+1                                       and is kept
 several releases of one branch in one     its bit is cleared once
 cycle
 releases of several branches of one       every bit is cleared; the checkpoint
 checkpoint in one cycle                   is freed if its mask is then empty
 restore of (k, s) and release of (k, s)   the restore takes effect; the release
 in one cycle                              has none
+release of (k, s) in cycle t and restore  the restore names no live branch and
+of (k, s) in t+1                          has no effect
 restore of (k, s) and release of (k, r),  both take effect; ``k`` is freed if
 r < s, in one cycle                       no bit below ``s`` remains
 restore of (k, s) and release of (k, r),  the restore takes effect; the release
@@ -591,3 +641,13 @@ For example, the tester drives ``scan_in[30]`` (tile 1, phase 1) between 0
 and 2 ns after edge ``n`` of ``scan_clk[1]``, and the bit enters the chain at
 edge ``n + 1``. The bit that ``scan_out[30]`` shows from 3 ns after edge
 ``n`` stays there until edge ``n + 1``, when the next one starts to arrive.
+
+Differences from release 1.0
+----------------------------
+
+In release 1.0, ``dec_ready`` is also low in the cycle after every restore
+presented on the pins, whether or not it names a live branch, because its
+register falls before the top has judged the restore. A restore that names
+no live branch therefore costs the decoder one cycle, and no group is
+transferred in the RS0 cycle of a live restore. Everything else on this page
+holds for both releases.
