@@ -19,7 +19,7 @@
     "plusargs": [
       "+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=directed", "+test=ring",
       "+test=reset_core,reset_ring", "+test=shift", "+test=checkpoints", "+test=mispredicts",
-      "+test=branches,mixed", "+test=generation,meetings", "+test=restores,slots"
+      "+test=branches,mixed,dead_mix", "+test=generation,meetings,dead_restores", "+test=restores,slots,restore_transfer"
     ]
   },
   "spec": "doc/plan.rst",

@@ -297,19 +297,26 @@ does not changes nothing.
 cycle     what happens
 ========  ======================================================================
 ``t``     ``restore_valid`` is presented. A transfer in this cycle is dropped
-          (review item R8).
-``t+1``   RS0 reloads the top at the end of the cycle, discards what RN2
-          renames in this cycle (review item R25) and empties RN0, the skid
-          and RN1. ``dec_ready`` is low.
+          if the restore is live (review item R8).
+``t+1``   RS0 knows early in the cycle whether the restore is live. A live one
+          reloads the top at the end of the cycle, discards what RN2 renames
+          in this cycle (review item R25) and empties RN1, and RN0 and the
+          skid lose what they held before. ``dec_ready`` is high, and a group
+          transferred in this cycle is kept (release 1.1, review item R32).
 ``t+2``   The top applies the saved slots 0 to ``s`` through its map update.
           Every tile reloads at the end of the cycle and drops the part that
-          reaches RN4 in it. ``dec_ready`` is low.
+          reaches RN4 in it. ``dec_ready`` is low after a live restore.
 ``t+3``   Every tile applies the saved slots 0 to ``s`` through RN4, which
-          sets no dispatch valid bit. ``dec_ready`` is high again unless
-          something else holds it.
-``t+8``   The first group transferred after the restore (in ``t+3``) can
+          sets no dispatch valid bit. RN2 renames the group transferred in
+          ``t+1``. ``dec_ready`` is high again unless something else holds it.
+``t+6``   The first group transferred after the restore (in ``t+1``) can
           appear on the dispatch outputs.
 ========  ======================================================================
+
+A restore that names no live branch changes nothing, ``dec_ready``
+included. In release 1.0 ``dec_ready`` was low in ``t+1`` after every
+presented restore, since its next state was formed before the judgement,
+and a group could first be transferred in ``t+3`` after a live one.
 
 The top clears the dispatch valid bits from registered copies of the
 restore, next to the dispatch pins, for the parts already in the tiles'
@@ -917,6 +924,46 @@ and 3,695 in the top) and the fill cells. Placement adds 11% to the tile and
 34% to the top, where most of the added cells are repeaters along the spine.
 The top's 10,805 flops need 14 scan chains of at most 800 flops and a tile's
 7,709 keep its 10 chains.
+
+
+Release 1.1
+-----------
+
+Release 1.1 removes the one known deviation of release 1.0 as a functional
+ECO of the top. In 1.0, ``dec_ready``'s next state fell for every restore on
+the pins, before the top had judged it, so a restore that named no live
+branch cost the decoder a cycle. Such restores are ordinary traffic after a
+mispredict, because younger branches that are already executing still
+resolve, and by then their checkpoints are free or of the other generation.
+
+The judgement is split over two cycles. In the cycle of the pins the named
+checkpoint's kept mask and generation are selected into registers
+(``restore_id`` to ``restore_kept`` is the top's worst path), and in the
+next cycle RS0 selects the slot, so ``restore_live`` is ready early in that
+cycle, and the patch uses that: ``dec_ready`` loses its term for a presented restore
+and is high in ``t+1`` after every restore. In a live restore's first
+cycle only what RN0 and the skid held before is cleared, and a group
+transferred in that cycle goes where a transfer always goes, into the group
+register when RN0 moves on and into the skid when it does not. ``dec_ready``
+then falls in ``t+2`` after a live restore only. The group register's data
+multiplexers, load enable and select do not change, and no flop is added.
+Decode to dispatch stays within 7 cycles, a restore within 4, and the
+workload at 8 a cycle.
+
+Two other fixes were rejected. Judging the restore before ``dec_ready``'s
+register would put a 128:1 select, the generation match and the wire to
+the register beside the pin behind the 500 ps input budget, on the top's
+path with the least margin (review item R33). Holding a group transferred
+in ``t+1`` in the skid only moves the lost cycle, because the full skid
+must lower ``dec_ready`` in ``t+2`` (review item R32).
+
+The frozen RTL and layout scripts stay as they are, so make still rebuilds
+the 1.0 top. The RTL and bench changes are ``eco/rtl.patch`` and
+``eco/bench.patch``, which make applies to a copy, and the ECO stage edits
+the routed 1.0 top by hand on its own nets (``runs/eco.rst``). Copying the
+changed registers' fan-in cones from a new synthesis would not serve,
+because those cones hold RN2's cut and their gate and net names differ
+(review item R35). The tile does not change.
 
 
 RTL freeze

@@ -1,3 +1,18 @@
+Release 1.1: dec_ready stays high after a restore that names no live branch
+
+Reason: with eco/bench.patch alone on the frozen RTL (runs/eco_bench.rst,
+"The 1.0 miss", run eco-miss-1), 9 of the 12 bench runs fail on lines such as
+  ERROR cycle 114: dec_ready 0, the interface gives 1: after the restore in
+    cycle 113, which names no live branch
+  ERROR cycle 127: dec_ready 0, the interface gives 1: in the RS0 cycle of the
+    live restore presented in cycle 126
+because dec_ready's next state falls for every presented restore, before the
+top has judged it, and a group transferred in a live restore's first cycle
+is dropped. This patch removes restore_presented from RN0: dec_ready's next
+state loses that term, and under a live restore only what RN0 and the skid
+held before is cleared, so a group transferred in that cycle goes into the
+group register or the skid by the ordinary rule.
+
 diff -ru a/rtl/top/rename_top.sv b/rtl/top/rename_top.sv
 --- a/rtl/top/rename_top.sv
 +++ b/rtl/top/rename_top.sv

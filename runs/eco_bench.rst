@@ -1,0 +1,144 @@
+Bench of release 1.1
+====================
+
+Release 1.1 keeps ``dec_ready`` high after a restore that names no live
+branch, and keeps a group transferred in the RS0 cycle of a live restore.
+The bench change is ``eco/bench.patch`` (``tb/`` and ``model/``), which
+applies to a copy of the frozen sources next to ``eco/rtl.patch``. The
+frozen bench still judges the frozen RTL unchanged.
+
+What the patch checks
+---------------------
+
+The model now predicts ``dec_ready`` in every cycle from the rules in
+interface section "Decode ready". It follows RN0, the skid and RN2 from the
+transfers and learns whether RN2 finished its group from the dispatch
+outputs three cycles later. Around a live restore those outputs are hidden,
+so the model keeps every state that the later values of ``dec_ready`` agree
+with, and fails a cycle in which none agrees. While a write of ``CTRL`` is on
+the ring, ``hold`` may take its new value in any cycle, and both values are
+allowed. The check starts at the first rise of ``dec_ready`` after each core
+reset, and every run prints how many cycles it judged. The skid's ready
+timing, which the 1.0 bench did not cover, is part of it. The old check that
+``dec_ready`` is low in both cycles after a live restore is now a check of
+the second cycle only. A group transferred in an RS0 cycle may reach
+dispatch one cycle late, when it waited in the skid.
+
+Three runs are new. Each offers a group in every cycle.
+
+``+test=dead_restores``
+    restores that name no live branch: a free checkpoint, the other
+    generation, a cleared slot, a restore one cycle after the release of
+    its branch, and a second restore one and two cycles after a live one
+    that freed its checkpoint. ``dec_ready`` must stay high and the groups
+    of the restore's cycle and the next must be taken.
+``+test=restore_transfer``
+    live restores with a group transferred in the RS0 cycle: with RN0
+    moving on (first dispatch 6 cycles after the restore), a restore and a
+    release of the same branch in one cycle (live, with the checkpoint kept
+    for its earlier branch), and with RN0 held by a group that RN2 renames
+    in two parts, so that the RS0 group goes into the skid (first dispatch
+    7 cycles after). ``dec_ready`` must be high in t+1, low in t+2 and high
+    in t+3.
+``+test=dead_mix``
+    the workload with a restore that names no live branch in every third
+    cycle (a branch released in the cycle before, a pending branch with the
+    other generation, a free checkpoint in turn), measured over 300 cycles
+    like the workload.
+
+Runs
+----
+
+All runs used the sign-off command's bench check (``signoff run
+signoff/rename_top.toml --only bench -j 4``) in a copy of the sources of
+commit 50bdcbe with the patches applied. In those copies the three new
+tests were added to three existing lists, which keeps the bench at twelve
+runs: ``+test=branches,mixed,dead_mix``, ``+test=generation,meetings,dead_restores``
+and ``+test=restores,slots,restore_transfer``.
+
+With both patches, all 17 items passed (169 s with the build, 16.2 s of
+simulation). The model judged ``dec_ready`` in 70 000 cycles over the twelve
+runs with no miss. The new runs printed::
+
+    dead_mix: the workload with 100 restores that name no live branch in 300 cycles
+    FIGURE dead_mix_renamed_per_cycle 8.000
+    restore_transfer: live restore, RN0 moves on in cycle 3456, first dispatch 6 cycles later
+    restore_transfer: restore and release of one branch in cycle 3476, first dispatch 6 cycles later
+    restore_transfer: live restore, RN0 held in cycle 3526, first dispatch 7 cycles later
+
+and the workload still gave ``FIGURE renamed_per_cycle 8.000``. The first
+run of this kind, on commit 697cea2, failed ``dead_mix`` at 7.839 a cycle.
+The window then started right after the reset, because it waited for the
+60th part of the whole list rather than of its own run, so it held the
+pipeline's fill. Commit 50bdcbe counts from the run's own parts.
+
+The 1.0 miss
+------------
+
+The bench patch alone on the frozen RTL is release 1.0 judged by the
+interface of release 1.1. Run eco-miss-1 applied ``eco/bench.patch`` to a
+clone of commit 50bdcbe (RTL, bench and model as in 1.0), gave
+``designs/rename_top.json`` the three lists above, and ran ``signoff run
+signoff/rename_top.toml --only bench -j 4``. It failed 9 of the 12 runs, and
+these lines stay recorded as the 1.0 miss:
+
+.. code-block:: text
+
+   FAIL  bench        8 of 17 items passed, 242 s
+     fail run/test=random,seed=1: ERROR cycle 114: dec_ready 0, the interface gives 1: after the restore in cycle 113, which names no live branch
+     fail run/test=random,seed=2: ERROR cycle 127: dec_ready 0, the interface gives 1: in the RS0 cycle of the live restore presented in cycle 126
+     fail run/test=directed: ERROR cycle 1196: dec_ready 0, the interface gives 1: in the RS0 cycle of the live restore presented in cycle 1195
+     fail run/test=reset_core,reset_ring: ERROR cycle 1564: dec_ready 0, the interface gives 1: in the RS0 cycle of the live restore presented in cycle 1563
+     fail run/test=checkpoints: ERROR cycle 174: dec_ready 0, the interface gives 1: in the RS0 cycle of the live restore presented in cycle 173
+     fail run/test=mispredicts: ERROR cycle 108: dec_ready 0, the interface gives 1: after the restore in cycle 107, which names no live branch
+     fail run/test=branches,mixed,dead_mix: ERROR cycle 7393: dec_ready 0, the interface gives 1: after the restore in cycle 7392, which names no live branch
+     fail run/test=generation,meetings,dead_restores: ERROR cycle 103: dec_ready 0, the interface gives 1: in the RS0 cycle of the live restore presented in cycle 102
+     fail run/test=restores,slots,restore_transfer: ERROR cycle 100: dec_ready 0, the interface gives 1: in the RS0 cycle of the live restore presented in cycle 99
+   SIGNOFF FAIL rename_top (not signed off): 0 passed; failed: bench
+
+The runs ``workload``, ``ring`` and ``shift`` passed, since they present no
+restore. The two kinds of line are the deviation itself: ``dec_ready`` low
+in the cycle after a restore that names no live branch, and low in the RS0
+cycle of a live restore, where release 1.1 keeps it high and takes the
+group.
+
+The frozen RTL with the frozen bench still passes all 17 items (145 s, 17.0
+s of simulation, workload 8.000), run on commit 891b312.
+
+Reverted RTL terms
+------------------
+
+Each fault below was applied to a copy with the RTL patch and run with the
+bench of commit 697cea2, which differs from 50bdcbe only in the window of
+``dead_mix``. These were single runs of the three new tests, built by hand
+with the simulator and the same options as the sign-off build, not the
+sign-off command.
+
+=================================  ==================  ==========================================================
+fault                              caught by           a first error
+=================================  ==================  ==========================================================
+the whole RTL patch reverted       all three new runs  ``dec_ready 0, the interface gives 1: after the restore in
+(the 1.0 RTL)                      and most old ones   cycle 89, which names no live branch``
+``~restore_presented`` back in     all three new runs  the same line as the 1.0 RTL
+``dec_ready``, with its port
+``next_group_valid`` of a live     dead_restores,      ``live restore, RN0 moves on: first dispatch after the
+restore 0                          restore_transfer    restore in cycle -1, expected 106``, with ``dec_ready 1,
+                                                       the interface gives 0`` and a 7-cycle dispatch
+``next_skid_valid`` of a live      restore_transfer    ``live restore, RN0 held: first dispatch after the restore
+restore 0                                              in cycle 178, expected 177``, with ``dec_ready 1, the
+                                                       interface gives 0``
+=================================  ==================  ==========================================================
+
+``dead_mix`` alone catches only the first two, because it has no live
+restore. The skid fault is caught only by the RN0-held case of
+``restore_transfer``, which is the one place where a group reaches the skid
+in an RS0 cycle.
+
+Not run
+-------
+
+The reversions were not run through the sign-off command or against the
+twelve old runs, and the ECO's own configuration with its faults does not
+exist yet. Coverage, mutants and the netlist simulations were not run on the
+patched bench. The random runs offer no restore in a cycle chosen for RN0
+being held, so the RS0 skid path is seen in the directed case only.
