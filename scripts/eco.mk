@@ -150,3 +150,25 @@ reports-eco:
 
 reports-ir-eco:
 	@$(MAKE) --no-print-directory reports-ir $(ECO_TOP_VARIABLES) TOP_SIGNOFF_RUN=$(BUILD)/signoff/rename_top_eco
+
+# Pictures of the ECO's top: the whole routed top, and the area of the
+# edits with every added cell marked, drawn without signal wires
+ECO_PICTURE_AREA := 220 0 270 25
+$(TOP_ECO)/eco_cells.png: $(TOP_ECO)/6_final.def $(TOP_ECO)/eco_changes.txt $(VIEWS)/rename_tile.lef \
+    $(FLOW)/picture_area.tcl scripts/mark_cells.py
+	awk '$$1 == "added" {print $$2}' $(TOP_ECO)/eco_changes.txt > $(TOP_ECO)/eco_cells.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(TOP_ECO)/eco_area.png PICTURE_WIDTH=1000 \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_CELLS=$(TOP_ECO)/eco_cells.txt PICTURE_BOXES=$(TOP_ECO)/eco_boxes.txt \
+	  TILE_LEF=$(VIEWS)/rename_tile.lef $(OPENROAD) -no_splash -exit $(FLOW)/picture_area.tcl > $(TOP_ECO)/picture_eco.log 2>&1
+	python3 scripts/mark_cells.py $(TOP_ECO)/eco_area.png $@ "$(ECO_PICTURE_AREA)" $(TOP_ECO)/eco_boxes.txt
+
+.PHONY: images-eco
+images-eco: $(IMAGES)/rename_top_eco_routed.png $(IMAGES)/rename_top_eco_cells.png
+
+$(IMAGES)/rename_top_eco_routed.png: $(TOP_ECO)/6_final.png
+	@mkdir -p $(@D)
+	convert $< -resize 900x -strip $@
+
+$(IMAGES)/rename_top_eco_cells.png: $(TOP_ECO)/eco_cells.png
+	@mkdir -p $(@D)
+	convert $< -colors 64 -strip PNG8:$@
