@@ -364,17 +364,26 @@ check-handoff-gds:
 # sign-off command on the tile and then the ECO's top, and the project's own
 # checks and simulations of the ECO's top. The frozen 1.0 top is signed off
 # by make signoff-1.0.
+# signoff exits 0 on OPEN and PARTIAL too, so each run's last line must read
+# SIGNOFF PASS. Arguments: configuration name.
+define signoff_whole
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(1).toml -j 6 --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).verdict 2>&1; \
+	  status=$$?; cat $(BUILD)/signoff/$(1).verdict; \
+	  [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff/$(1).verdict | grep -q '^SIGNOFF PASS'
+endef
+
 .PHONY: signoff signoff-1.0
 signoff: layout eco handoff
-	signoff run signoff/rename_tile.toml -j 6 --out $(BUILD)/signoff/rename_tile
-	signoff run signoff/rename_top_eco.toml -j 6 --out $(BUILD)/signoff/rename_top_eco
-	$(MAKE) own-checks-eco gatesim-eco
+	$(call signoff_whole,rename_tile)
+	$(call signoff_whole,rename_top_eco)
+	$(MAKE) own-checks-eco own-scan-clocks-eco gatesim-eco
 
 signoff-1.0: layout
 	$(MAKE) handoff-1.0
-	signoff run signoff/rename_tile.toml -j 6 --out $(BUILD)/signoff/rename_tile
-	signoff run signoff/rename_top.toml -j 6 --out $(BUILD)/signoff/rename_top
-	$(MAKE) own-checks gatesim
+	$(call signoff_whole,rename_tile)
+	$(call signoff_whole,rename_top)
+	$(MAKE) own-checks own-scan-clocks gatesim
 
 # Release: both levels rebuilt from the RTL, the hand-off, both whole runs
 # under --release, the own checks and the netlist simulations, the timing and

@@ -433,6 +433,65 @@ specification.
      - The audit measurement in ``runs/audit_time.rst``, and the top's
        whole run on route-12e, whose audits of all three modes passed and
        ended 5,386 s into the run (``runs/signoff_excerpts.rst``).
+   * - R32
+     - serious
+     - Groups offered every cycle, skid empty, a restore of a free
+       checkpoint at t. With a hold in the skid, the group transferred in
+       t+1 goes into the skid, the full skid lowers ``dec_ready`` in t+2 and
+       RN2 renames nothing in t+3: the lost cycle only moves, and
+       back-to-back restores that name no live branch halve the rate.
+     - No hold. ``restore_live`` is known early in t+1, so ``dec_ready``
+       loses its term for a presented restore, a live restore clears only
+       what RN0 and the skid held before, and a group transferred in t+1
+       loads by the ordinary rule. ``dec_ready`` falls in t+2 after a live
+       restore only (``eco/rtl.patch``).
+     - ``eco/bench.patch``: the model predicts ``dec_ready`` in every cycle,
+       ``+test=dead_restores`` with groups offered every cycle, and the
+       ``dead_mix`` workload with such restores mixed in, at 8.000 a cycle
+       (``runs/eco_bench.rst``). The same runs fail 9 of the 12 lists on
+       the 1.0 RTL (run eco-miss-1, "The 1.0 miss").
+   * - R33
+     - moderate
+     - Judging the restore before ``dec_ready``'s register adds a 128:1
+       select, the generation match, the next-state gate and the wire to the
+       register beside the pin to ``restore_id`` to ``restore_kept``, the
+       top's worst path, so a choice made from placed timing would always
+       fall on the broken hold in the skid.
+     - That fix is rejected in the plan (section "Release 1.1"), with its
+       reason.
+     - Placed and routed timing of the patched top at SS and FF with the
+       worst restore and decode input paths, written by the ECO stage
+       (``runs/eco.rst``, "Timing").
+   * - R34
+     - moderate
+     - A restore in the same cycle as the release of its branch was listed
+       as a restore that names no live branch, but the interface's table of
+       requests that meet and the RTL make it live.
+     - The dead case is a restore one cycle after the release; the
+       same-cycle case is tested as a live restore.
+     - ``+test=dead_restores`` (restore one cycle after the release) and
+       ``+test=restore_transfer`` (restore and release of one branch in one
+       cycle, judged live) (``runs/eco_bench.rst``).
+   * - R35
+     - moderate
+     - Copying the changed registers' fan-in cones from a new synthesis
+       copies RN2's whole cut, since gate and net names do not match.
+     - The ECO is made by hand on the 1.0 nets: only the next-state and
+       load-select gates of the changed registers. The patched RTL's
+       synthesis is ``files.synth``, and equivalence proves the edited
+       netlist against it. No flop is added.
+     - The ECO's ``[frozen]`` figures (6 cells added, 3 removed, 23 nets
+       rerouted, ``runs/eco.rst``) and both equivalence checks of
+       ``make equivalence-eco``.
+   * - R36
+     - moderate
+     - Mutants are drawn at random over the whole top RTL, so the new logic
+       is among what they catch only by chance.
+     - Each new term has a ``[[fault]]`` in ``signoff/rename_top_eco.toml``
+       that reverts it and must fail the bench, the whole RTL patch
+       reverted being the first.
+     - The ``faults`` check of the ECO's whole run under ``--release``
+       (``runs/release.rst``, "Release 1.1").
 
 The reviews of R19 to R22 and of R27 to R31 also worked through and found
 sound the restore timing (the top reloads at t+1 and replays at t+2, the

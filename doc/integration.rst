@@ -140,8 +140,36 @@ The port budgets leave the outside 430 ps for the decode inputs and
 ``dec_ready``, 500 ps for commit, restore and release, and 380 ps for the
 dispatch outputs.
 
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the top only, by a functional ECO of its routed layout
+(``runs/eco.rst``). For the blocks around it:
+
+* ``dec_ready`` stays high in the cycle after a restore that names no live
+  branch (a free checkpoint, a cleared slot, the other generation, or a
+  branch released in an earlier cycle), so decode loses no cycle to it.
+* After a live restore presented in cycle ``t``, ``dec_ready`` is high in
+  ``t+1`` and low in ``t+2``. A group transferred in ``t+1`` is renamed
+  after the restore and can reach dispatch 5 cycles later, in ``t+6``; in
+  1.0 the first group could be transferred in ``t+3``. A group transferred
+  in ``t`` is still dropped when the restore is live.
+* A restore and a release of the same branch in one cycle is a live
+  restore, as before.
+* The ports, pins, pin order, outline, bumps, clock trees and placement of
+  1.0 are kept, so the top's LEF is unchanged in content and the chip's
+  floorplan needs nothing new. The top's Liberty models, netlist, SPEF,
+  DEF, GDS and mode constraints are new files of the ECO's build
+  (``build/rename_top_eco``), and ``make handoff`` takes them from there.
+  The port budgets and their reference registers are those of 1.0.
+* The tile does not change: its views are the same bytes as in 1.0.
+
+``make handoff-1.0`` still writes the hand-off of the 1.0 top.
+
 Known deviations of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first of these is removed in release 1.1; the others stay.
 
 * A restore that names no live checkpoint (a freed one, a cleared slot or
   the other generation) renames nothing wrongly, but it lowers
@@ -256,7 +284,8 @@ from the final routed layouts, ``make handoff-reports`` adds the timing and
 IR reports once they are written, and ``make check-handoff`` reads each
 file back. They are build outputs, not committed. ``make release`` writes
 the whole folder from a clean checkout, and the layouts in it are the ones
-signed off in release 1.0 (``runs/release.rst``). Setup is signed off at the slow corner (0.63 V, 100 C)
+signed off in the last release (``runs/release.rst``): the tile of 1.0 and,
+from release 1.1, the ECO's top. Setup is signed off at the slow corner (0.63 V, 100 C)
 and hold at the slow and fast corners, with the typical corner alongside.
 In the names below ``LEVEL`` is ``rename_tile`` or ``rename_top``, ``C`` a
 corner (SS, TT, FF) and ``M`` a mode (func, shift, capture).
