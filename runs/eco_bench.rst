@@ -134,11 +134,46 @@ restore. The skid fault is caught only by the RN0-held case of
 ``restore_transfer``, which is the one place where a group reaches the skid
 in an RS0 cycle.
 
+Sign-off runs of the ECO's configuration
+-----------------------------------------
+
+``designs/rename_top_eco.json`` lists the three new runs in the three lists
+above since commit 33458e6, so the ECO's configuration runs the bench with
+both patches as twelve runs.
+
+* The CI rehearsal ci-2 (clean clone of commit a6eea5d, ``signoff run
+  signoff/rename_top_eco.toml --only lock,design,bench -j 4``): the bench
+  passed 17 of 17 items in 341 s, with ``bench_renamed_per_cycle=8`` and
+  ``bench_dead_mix_renamed_per_cycle=8``.
+* The ECO's whole run with ``--record`` (run signoff-eco-1, commit
+  a6eea5d, layout of eco-2, ``runs/eco.rst``) ended in SIGNOFF PASS with 31
+  checks. Its ``bench`` passed 17 of 17 items, ``coverage`` found 100% of
+  1,153 lines and 291 branches, and ``mutants`` caught 30 of 30 (all) and
+  19 of 20 (control), the survivor being top mutant 91 as in 1.0. Its
+  ``faults`` check planted each ``[[fault]]`` of
+  ``signoff/rename_top_eco.toml`` and each turned the bench from pass to
+  fail. The check names the first failing item of each:
+
+.. code-block:: text
+
+   rtl_patch_reverted                 caught by bench:run/test=random,seed=1: ERROR cycle 114: dec_ready 0, the interface gives 1: after the restore in cycle 113, which names no live branch
+   ready_falls_for_presented_restore  caught by bench:run/test=random,seed=1: ERROR cycle 114: dec_ready 0, the interface gives 1: after the restore in cycle 113, which names no live branch
+   group_dropped_in_restore_cycle     caught by bench:run/test=random,seed=1: ERROR cycle 1381: dec_ready 1, the interface gives 0: with the skid full
+   skid_dropped_in_restore_cycle      caught by bench:run/test=random,seed=1: ERROR cycle 213: dec_ready 1, the interface gives 0: with the skid full
+
+The two faults that drop a group are caught in the random run through
+``dec_ready``: the model holds the dropped group in RN0 or the skid, so it
+expects ready to fall where the faulty RTL keeps it high. The hand runs
+above show that the directed ``restore_transfer`` run catches them by the
+dispatch cycle too.
+
 Not run
 -------
 
-The reversions were not run through the sign-off command or against the
-twelve old runs, and the ECO's own configuration with its faults does not
-exist yet. Coverage, mutants and the netlist simulations were not run on the
-patched bench. The random runs offer no restore in a cycle chosen for RN0
-being held, so the RS0 skid path is seen in the directed case only.
+The hand runs of the reversions covered only the three new tests; the
+sign-off ``faults`` check covers all twelve lists but names only the first
+failing item of each fault, so which other lists catch each fault was not
+recorded. The random runs offer no restore in a cycle chosen for RN0
+being held. The sign-off ``faults`` check still caught the skid fault in
+``+test=random +seed=1``, so the random runs reach that case too, but how
+often they do was not counted.
