@@ -27,23 +27,36 @@ Edits
 Run eco-1 on commit cea70b4 made these changes, as ``eco_changes.txt``
 lists them.
 
-==========================  ================  ==============================================
-cell                        change            function
-==========================  ================  ==============================================
-``_73147_`` (OR3x1)         removed           ~(rst_n & ~restore) | restore_valid | hold,
-                                              the stop terms of ``dec_ready``
-``load_slew20722``,         removed           carried ``restore_valid`` to ``_73147_`` alone
-``rebuffer49``
-``eco_ready_stops_or``      added, OR2x2      the same stop terms without ``restore_valid``
-``eco_restore_transfer_and``  added, AND3x1   restore_live & rst_n & transfer
-``eco_group_space_inv``     added, INVx1      group_space, from the 1.0 net "RN0 full"
-``eco_group_valid_next_ao`` added, AO21x1     1.0 next state of ``group_valid``, or a live
-                                              restore with a transfer and group space
-``eco_skid_keep_ao``        added, AO22x1     rst_n & transfer | rst_n & ~restore &
-                                              skid_valid, into the skid's 1.0 AND3 in place
-                                              of its next-state term
-``eco_transfer_delay41100`` added, HB1xp67    delay cell on the transfer taps
-==========================  ================  ==============================================
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - change
+     - function
+   * - ``_73147_`` (OR3x1)
+     - removed
+     - ~(rst_n & ~restore) | restore_valid | hold, the stop terms of ``dec_ready``
+   * - ``load_slew20722``, ``rebuffer49``
+     - removed
+     - carried ``restore_valid`` to ``_73147_`` alone
+   * - ``eco_ready_stops_or``
+     - added, OR2x2
+     - the same stop terms without ``restore_valid``
+   * - ``eco_restore_transfer_and``
+     - added, AND3x1
+     - restore_live & rst_n & transfer
+   * - ``eco_group_space_inv``
+     - added, INVx1
+     - group_space, from the 1.0 net "RN0 full"
+   * - ``eco_group_valid_next_ao``
+     - added, AO21x1
+     - 1.0 next state of ``group_valid``, or a live restore with a transfer and group space
+   * - ``eco_skid_keep_ao``
+     - added, AO22x1
+     - rst_n & transfer | rst_n & ~restore & skid_valid, into the skid's 1.0 AND3 in place of its next-state term
+   * - ``eco_transfer_delay41100``
+     - added, HB1xp67
+     - delay cell on the transfer taps
 
 Each new gate takes its inputs from the copy of ``restore_live`` and
 ``rst_n`` whose buffer lies nearest, so that no long wire joins the 1.0

@@ -114,25 +114,31 @@ bench of commit 697cea2, which differs from 50bdcbe only in the window of
 with the simulator and the same options as the sign-off build, not the
 sign-off command.
 
-=================================  ==================  ==========================================================
-fault                              caught by           a first error
-=================================  ==================  ==========================================================
-the whole RTL patch reverted       all three new runs  ``dec_ready 0, the interface gives 1: after the restore in
-(the 1.0 RTL)                      and most old ones   cycle 89, which names no live branch``
-``~restore_presented`` back in     all three new runs  the same line as the 1.0 RTL
-``dec_ready``, with its port
-``next_group_valid`` of a live     dead_restores,      ``live restore, RN0 moves on: first dispatch after the
-restore 0                          restore_transfer    restore in cycle -1, expected 106``, with ``dec_ready 1,
-                                                       the interface gives 0`` and a 7-cycle dispatch
-``next_skid_valid`` of a live      restore_transfer    ``live restore, RN0 held: first dispatch after the restore
-restore 0                                              in cycle 178, expected 177``, with ``dec_ready 1, the
-                                                       interface gives 0``
-=================================  ==================  ==========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+     - a first error
+   * - the whole RTL patch reverted (the 1.0 RTL)
+     - all three new runs and most old ones
+     - ``dec_ready 0, the interface gives 1: after the restore in cycle 89, which names no live branch``
+   * - ``~restore_presented`` back in ``dec_ready``, with its port
+     - all three new runs
+     - the same line as the 1.0 RTL
+   * - ``next_group_valid`` of a live restore 0
+     - dead_restores, restore_transfer
+     - ``live restore, RN0 moves on: first dispatch after the restore in cycle -1, expected 106``, with ``dec_ready 1, the interface gives 0`` and a 7-cycle dispatch
+   * - ``next_skid_valid`` of a live restore 0
+     - restore_transfer
+     - ``live restore, RN0 held: first dispatch after the restore in cycle 178, expected 177``, with ``dec_ready 1, the interface gives 0``
 
 ``dead_mix`` alone catches only the first two, because it has no live
-restore. The skid fault is caught only by the RN0-held case of
-``restore_transfer``, which is the one place where a group reaches the skid
-in an RS0 cycle.
+restore. Of the three new tests, only the RN0-held case of
+``restore_transfer`` catches the skid fault, since it is the one directed
+case where a group reaches the skid in an RS0 cycle. The sign-off
+``faults`` check later found that ``+test=random +seed=1`` catches it too
+(below).
 
 Sign-off runs of the ECO's configuration
 -----------------------------------------
