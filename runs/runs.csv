@@ -65,3 +65,8 @@ route-12,2026-12-22,d39c313,rename_top,eco,12.9,0,5.4,M4 168 / M6 34 in the spin
 route-12e,2026-12-22,f70e162,rename_top,eco,7.8,0,5.5,M4 168 / M6 34 in the spine,0,71951,10175.9,ECO again with dispatch outputs repaired against 420 ps and 8 ps setup margin; check-route and own-checks pass; flat setup +8.1 ps at SS (own-8); one-corner SS worst +1.5 ps; hold buffers 3.04%; SLVT 24.12%; shift drop 1.346% VDD and 1.364% VSS
 release-1,2026-12-23,d5449ba,rename_tile,release,22.3,0,8.2,6 tracks,0,32730,5589.1,make release on a clean clone; final DEF the same bytes as route-12 (2f45293f3c53); whole run under --release SIGNOFF PASS with 28 checks (setup +29.1 ps; hold +8.1 ps; 4.69 mW); slacks of check-route in ci-release on the same commit
 release-1,2026-12-23,d5449ba,rename_top,release,7.8,0,5.5,M4 168 / M6 34 in the spine,0,71951,10175.9,make release on a clean clone; final DEF the same bytes as route-12e (a4775b32ab1d); whole run under --release SIGNOFF PASS with 30 checks (setup +17.8 ps; hold +4.4 ps; 44.54 mW; workload drop 0.461% VDD and 0.419% VSS); slacks of check-route in ci-release on the same commit
+eco-miss-1,2026-12-23,50bdcbe+,rename_top,bench,,,,,,,,eco/bench.patch alone on the frozen RTL (the 1.0 miss): bench fails 9 of 12 runs on dec_ready after a restore (runs/eco_bench.rst)
+eco-2,2026-12-23,50bdcbe,rename_top,eco,7.8,0,5.5,M4 168 / M6 34 in the spine,0,71954,10176.2,functional ECO of release 1.1 on the routed 1.0 top rebuilt from an empty folder (1.0 DEF a4775b32ab1d again); 6 cells added and 3 removed; in-flow worst setup +6.00 ps and hold +5.49 ps before and after; SLVT 24.12%; hold buffers 3.04%; ECO DEF 23cd512cbfac; check-route-eco and equivalence-eco pass on 33458e6
+own-eco-1,2026-12-23,33458e6,rename_top,own-checks,8.1,0,5.5,,,71954,10176.2,own checks of the ECO's top with the tile: flat setup +8.1 ps and hold +5.5 ps; block skew 50.3 ps; SLVT 24.12%; hold buffers 3.04%; shift drop 1.346% VDD and 1.364% VSS; scan ports hold +41.6 ps at FF; SCAN PASS twice and RESET PASS
+signoff-eco-1,2026-12-23,a6eea5d,rename_top,signoff,17.6,0,4.4,,0,71954,10176.2,whole run of signoff/rename_top_eco.toml with --record on eco-2: SIGNOFF PASS with 31 checks; frozen 6 added / 3 removed / 23 nets rerouted; four faults caught; 44.54 mW; workload drop 0.461% VDD and 0.419% VSS
+ci-2,2026-12-23,a6eea5d,both,ci,,,,,,,,".ci/run on a clean clone with an empty home folder: ci: 11 passed, 0 failed in 22 min 27 s (beside the tile's whole run)"

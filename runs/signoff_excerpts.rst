@@ -1,7 +1,7 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the sign-off command's reports on the route-8, route-11, route-12 and route-12e layouts, and of release-1
+Short excerpts of the sign-off command's reports on the route-8, route-11, route-12 and route-12e layouts, of release-1, and of the ECO's top of release 1.1 (eco-2)
 (README, "Status"). Whole runs were made with ``signoff run
 signoff/LEVEL.toml -j 5`` or ``-j 6``, with ``--record`` where a section says
 so, into ``build/signoff/LEVEL``, and partial runs with ``--only`` into folders of
@@ -16,6 +16,44 @@ route-12 and route-12e) ended in SIGNOFF PASS: the tile with 28 checks in
 1,464 s and the top with 30 in 5,687 s. The ``record`` check of each found
 the figures within 2% of ``runs/signoff.csv``. The excerpts are in
 ``runs/release.rst``.
+
+ECO top, whole run signoff-eco-1
+--------------------------------
+
+The ECO's whole run on eco-2 (ECO DEF sha256 23cd512cbfac, the tile's GDS
+and views unchanged), on commit a6eea5d with ``signoff run
+signoff/rename_top_eco.toml -j 6 --record``, with the tile's whole run of
+the same session (SIGNOFF PASS, 28 checks) under
+``build/signoff/rename_tile``, ended in SIGNOFF PASS after 5,691 s of
+checks and 602 s of faults, and wrote its figures to ``runs/signoff.csv``
+under ``rename_top_eco``:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 304 s
+   PASS  equiv        6 of 6 items passed, 760 s
+   PASS  bench        17 of 17 items passed, 905 s
+   PASS  power        4 of 4 items passed, 1041 s
+   PASS  slack        63 of 63 items passed, 2132 s
+   PASS  mutants      2 of 2 items passed, 2856 s
+           note: survivor 91 (control): ...rtl/tile/tile_rename.sv:180: u_tile_5.u_rename.quiet stuck at 0 in '!quiet', in the logic of u_tile_5.u_rename.take_apply
+   PASS  ir           2 of 2 items passed, 3854 s
+   PASS  constrained  26 of 26 items passed, 5314 s
+   PASS  routing      6 of 6 items passed, 5691 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 602 s
+   N/A   record       30 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=41847 die_area_um2=1.1745e+05 core_area_um2=43786 cell_area_um2=10176 wire_length_um=1.2335e+06 power_mw=44.543 period_ns=0.952 setup_slack_ns=0.017559 hold_slack_ns=0.004417 timed_endpoints=80544 exceptions=25 excepted_endpoints=5182 max_delays_ns=19.202
+   SIGNOFF PASS rename_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+   frozen  ports, pins, pin_order, outline, clock_tree, placement: 0 changes each; 3 changes allowed by frozen.except
+           cells_added 6, cells_removed 3, cells_resized 0, cells_moved 0, nets_rerouted 23
+   slack   setup/func/SS pass 0.017559 ns, dec_valid to u_input.group_src2[24]$_DFFE_PP_/D
+   slack   hold/shift/FF pass 0.004417 ns, u_ring_node.held_read_data[16]$_DFFE_PP_/QN to u_ring_node.read_data[16]$_DFFE_PP_/D
+   ir      drop/VDD 0.46086 % (at most 1.8); drop/VSS 0.419 % (at most 1.8)
+
+The faults check's items are in ``runs/eco_bench.rst``.
 
 Top, whole run on route-12e
 ---------------------------
@@ -364,7 +402,7 @@ to be made again on it. Until then the workload's drop at the top stands on
 run ir-1 of route-9, which counted every tile.
 
 Early checks on the placed DEFs
--------------------------------
+--------------------------------
 
 Both levels' early checks were run on the placed DEFs of route-8 with the
 final constraints, as CI runs them:
