@@ -551,3 +551,32 @@ R26 holds the one known deviation of release 1.0. A restore that names no
 live checkpoint still lowers ``dec_ready`` for one cycle, where
 ``doc/interface.rst`` gives it no effect, and the bench does not check
 ``dec_ready`` in that case.
+
+Release 1.1
+-----------
+
+Rows R32 to R36 are covered on the release commit 7c47089 by run release-2
+(``make release`` on a clean clone, ``runs/release.rst``, "Release 1.1"),
+whose whole runs under ``--release`` also cover every row of the table of
+release 1.0 again with the ECO's top in place of the 1.0 top.
+
+============  ==================================================  ==========
+rows          run on commit 7c47089                               state
+============  ==================================================  ==========
+R32, R34      the bench check of the ECO's whole run of           closed
+              release-2: twelve runs with both patches,
+              ``dead_restores``, ``restore_transfer`` and
+              ``dead_mix`` (8.000 a cycle) among them
+R33           the ECO stage of release-2, which writes the        closed
+              placed and routed timing of the worst restore
+              and decode input paths (same layout as eco-2,
+              ``runs/eco.rst``)
+R35           ``frozen`` and ``goals`` of the ECO's whole run     closed
+              (6 added, 3 removed, 23 rerouted), ``equiv``, and
+              ``make equivalence-eco`` in release-2
+R36           ``faults`` of the ECO's whole run of release-2:     closed
+              the four faults each fail the bench
+============  ==================================================  ==========
+
+Row R26's deviation is removed in release 1.1, and row R10 stays open as
+in 1.0.

@@ -70,3 +70,5 @@ eco-2,2026-12-23,50bdcbe,rename_top,eco,7.8,0,5.5,M4 168 / M6 34 in the spine,0,
 own-eco-1,2026-12-23,33458e6,rename_top,own-checks,8.1,0,5.5,,,71954,10176.2,own checks of the ECO's top with the tile: flat setup +8.1 ps and hold +5.5 ps; block skew 50.3 ps; SLVT 24.12%; hold buffers 3.04%; shift drop 1.346% VDD and 1.364% VSS; scan ports hold +41.6 ps at FF; SCAN PASS twice and RESET PASS
 signoff-eco-1,2026-12-23,a6eea5d,rename_top,signoff,17.6,0,4.4,,0,71954,10176.2,whole run of signoff/rename_top_eco.toml with --record on eco-2: SIGNOFF PASS with 31 checks; frozen 6 added / 3 removed / 23 nets rerouted; four faults caught; 44.54 mW; workload drop 0.461% VDD and 0.419% VSS
 ci-2,2026-12-23,a6eea5d,both,ci,,,,,,,,".ci/run on a clean clone with an empty home folder: ci: 11 passed, 0 failed in 22 min 27 s (beside the tile's whole run)"
+release-2,2026-12-23,7c47089,rename_tile,release,22.3,0,8.2,6 tracks,0,32730,5589.1,make release of 1.1 on a clean clone; tile DEF GDS and netlist the same bytes as release-1 (2f45293f3c53); whole run under --release SIGNOFF PASS with 28 checks (setup +29.1 ps; hold +8.1 ps; 4.69 mW)
+release-2,2026-12-23,7c47089,rename_top,release,7.8,0,5.5,M4 168 / M6 34 in the spine,0,71954,10176.2,make release of 1.1 on a clean clone; ECO top DEF the same bytes as eco-2 (23cd512cbfac); whole run of rename_top_eco under --release SIGNOFF PASS with 32 checks (setup +17.6 ps; hold +4.4 ps; 44.54 mW; frozen 6/3/23; four faults caught); 2 h 33 min in all
