@@ -142,7 +142,7 @@ On the layout of eco-2, at commit 33458e6:
 
 * ``make equivalence-eco``: the patched synthesis is equivalent to the
   patched RTL, and the ECO's routed netlist to the patched synthesis (both
-  ``Verdict: EQUIVALENT``, registers free, scan_en held at 0).
+  proofs equivalent, registers free, scan_en held at 0).
 * ``make check-route-eco``: every item passes in func, shift and capture.
   Worst setup +7.8 ps at SS (func and capture) and hold +5.5 ps at FF, as
   for the 1.0 top; no unrouted net, no router violation, 14 chains ending
