@@ -177,6 +177,15 @@ $(ECO_SYNTH_DIR)/rename_top.equiv: $(ECO_SYNTH_DIR)/rename_top.v
 build/rename_top_eco/6_final.equiv: build/rename_top_eco/6_final.v $(ECO_SYNTH_DIR)/rename_top.equiv
 	$(call prove_routed,rename_top,$<,build/rename_top_eco/equiv.d,clk ring_clk test_clk,rename_tile,$(ECO_SYNTH_DIR))
 
+# Release 1.2
+# The recovered netlists against the synthesis of their level: the tile's of
+# 1.0 and the top's patched one of 1.1
+build/rename_tile_vt/6_final.equiv: build/rename_tile_vt/6_final.v $(SYNTH_DIR)/rename_tile.equiv
+	$(call prove_routed,rename_tile,$<,build/rename_tile_vt/equiv.d,clk ring_clk shift_clk,)
+
+build/rename_top_vt/6_final.equiv: build/rename_top_vt/6_final.v $(ECO_SYNTH_DIR)/rename_top.equiv
+	$(call prove_routed,rename_top,$<,build/rename_top_vt/equiv.d,clk ring_clk test_clk,rename_tile,$(ECO_SYNTH_DIR))
+
 # Every tool that the flow calls must be on the path
 .PHONY: tool-check
 tool-check:
