@@ -203,16 +203,19 @@ $(TOP_VIEWS)/rename_top_%.lib: $(TOP_VIEWS)/views.sha
 
 # Hand-off
 # The views of both levels for chip integration, in build/handoff with a
-# manifest of their checksums. The top is the ECO's of release 1.1;
-# make handoff-1.0 writes the hand-off of release 1.0 instead.
+# manifest of their checksums. The levels are the recovered ones of release
+# 1.2; make handoff-1.1 and handoff-1.0 write the earlier hand-offs instead.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP ?= $(TOP_ECO)
+HANDOFF_TILE ?= $(BUILD)/rename_tile_vt
+HANDOFF_TOP ?= $(BUILD)/rename_top_vt
 HANDOFF_MODES := func shift capture
 HANDOFF_CHECKS := $(BUILD)/handoff_checks
 TILE_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(mode)_$(corner).sdc))
 TOP_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(TOP_VIEWS)/rename_top_$(mode)_$(corner).sdc))
 HANDOFF_TOP_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS), \
   $(HANDOFF_TOP)/views/rename_top_$(mode)_$(corner).sdc))
+HANDOFF_TILE_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS), \
+  $(HANDOFF_TILE)/views/rename_tile_$(mode)_$(corner).sdc))
 
 # Each mode's constraints as the routed layout reads them at one corner, with
 # the port budgets counted from a named register. Arguments: stem
@@ -234,24 +237,28 @@ $(TOP_MODE_SDC): $(TOP_VIEWS)/rename_top_%.sdc: $(TOP)/6_final.odb $(TOP)/6_fina
 	$(call resolve_sdc,$*,$(TOP)/6_final.odb,$(TOP)/6_final.spef,$(TOP_SDC),TILE_VIEWS=$(VIEWS))
 
 # The router's database goes with a DEF, which open tools can read.
-.PHONY: handoff handoff-1.0
-handoff: $(foreach level,$(TILE) $(HANDOFF_TOP),$(foreach kind,odb def gds v spef,$(level)/6_final.$(kind))) \
-    $(VIEWS)/rename_tile.lef $(HANDOFF_TOP)/views/rename_top.lef \
-    $(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(corner).lib $(HANDOFF_TOP)/views/rename_top_$(corner).lib) \
-    $(TILE_MODE_SDC) $(HANDOFF_TOP_MODE_SDC) $(CONSTRAINTS)/chip_shift.sdc scripts/handoff/manifest.sh
+.PHONY: handoff handoff-1.1 handoff-1.0
+handoff: $(foreach level,$(HANDOFF_TILE) $(HANDOFF_TOP),$(foreach kind,odb def gds v spef,$(level)/6_final.$(kind))) \
+    $(HANDOFF_TILE)/views/rename_tile.lef $(HANDOFF_TOP)/views/rename_top.lef \
+    $(foreach corner,$(CORNERS),$(HANDOFF_TILE)/views/rename_tile_$(corner).lib $(HANDOFF_TOP)/views/rename_top_$(corner).lib) \
+    $(HANDOFF_TILE_MODE_SDC) $(HANDOFF_TOP_MODE_SDC) $(CONSTRAINTS)/chip_shift.sdc scripts/handoff/manifest.sh
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@for kind in odb def gds v spef; do \
-	  cp $(TILE)/6_final.$$kind $(HANDOFF)/rename_tile.$$kind || exit 1; \
+	  cp $(HANDOFF_TILE)/6_final.$$kind $(HANDOFF)/rename_tile.$$kind || exit 1; \
 	  cp $(HANDOFF_TOP)/6_final.$$kind $(HANDOFF)/rename_top.$$kind || exit 1; \
 	done
-	cp $(VIEWS)/rename_tile.lef $(HANDOFF_TOP)/views/rename_top.lef $(HANDOFF)/
-	cp $(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(corner).lib $(HANDOFF_TOP)/views/rename_top_$(corner).lib) $(HANDOFF)/
-	cp $(TILE_MODE_SDC) $(HANDOFF_TOP_MODE_SDC) $(CONSTRAINTS)/chip_shift.sdc $(HANDOFF)/
-	scripts/handoff/manifest.sh write $(HANDOFF) "level rename_tile $(TILE)" "level rename_top $(HANDOFF_TOP)"
+	cp $(HANDOFF_TILE)/views/rename_tile.lef $(HANDOFF_TOP)/views/rename_top.lef $(HANDOFF)/
+	cp $(foreach corner,$(CORNERS),$(HANDOFF_TILE)/views/rename_tile_$(corner).lib \
+	  $(HANDOFF_TOP)/views/rename_top_$(corner).lib) $(HANDOFF)/
+	cp $(HANDOFF_TILE_MODE_SDC) $(HANDOFF_TOP_MODE_SDC) $(CONSTRAINTS)/chip_shift.sdc $(HANDOFF)/
+	scripts/handoff/manifest.sh write $(HANDOFF) "level rename_tile $(HANDOFF_TILE)" "level rename_top $(HANDOFF_TOP)"
+
+handoff-1.1:
+	@$(MAKE) --no-print-directory handoff HANDOFF_TILE=$(TILE) HANDOFF_TOP=$(TOP_ECO)
 
 handoff-1.0:
-	@$(MAKE) --no-print-directory handoff HANDOFF_TOP=$(TOP)
+	@$(MAKE) --no-print-directory handoff HANDOFF_TILE=$(TILE) HANDOFF_TOP=$(TOP)
 
 # The timing and IR reports join the hand-off once written, and the manifest
 # is written again to list them.
@@ -324,7 +331,7 @@ check-handoff-sdc:
 	  for mode in $(HANDOFF_MODES); do \
 	    for corner in $(CORNERS); do \
 	      name=$${level}_$${mode}_$$corner; \
-	      views=$$([ $$level = rename_tile ] && echo $(VIEWS) || echo $(HANDOFF_TOP)/views); \
+	      views=$$([ $$level = rename_tile ] && echo $(HANDOFF_TILE)/views || echo $(HANDOFF_TOP)/views); \
 	      $(call handoff_check,check_sdc.tcl,$(HANDOFF_CHECKS)/sdc_$$name.log, \
 	        LEVEL=$$level CORNER=$$corner CHECK_SDC=$(HANDOFF)/$$name.sdc FIGURES=$$views/$$name.sdc.figures); \
 	    done; \
@@ -360,10 +367,11 @@ check-handoff-gds:
 	done; \
 	exit $$failed
 
-# Sign-off of release 1.1: every level rebuilt as needed with the ECO, the
-# sign-off command on the tile and then the ECO's top, and the project's own
-# checks and simulations of the ECO's top. The frozen 1.0 top is signed off
-# by make signoff-1.0.
+# Sign-off of release 1.2: every level rebuilt as needed, the ECO of 1.1 and
+# the recovery included, the sign-off command on the recovered tile and then
+# the recovered top, and the project's own checks and simulations of the
+# recovered pair. The configurations of 1.1 and 1.0 judge layouts that are
+# no longer handed off, and run under make signoff-1.1 and signoff-1.0.
 # signoff exits 0 on OPEN and PARTIAL too, so each run's last line must read
 # SIGNOFF PASS. Arguments: configuration name.
 define signoff_whole
@@ -373,8 +381,14 @@ define signoff_whole
 	  [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff/$(1).verdict | grep -q '^SIGNOFF PASS'
 endef
 
-.PHONY: signoff signoff-1.0
-signoff: layout eco handoff
+.PHONY: signoff signoff-1.1 signoff-1.0
+signoff: layout eco vt handoff
+	$(call signoff_whole,rename_tile_vt)
+	$(call signoff_whole,rename_top_vt)
+	$(MAKE) own-checks-vt own-scan-clocks-vt gatesim-vt
+
+signoff-1.1: layout eco
+	$(MAKE) handoff-1.1
 	$(call signoff_whole,rename_tile)
 	$(call signoff_whole,rename_top_eco)
 	$(MAKE) own-checks-eco own-scan-clocks-eco gatesim-eco
@@ -558,3 +572,4 @@ include scripts/sim.mk
 include scripts/own.mk
 include scripts/reports.mk
 include scripts/eco.mk
+include scripts/vt.mk

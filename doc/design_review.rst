@@ -492,6 +492,63 @@ specification.
        reverted being the first.
      - The ``faults`` check of the ECO's whole run under ``--release``
        (``runs/release.rst``, "Release 1.1").
+   * - R37
+     - serious
+     - The tile's own flow reads +22.3 ps where sign-off reads +29.1 ps. A
+       tile endpoint at +30 ps loses 9.3 ps to one ``INVx1`` swapped to RVT
+       and keeps +20.7 ps, which a fixed 20 ps guard allows, so the stage
+       ends below its start, or sign-off falls to about +27.5 ps, under its
+       goal.
+     - Each level's guard is the larger of 20 ps and its worst setup slack
+       at the start in the stage's own timing.
+     - The start and end slacks in the stage's log (``runs/vt.rst``), and
+       the ``setup_slack_ns`` goal of each level's whole run.
+   * - R38
+     - serious
+     - The top's 1,536 dispatch outputs were repaired against 420 ps,
+       because flat timing takes their reference up to 40 ps earlier
+       (``disp_cpy_valid[17]`` +23.5 ps alone, -13.8 ps flat). A stage that
+       reads only the top's SDC at 380 ps slows them by about 40 ps, and
+       flat timing ends near -17 ps while the top's own sign-off passes.
+     - Every path at a top port or a tile pin is guarded with its slack in
+       flat timing: the flat guard after each round of the stage, and the
+       top's stage times ``disp_*`` against 420 ps as the flow's last
+       repair does.
+     - Flat timing of the recovered pair, no worse than 1.1's +8.1 / +5.5 ps
+       (``make own-checks-vt``).
+   * - R39
+     - serious
+     - The top was closed against the tile's Liberty arcs. A tile input path
+       with 50 ps against its port budget, on a top path left at +10 ps,
+       takes an ``INVx1`` and a ``BUFx2`` to RVT (+25 ps). The tile still
+       reads +25 ps, but its view's arc grows by 25 ps and the top reads
+       -15 ps, seen only at the top's goal.
+     - A tile swap on a port path is kept only if the flat path through
+       that pin keeps the guard, and the tile is accepted only after flat
+       timing with it reads no worse than 1.1's.
+     - The tile's flat guard rounds, and ``make vt-tile-flat`` before the
+       top's recovery starts.
+   * - R40
+     - serious
+     - From SLVT, ``INVx1`` saves 4.6 nW to LVT and 5.0 nW to RVT at TT, but
+       RVT costs 2.5 times LVT's delay at SS. On a path with 20 ps above the
+       guard and four SLVT ``BUFx2``, RVT first swaps one cell and LVT first
+       swaps three.
+     - Swaps are ranked by leakage saved per ps of slack spent, SLVT to LVT
+       first, and LVT to RVT only where slack remains.
+     - The swaps by kind in the stage's log and the top's SLVT share
+       (``runs/vt.rst``).
+   * - R41
+     - serious
+     - The tile's design runs it inside the frozen 1.0 top RTL, and the
+       locked 1.1 bench patch fails on that RTL by design, so
+       ``rename_tile_vt`` would fail ``bench`` and ``gatesim`` on correct
+       hardware.
+     - The tile's 1.2 design (``designs/rename_tile_vt.json``) runs the tile
+       in place inside the patched top RTL from the patched copy, as the
+       1.1 top's design does.
+     - The ``bench`` and ``gatesim`` items of the tile's whole run, and the
+       tile's bench check in CI.
 
 The reviews of R19 to R22 and of R27 to R31 also worked through and found
 sound the restore timing (the top reloads at t+1 and replays at t+2, the

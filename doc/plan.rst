@@ -966,6 +966,68 @@ because those cones hold RN2's cut and their gate and net names differ
 (review item R35). The tile does not change.
 
 
+Release 1.2
+-----------
+
+Release 1.2 recovers leakage at both levels by giving cells a higher
+threshold flavor on the routed databases, and changes nothing else. In
+release 1.1 the top's SLVT share is 24.12% against the 25% limit, because
+the flow chose SLVT wherever a repair at zero margin asked for speed, and
+many of those paths were left with slack by later stages. An SLVT cell
+leaks about ten times an LVT one and a hundred times an RVT one (``INVx1``
+at TT: 5.1, 0.50 and 0.05 nW), so the leakage of each level is nearly
+that of its SLVT cells. The target is an SLVT share of at most 20% at the
+top, with no timing margin given away.
+
+A cell may change only to another flavor of the same cell and drive
+(``_SL``, ``_L``, ``_R``). The flavors share footprint and pins and differ
+only in the threshold implant layers, so no cell moves, no wire changes and
+the extracted parasitics stay those of the start. The clock network keeps
+its masters: the tree's buffers and inverters, the clock gates and muxes,
+the shift-clock divider and the forwarded scan clocks. Every other cell is
+a candidate, flops, lockup latches and hold buffers included. Swaps are
+ranked by leakage saved per ps of delay added, both from the slow-corner
+Liberty, SLVT to LVT first. LVT to RVT comes after, since at SS it costs
+about two and a half times the delay for a tenth more saving (``BUFx2``
++5.9 ps to LVT and +15.5 ps to RVT).
+
+The recovery is a stage of its own at each level, run by make from the
+routed database as make rebuilds it: the tile of 1.0 first, then the ECO
+top of 1.1 with the recovered tile's views. The stage times the layout
+flow's merged mode, which holds every path of func, capture and shift, at
+SS for setup and at SS and FF for hold, with the sign-off constraints, OCV
+and uncertainty. It keeps a swap only when every endpoint that the swap
+can slow keeps at least the guard, or its slack before where that was
+less, every hold slack keeps 15 ps or its value before, and no slew,
+capacitance or fanout limit is broken. The guard is the larger of 20 ps and
+the level's worst setup slack at the start in the stage's own timing, so
+the stage cannot end below its start, and it fails if it does. Passes
+repeat until one finds no swap left.
+
+Single-level timing is not enough at the boundaries (review items R38 and
+R39), so each round of the stage is followed by flat timing of the whole
+block, the tile's netlist under every ``u_tile_k``, at SS and FF. An
+endpoint that falls below the guard, or below its slack before where that
+was lower, holds the swapped cells on and beside its path at their old
+flavor, and the stage runs again from the start with those cells held. The
+top's stage also times its dispatch outputs against 420 ps, as the flow's
+last repair does, because flat timing takes their reference up to 40 ps
+earlier. The tile is accepted only when flat timing with it reads no worse
+than 1.1's (+8.1 ps setup, +5.5 ps hold), and its views (netlist, Liberty
+at SS, TT and FF, SPEF, GDS) are then written again from the recovered
+tile for the top.
+
+Each level has its own sign-off configuration, ``rename_tile_vt`` and
+``rename_top_vt``, with the locked limits, a ``[frozen]`` table that keeps
+ports, logic, clock tree, placement, pins, pin order, outline and every
+routing and via layer of the start, goals that hold cells added, removed
+and moved and nets rerouted at 0, and the worst setup and hold and the
+power at least as good as 1.1's. A fault at each level swaps one SLVT cell
+on the worst setup path to RVT and must fail. The tile's design runs the
+tile in place inside the patched top RTL, because the locked 1.1 bench
+fails on the 1.0 top by design (review item R41).
+
+
 RTL freeze
 ----------
 

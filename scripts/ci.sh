@@ -61,6 +61,10 @@ done
 run_check rename_top_eco.bench signoff_check "$out/rename_top_eco.bench.verdict" \
   signoff/rename_top_eco.toml --only lock,design,bench -j 4 --out "$out/signoff/rename_top_eco.bench"
 
+# The locked bench of 1.1 on the tile in place in the patched top
+run_check rename_tile_vt.bench signoff_check "$out/rename_tile_vt.bench.verdict" \
+  signoff/rename_tile_vt.toml --only lock,design,bench -j 4 --out "$out/signoff/rename_tile_vt.bench"
+
 # The ring node's own test
 run_check ring-node bash tests/ring_node/run.sh
 
@@ -81,13 +85,19 @@ for level in rename_tile rename_top; do
 done
 wait_for eco
 
-# Floorplan and scan targets, the routed levels with the ECO's top, and
-# equivalence of each level's last netlist with its RTL
+# Threshold-voltage recovery of release 1.2, the tile and its views first,
+# then the top
+run_check vt make vt
+wait_for vt
+
+# Floorplan and scan targets, the routed levels with the ECO's top and the
+# recovered pair, and equivalence of each level's last netlist with its RTL
 # One make runs them all, since two at once would race on the stage stamps.
-run_check checks make -j 3 check-layout check-route equivalence check-route-eco equivalence-eco
+run_check checks make -j 3 check-layout check-route equivalence check-route-eco equivalence-eco \
+  check-route-vt equivalence-vt
 
 wait_for ring-node checks rename_tile.early rename_top.early \
-  rename_tile.function rename_top.function rename_top_eco.bench
+  rename_tile.function rename_top.function rename_top_eco.bench rename_tile_vt.bench
 
 echo
 if [ $failed -gt 0 ]; then

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release run of the tile and the ECO's top from committed files
+# Release run of the recovered tile and top from committed files
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
@@ -54,25 +54,31 @@ start_stage eco bash -c 'make eco-sources && make eco equivalence-eco'
 wait_stage eco
 [ ${#failed[@]} -eq 0 ] || { echo "release: the ECO failed, nothing else was run"; exit 1; }
 
+# The threshold-voltage recovery of the tile and then the top, their views
+# and the proofs of both netlists
+start_stage vt bash -c 'make vt && make equivalence-vt'
+wait_stage vt
+[ ${#failed[@]} -eq 0 ] || { echo "release: the recovery failed, nothing else was run"; exit 1; }
+
 start_stage handoff make handoff
 wait_stage handoff
 
 # The tile's whole run beside the timing reports
-start_stage tile.signoff signoff_release rename_tile
-start_stage reports make reports-eco
+start_stage tile.signoff signoff_release rename_tile_vt
+start_stage reports make reports-vt
 wait_stage reports tile.signoff
 
-# The ECO's whole run, which reads the tile's report, beside the own checks
-# and the netlist simulations of the ECO's top
-start_stage top.signoff signoff_release rename_top_eco
-start_stage own-checks make own-checks-eco own-scan-clocks-eco
+# The top's whole run, which reads the tile's report, beside the own checks
+# and the netlist simulations of the recovered pair
+start_stage top.signoff signoff_release rename_top_vt
+start_stage own-checks make own-checks-vt own-scan-clocks-vt
 wait_stage own-checks
-start_stage gatesim make gatesim-eco
+start_stage gatesim make gatesim-vt
 wait_stage gatesim top.signoff
 
 # The IR reports take the workload's power from both whole runs. The
 # reports then join the hand-off, which is read back last.
-start_stage reports-ir make reports-ir-eco
+start_stage reports-ir make reports-ir-vt
 wait_stage reports-ir
 start_stage handoff-reports make handoff-reports
 wait_stage handoff-reports

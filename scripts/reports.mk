@@ -59,6 +59,7 @@ reports-clocks: own-skew
 # takes its power for each of its tiles.
 SIGNOFF_OUT ?= build/signoff
 TOP_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/rename_top
+TILE_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/rename_tile
 IR_REPORTS := $(REPORTS)/ir
 
 # Runs the report of one level and mode. Arguments: level, mode, variables.
@@ -71,7 +72,7 @@ endef
 
 reports-ir:
 	@test -n "$(PNR)" || { echo "PNR is not defined: tools/tools.mk is missing"; exit 1; }
-	@for run in $(SIGNOFF_OUT)/rename_tile $(TOP_SIGNOFF_RUN); do \
+	@for run in $(TILE_SIGNOFF_RUN) $(TOP_SIGNOFF_RUN); do \
 	  test -d $$run || { echo "reports-ir: $$run is absent, and the workload's drop needs that level's whole sign-off run"; exit 1; }; \
 	done
 	@rm -rf $(IR_REPORTS) && mkdir -p $(IR_REPORTS)/shift $(IR_REPORTS)/func
@@ -80,16 +81,16 @@ reports-ir:
 	$(call ir_report,rename_top,shift,LAYOUT=$(TOP_ROUTED) SPEF=$(OWN_TOP_SPEF) SDC=$(TOP_SDC) \
 	  SOURCES=signoff/rename_top.toml TILE_LIB=$(TILE_VIEWS)/rename_tile_TT.lib TILE_POWER=$(IR_REPORTS)/shift/rename_tile.power); \
 	$(call ir_report,rename_tile,func,LAYOUT=$(TILE_ROUTED) \
-	  POWER_TABLE=$(SIGNOFF_OUT)/rename_tile/power/instances.tsv LEVEL_REPORT=$(SIGNOFF_OUT)/rename_tile/report.json); \
+	  POWER_TABLE=$(TILE_SIGNOFF_RUN)/power/instances.tsv LEVEL_REPORT=$(TILE_SIGNOFF_RUN)/report.json); \
 	$(call ir_report,rename_top,func,LAYOUT=$(TOP_ROUTED) SOURCES=signoff/rename_top.toml TILE_LIB=$(TILE_VIEWS)/rename_tile_TT.lib \
 	  POWER_TABLE=$(TOP_SIGNOFF_RUN)/power/instances.tsv LEVEL_REPORT=$(TOP_SIGNOFF_RUN)/report.json \
-	  TILE_REPORT=$(SIGNOFF_OUT)/rename_tile/report.json); \
+	  TILE_REPORT=$(TILE_SIGNOFF_RUN)/report.json); \
 	if [ $$failed -ne 0 ]; then echo "reports-ir: FAIL, no summary written"; exit 1; fi; \
 	for mode in shift func; do \
 	  for level in rename_tile rename_top; do \
 	    $(PYTHON) scripts/own/drop_map.py $(IR_REPORTS)/$$mode $$level signoff/$$level.limits.toml || failed=1; \
 	  done; \
 	done; \
-	$(PYTHON) scripts/reports/ir_summary.py $(IR_REPORTS) $(SIGNOFF_OUT) signoff $(TOP_SIGNOFF_RUN) || failed=1; \
+	$(PYTHON) scripts/reports/ir_summary.py $(IR_REPORTS) $(SIGNOFF_OUT) signoff $(TOP_SIGNOFF_RUN) $(TILE_SIGNOFF_RUN) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "reports-ir: FAIL"; exit 1; fi; \
 	echo "reports-ir: written to $(IR_REPORTS)"

@@ -17,15 +17,25 @@ proc slack_figure {way command} {
   return $value
 }
 
+# A release may hold the block to the worst slack of an earlier one.
+set floors [dict create setup 0.0 hold 0.0]
+foreach {check name} {setup FLAT_SETUP_FLOOR hold FLAT_HOLD_FLOOR} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    dict set floors $check [expr {double($::env($name))}]
+  }
+}
+
 foreach {way check} {max setup min hold} {
+  set floor [dict get $floors $check]
   set worst [slack_figure $way report_worst_slack]
   set total [slack_figure $way report_tns]
   if {![string is double -strict $worst] || [string match -nocase *inf* $worst]} {
-    verdict 0 "$check $mode $corner" "no constrained path" "slack >= 0 ps"
+    verdict 0 "$check $mode $corner" "no constrained path" "slack >= $floor ps"
     continue
   }
-  verdict [expr {$worst >= 0}] "$check $mode $corner" "worst $worst ps, total negative $total ps" "slack >= 0 ps"
-  if {$worst < 0} {
+  verdict [expr {$worst >= $floor}] "$check $mode $corner" "worst $worst ps, total negative $total ps" \
+    "slack >= $floor ps"
+  if {$worst < $floor} {
     report_checks -path_delay $way -group_path_count 3 -format full_clock_expanded -digits 1
   }
 }

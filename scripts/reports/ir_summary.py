@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Summary of the IR reports: ir_summary.py REPORTS SIGNOFF_OUT LIMITS_DIR [TOP_RUN]
+"""Summary of the IR reports: ir_summary.py REPORTS SIGNOFF_OUT LIMITS_DIR [TOP_RUN [TILE_RUN]]
 
-TOP_RUN is the folder of the top's whole run, SIGNOFF_OUT/rename_top by default.
+TOP_RUN and TILE_RUN are the folders of the levels' whole runs, by default
+SIGNOFF_OUT/rename_top and SIGNOFF_OUT/rename_tile.
 """
 
 import json
@@ -69,12 +70,14 @@ def read_signoff(path):
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
+    if len(sys.argv) not in (4, 5, 6):
         sys.exit(__doc__)
     reports, signoff_out, limits_dir = sys.argv[1:4]
     runs = {level: f"{signoff_out}/{level}" for level in LEVELS}
-    if len(sys.argv) == 5:
+    if len(sys.argv) >= 5:
         runs["rename_top"] = sys.argv[4]
+    if len(sys.argv) == 6:
+        runs["rename_tile"] = sys.argv[5]
     split = {level: read_split(f"{limits_dir}/{level}.limits.toml") for level in LEVELS}
     figures = {(mode, level): read_figures(f"{reports}/{mode}/{level}.figures") for mode in MODES for level in LEVELS}
     signoff = {level: read_signoff(f"{runs[level]}/report.json") for level in LEVELS}
