@@ -7,7 +7,7 @@ VT_VIEWS := $(VT_TILE)/views
 VT_TOP_VIEWS := $(VT_TOP)/views
 VT_TABLE := $(BUILD)/vt/cells_SS.tsv
 VT_TYPICAL_TABLE := $(BUILD)/vt/cells_TT.tsv
-VT_ROUNDS := 4
+VT_ROUNDS := 6
 
 # Leakage and delay of every cell, from the kit's Liberty
 $(BUILD)/vt/cells_%.tsv: scripts/vt/liberty_table.py
@@ -17,7 +17,7 @@ $(BUILD)/vt/cells_%.tsv: scripts/vt/liberty_table.py
 define vt_recover
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
-	env PNR="$(LATE_PNR)" FLOW_DIR=$(FLOW) PNR_THREADS=$(LATE_THREADS) CELL_TABLE=$(VT_TABLE) TOP_SDC=$(TOP_SDC) \
+	env PNR="$(LATE_PNR)" FLAT_PNR="$(call PNR_WITH,2)" FLOW_DIR=$(FLOW) PNR_THREADS=$(LATE_THREADS) CELL_TABLE=$(VT_TABLE) TOP_SDC=$(TOP_SDC) \
 	  ROUNDS=$(VT_ROUNDS) $(1) scripts/vt/recover.sh > $(@D)/recover.log 2>&1 \
 	  || { tail -30 $(@D)/recover.log; echo "vt: recovery failed, see $(@D)/recover.log"; exit 1; }; \
 	grep -E '^(vt|flat guard):' $(@D)/recover.log | tail -n 16; \

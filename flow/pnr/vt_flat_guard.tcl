@@ -1,6 +1,6 @@
-# Flat guard of the threshold-voltage recovery, at one corner
+# Flat guard of the threshold-voltage recovery, in one mode at one corner
 # The whole block is timed flat, the tile's netlist under every u_tile_k,
-# with the top's layout-flow constraints. Without SWAPS the endpoints near
+# with the top's constraints in that mode. Without SWAPS the endpoints near
 # the guard are listed as the baseline. With SWAPS every endpoint that fell
 # below the guard, or below its baseline where that was lower, is traced,
 # and the level's swapped cells on or beside its worst path are written to
@@ -9,10 +9,11 @@
 source $::env(FLOW_DIR)/../../scripts/own/own.tcl
 
 set corner [need_env CORNER]
+set mode [need_env SIGNOFF_MODE]
 set level [need_env LEVEL]
 set output [need_env OUTPUT]
 load_timing rename_top $corner [need_env TOP_SDC]
-check_annotation "flat parasitics $corner"
+check_annotation "flat parasitics $mode $corner"
 if {$own_failures} {
   error "flat guard: the flat view lacks parasitics"
 }
@@ -21,15 +22,18 @@ if {$own_failures} {
 set ways [expr {$corner eq "SS" ? {max min} : {min}}]
 set baseline_bound [dict create max 50.0 min 30.0]
 
-# Endpoints with a slack under a bound, in ps
+# Endpoints with a slack under a bound, in ps, by name. The pin objects are
+# kept by name too, since some flat names do not look up again.
 proc endpoints_under {way bound} {
   set found [dict create]
   foreach path_end [find_timing_paths -path_delay $way -slack_max $bound \
                       -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_full_name [[$path_end path] pin]]
+    set object [[$path_end path] pin]
+    set pin [get_full_name $object]
     set value [expr {[$path_end slack] * 1e12}]
     if {![dict exists $found $pin] || [dict get $found $pin] > $value} {
       dict set found $pin $value
+      set ::pin_object($pin) $object
     }
   }
   return $found
@@ -40,9 +44,9 @@ if {![info exists ::env(SWAPS)] || $::env(SWAPS) eq ""} {
   foreach way $ways {
     set found [endpoints_under $way [dict get $baseline_bound $way]]
     dict for {pin value} $found {
-      puts $file "$way $corner $pin $value"
+      puts $file "$way $mode $corner $pin $value"
     }
-    puts "flat guard: [dict size $found] endpoints under [dict get $baseline_bound $way] ps ($way, $corner)"
+    puts "flat guard: [dict size $found] endpoints under [dict get $baseline_bound $way] ps ($way, $mode, $corner)"
   }
   close $file
   exit 0
@@ -56,8 +60,8 @@ foreach line [split [read_text [need_env BASELINE]] \n] {
   if {$line eq ""} {
     continue
   }
-  lassign $line way at pin value
-  if {$at eq $corner} {
+  lassign $line way in at pin value
+  if {$in eq $mode && $at eq $corner} {
     dict set before $way $pin $value
   }
 }
@@ -77,17 +81,14 @@ proc level_name {instance} {
   return [expr {$::level eq "rename_top" ? $name : ""}]
 }
 
-# Swapped cells on the worst path to a pin, those whose pins share a net
-# with it, since their input load moved with their flavor, and for setup
+# Swapped cells on the worst path to a pin, those that its nets drive,
+# since their input load moved with their flavor, and for setup
 # every swapped cell of the endpoint's fan-in cone. Holding only the path
 # took four rounds on the tile, each finding the next path of one cone.
 proc swapped_near {pin way} {
   set found {}
+  set target $::pin_object($pin)
   if {$way eq "max"} {
-    set target [get_pins -quiet $pin]
-    if {$target eq ""} {
-      set target [get_ports -quiet $pin]
-    }
     foreach cell [get_fanin -to $target -flat -only_cells] {
       set name [level_name $cell]
       if {$name ne "" && [dict exists $::swapped $name] && $name ni $found} {
@@ -95,10 +96,7 @@ proc swapped_near {pin way} {
       }
     }
   }
-  set path_ends [find_timing_paths -path_delay $way -to [get_pins -quiet $pin] -group_path_count 1]
-  if {$path_ends eq ""} {
-    set path_ends [find_timing_paths -path_delay $way -to [get_ports -quiet $pin] -group_path_count 1]
-  }
+  set path_ends [find_timing_paths -path_delay $way -to $target -group_path_count 1]
   if {$path_ends eq ""} {
     error "flat guard: no path to $pin"
   }
@@ -107,16 +105,11 @@ proc swapped_near {pin way} {
     lappend path_pins {*}[[$path_end path] pins]
   }
   foreach path_pin $path_pins {
-    set neighbours [list $path_pin]
-    set net [get_nets -quiet -of_objects $path_pin]
-    if {$net ne ""} {
-      lappend neighbours {*}[get_pins -quiet -of_objects $net]
-    }
-    foreach neighbour $neighbours {
-      if {[get_property $neighbour is_port]} {
-        continue
-      }
-      set name [level_name [get_cells -of_objects $neighbour]]
+    # The pin's cell, and every cell one wire on, across the levels' edge
+    set cells [get_cells -quiet -of_objects $path_pin]
+    lappend cells {*}[get_fanout -from $path_pin -flat -only_cells -pin_levels 1]
+    foreach cell $cells {
+      set name [level_name $cell]
       if {$name ne "" && [dict exists $::swapped $name] && $name ni $found} {
         lappend found $name
       }
@@ -137,8 +130,8 @@ foreach way $ways {
     }
     incr offenders
     set near [swapped_near $pin $way]
-    puts [format "flat guard: %s %s %s %.3f ps, before %s, swapped near: %s" \
-      $way $corner $pin $value [expr {$was > 1e5 ? "over the bound" : [format %.3f $was]}] $near]
+    puts [format "flat guard: %s %s %s %s %.3f ps, before %s, swapped near: %s" \
+      $way $mode $corner $pin $value [expr {$was > 1e5 ? "over the bound" : [format %.3f $was]}] $near]
     if {![llength $near]} {
       error "flat guard: no swapped cell of $level lies on or beside the path to $pin"
     }
@@ -155,4 +148,4 @@ foreach name $held {
   puts $file $name
 }
 close $file
-puts "flat guard: $offenders endpoints below the guard at $corner, [llength $held] swapped cells to hold"
+puts "flat guard: $offenders endpoints below the guard in $mode at $corner, [llength $held] swapped cells to hold"

@@ -7,6 +7,13 @@ source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/stage.tcl
 set level $::env(LEVEL)
 
+# The stage times func, the mode of every functional path, with its case
+# analysis. The layout flow's merged mode is no superset of it: with
+# test_mode and scan_en free, a tile path was timed 23 ps faster there
+# than in func. Capture times the same paths as func, and the flat guard
+# judges all three modes after each round.
+set ::env(SIGNOFF_MODE) func
+
 load_stage $::env(START) {SS FF} 1
 foreach at {SS FF} {
   read_spef -corner $at $::env(START_SPEF)
@@ -29,7 +36,7 @@ if {$level eq "rename_top"} {
   puts "vt: [llength $ports] outputs disp_* timed against 420 ps"
 }
 
-# Worst slack of the level in ps, setup at SS and hold at SS and FF
+# Worst slack of the level in ps, setup at SS and hold at SS and FF, in func
 proc worst {way} {
   return [expr {[sta::worst_slack_cmd $way] * 1e12}]
 }
@@ -127,6 +134,7 @@ proc flavor_of {master} {
 
 set candidates {}
 set clock_cells 0
+set register_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
@@ -143,66 +151,37 @@ foreach inst [$block getInsts] {
     incr clock_cells
     continue
   }
+  # Registers and latches keep their flavor too. A flavor moves the clock
+  # pin's load (SDFHx1 0.476 fF in SLVT, 0.462 in LVT), so the tree's
+  # arrivals move, and with them the register whose arrival the port
+  # budgets take as their reference: on the tile, restore_kept[1] at the
+  # top lost 1.35 ps flat with no swapped cell on or beside its path.
+  if {[$master isSequential]} {
+    incr register_cells
+    continue
+  }
   if {[dict exists $held [$inst getName]]} {
     continue
   }
   lappend candidates $inst
 }
-puts "vt: [llength $candidates] SLVT and LVT cells are candidates, $clock_cells in the clock network stay"
+puts "vt: [llength $candidates] SLVT and LVT cells are candidates, $clock_cells in the clock network and $register_cells registers stay"
 
 # Pins whose slack a swap can change: the cell's outputs, the outputs of the
 # cells that it drives, and those of every cell on its input nets, driver
 # and loads, since the driver's load and slew change and a cell's output
-# slew is the worst over all its inputs. For a register, every register on
-# its clock net, whose clock arrival moves with the clock pin's load.
+# slew is the worst over all its inputs.
 proc check_pins {inst} {
   set pins [output_pins $inst]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      set other [$load getInst]
-      if {[$load isInputSignal] && ![[$other getMaster] isBlock]} {
-        lappend pins {*}[output_pins $other]
-      }
-    }
-  }
-  set clocked 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
-      set clocked 1
-      foreach sibling [$net getITerms] {
-        set other [$sibling getInst]
-        if {$other eq $inst || ![$sibling isInputSignal]} {
-          continue
-        }
-        foreach term [$other getITerms] {
-          if {[$term isOutputSignal] || [[$term getMTerm] getName] in {D SI}} {
-            lappend pins [get_pins [$other getName]/[[$term getMTerm] getName]]
-          }
-        }
-      }
+    if {$net eq "NULL" || !([$iterm isOutputSignal] || [$iterm isInputSignal])} {
       continue
     }
     foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst && ![[[$other getInst] getMaster] isBlock]} {
-        lappend pins {*}[output_pins [$other getInst]]
-      }
-    }
-  }
-  if {$clocked} {
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-      if {[get_property $pin direction] eq "input" && [get_property $pin name] ne "CLK"} {
-        lappend pins $pin
+      set cell [$other getInst]
+      if {$cell ne $inst && ![[$cell getMaster] isBlock]} {
+        lappend pins {*}[output_pins $cell]
       }
     }
   }
@@ -237,16 +216,18 @@ proc near_endpoints {} {
 
 # Tries one swap and keeps it only if every pin it can slow keeps the guard
 # or its slack before, no hold slack falls below the floor or its value
-# before, and the level's worst setup and hold do the same.
+# before, and the level's worst setup and hold and the endpoints near the
+# guard do the same. Their values before are those after the last kept
+# swap, since a swap given back restores them.
 proc try_swap {inst new} {
-  set pins [concat [check_pins $inst] $::near]
+  set pins [check_pins $inst]
   set before [lmap pin $pins {list [slack $pin max] [slack $pin min]}]
-  set worst_setup [worst max]
-  set worst_hold [worst min]
   set old [$inst getMaster]
   set_master $inst $new
-  set kept [expr {[worst max] >= min($::guard, $worst_setup) - 1e-3
-                  && [worst min] >= min($::hold_floor, $worst_hold) - 1e-3}]
+  set worst_setup [worst max]
+  set worst_hold [worst min]
+  set kept [expr {$worst_setup >= min($::guard, $::worst_setup) - 1e-3
+                  && $worst_hold >= min($::hold_floor, $::worst_hold) - 1e-3}]
   foreach pin $pins figures $before {
     if {!$kept} {
       break
@@ -256,10 +237,26 @@ proc try_swap {inst new} {
       set kept 0
     }
   }
+  set values {}
+  foreach pin $::near figures $::near_values {
+    if {!$kept} {
+      break
+    }
+    lassign $figures setup hold
+    set now [list [slack $pin max] [slack $pin min]]
+    if {[lindex $now 0] < min($::guard, $setup) - 1e-3 || [lindex $now 1] < min($::hold_floor, $hold) - 1e-3} {
+      set kept 0
+    }
+    lappend values $now
+  }
   if {!$kept} {
     set_master $inst $old
+    return 0
   }
-  return $kept
+  set ::near_values $values
+  set ::worst_setup $worst_setup
+  set ::worst_hold $worst_hold
+  return 1
 }
 
 proc electrical_counts {} {
@@ -286,6 +283,9 @@ proc swap_pass {from} {
     lappend ranked [list [expr {$saved / $spent}] $inst $target $spent]
   }
   set ::near [near_endpoints]
+  set ::near_values [lmap pin $::near {list [slack $pin max] [slack $pin min]}]
+  set ::worst_setup [worst max]
+  set ::worst_hold [worst min]
   puts "vt: [llength $::near] endpoints within 5 ps of the guard or the hold floor"
   set kept {}
   foreach entry [lsort -real -decreasing -index 0 $ranked] {
