@@ -24,11 +24,13 @@ define vt_recover
 	echo "vt: $(@D)/recover.log in $$(( $$(date +%s) - start )) s"
 endef
 
-VT_STAGE_SCRIPTS := $(FLOW)/kit.tcl $(FLOW)/stage.tcl $(FLOW)/vt_swap.tcl $(FLOW)/vt_flat_guard.tcl \
-  scripts/own/own.tcl scripts/vt/recover.sh
+VT_STAGE_SCRIPTS := $(FLOW)/kit.tcl $(FLOW)/stage.tcl $(FLOW)/vt_swap.tcl $(FLOW)/vt_timing.tcl \
+  $(FLOW)/vt_flat_guard.tcl scripts/own/own.tcl scripts/vt/recover.sh scripts/vt.mk
 
 # Tile
-VT_TILE_VARIABLES = LEVEL=rename_tile SDC=$(TILE_SDC) START=$(TILE)/6_final.odb START_SPEF=$(TILE)/6_final.spef \
+# Each level's guard is at least its worst setup at sign-off in 1.1
+# (runs/signoff.csv).
+VT_TILE_VARIABLES = LEVEL=rename_tile SIGNOFF_SETUP_PS=29.106 SDC=$(TILE_SDC) START=$(TILE)/6_final.odb START_SPEF=$(TILE)/6_final.spef \
   BUILD=$(VT_TILE) FLAT_TOP_NETLIST=$(TOP_ECO)/6_final.v FLAT_TOP_SPEF=$(TOP_ECO)/6_final.spef
 
 $(VT_TILE)/6_final.sha: FORCE $(TILE)/6_final.odb $(TILE)/6_final.v $(TILE)/6_final.spef $(TILE_SDC) $(TOP_SDC) \
@@ -69,7 +71,7 @@ vt-tile-views: $(VT_VIEWS)/rename_tile.lef $(foreach corner,$(CORNERS),$(VT_VIEW
     $(VT_TILE_MODE_SDC)
 
 # Top, timed with the recovered tile's views and netlist
-VT_TOP_VARIABLES = LEVEL=rename_top SDC=$(TOP_SDC) START=$(TOP_ECO)/6_final.odb START_SPEF=$(TOP_ECO)/6_final.spef \
+VT_TOP_VARIABLES = LEVEL=rename_top SIGNOFF_SETUP_PS=17.559 SDC=$(TOP_SDC) START=$(TOP_ECO)/6_final.odb START_SPEF=$(TOP_ECO)/6_final.spef \
   BUILD=$(VT_TOP) TILE_VIEWS=$(VT_VIEWS) FLAT_TILE_NETLIST=$(VT_TILE)/6_final.v FLAT_TILE_SPEF=$(VT_TILE)/6_final.spef
 
 $(VT_TOP)/6_final.sha: FORCE $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.spef $(TOP_SDC) \
@@ -168,3 +170,19 @@ reports-vt:
 reports-ir-vt:
 	@$(MAKE) --no-print-directory reports-ir $(VT_LEVEL_VARIABLES) TILE_SIGNOFF_RUN=$(BUILD)/signoff/rename_tile_vt \
 	  TOP_SIGNOFF_RUN=$(BUILD)/signoff/rename_top_vt
+
+# The recovered level from its DEF, in the stage's own timing, against the
+# stage's start. No file is a prerequisite, so that the check never starts
+# a stage, and a fault can plant a swap in the DEF alone.
+.PHONY: check-vt-end-tile check-vt-end-top
+check-vt-end-tile:
+	@env FLOW_DIR=$(FLOW) PNR_THREADS=$(PNR_THREADS) LEVEL=rename_tile SDC=$(TILE_SDC) LAYOUT=$(VT_TILE)/6_final.def \
+	  SPEF=$(VT_TILE)/6_final.spef START_ENDPOINTS=$(VT_TILE)/vt_start_endpoints.txt STAGE_LOG=$$(ls $(VT_TILE)/rounds/stage_*.log | sort -V | tail -1) \
+	  $(PNR) $(FLOW)/vt_end_check.tcl > $(VT_TILE)/end_check.log 2>&1; status=$$?; \
+	  grep -E '^vt end check|^Error' $(VT_TILE)/end_check.log; exit $$status
+
+check-vt-end-top:
+	@env FLOW_DIR=$(FLOW) PNR_THREADS=$(PNR_THREADS) LEVEL=rename_top SDC=$(TOP_SDC) LAYOUT=$(VT_TOP)/6_final.def \
+	  SPEF=$(VT_TOP)/6_final.spef TILE_VIEWS=$(VT_VIEWS) START_ENDPOINTS=$(VT_TOP)/vt_start_endpoints.txt STAGE_LOG=$$(ls $(VT_TOP)/rounds/stage_*.log | sort -V | tail -1) \
+	  $(PNR) $(FLOW)/vt_end_check.tcl > $(VT_TOP)/end_check.log 2>&1; status=$$?; \
+	  grep -E '^vt end check|^Error' $(VT_TOP)/end_check.log; exit $$status

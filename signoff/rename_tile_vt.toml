@@ -126,10 +126,10 @@ max = 0
 figure = "nets_rerouted"
 max = 0
 
-# Cells given another flavor, from the first recovered run (vt-tile-1)
+# Cells given another flavor, from the recovered run vt-tile-1
 [[goal]]
 figure = "cells_resized"
-max = 3614
+max = 3255
 
 # Release 1.1's figures in runs/signoff.csv, and its power from run vt-power-1
 [[goal]]
@@ -149,8 +149,13 @@ figure = "leakage_power_mw"
 max = 0.04309374218436357
 
 # One SLVT cell on the worst setup path at sign-off (grp_cluster[6] to
-# producer_local[4]) planted back to RVT
+# producer_local[4]) planted back to RVT. Sign-off's own slack still passes
+# with it and a goal cannot be named as the catching check, so the own end
+# check of the recovery catches it: the level in the stage's timing against
+# the stage's start.
 [[fault]]
 name = "worst_path_cell_to_rvt"
 build = "scripts/vt/plant_swap.sh build/rename_tile_vt/6_final.def remap3422 R"
-fails = "goals"
+command = "make check-vt-end-tile"
+says = "worse than its start"
+needs = ["build/rename_tile_vt/6_final.def", "build/rename_tile_vt/6_final.spef"]

@@ -172,3 +172,13 @@ max = 44.543326592564036
 [[goal]]
 figure = "leakage_power_mw"
 max = 0.3427659450613767
+
+# One SLVT cell on the worst setup path at sign-off in 1.1 (dec_valid to
+# u_input.group_src2[24]) planted back to RVT, caught by the own end check
+# of the recovery as on the tile
+[[fault]]
+name = "worst_path_cell_to_rvt"
+build = "scripts/vt/plant_swap.sh build/rename_top_vt/6_final.def _69035_ R"
+command = "make check-vt-end-top"
+says = "worse than its start"
+needs = ["build/rename_top_vt/6_final.def", "build/rename_top_vt/6_final.spef", "build/rename_tile_vt/views/rename_tile.lef", "build/rename_tile_vt/views/rename_tile_SS.lib", "build/rename_tile_vt/views/rename_tile_FF.lib"]

@@ -89,11 +89,19 @@ proc swapped_near {pin way} {
   set found {}
   set target $::pin_object($pin)
   if {$way eq "max"} {
+    set swapped_in_cone 0
     foreach cell [get_fanin -to $target -flat -only_cells] {
       set name [level_name $cell]
-      if {$name ne "" && [dict exists $::swapped $name] && $name ni $found} {
-        lappend found $name
+      if {$name eq "" || $name in $found} {
+        continue
       }
+      lappend found $name
+      if {[dict exists $::swapped $name]} {
+        incr swapped_in_cone
+      }
+    }
+    if {!$swapped_in_cone} {
+      set found {}
     }
   }
   set path_ends [find_timing_paths -path_delay $way -to $target -group_path_count 1]

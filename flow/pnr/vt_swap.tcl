@@ -7,34 +7,17 @@ source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/stage.tcl
 set level $::env(LEVEL)
 
-# The stage times func, the mode of every functional path, with its case
-# analysis. The layout flow's merged mode is no superset of it: with
-# test_mode and scan_en free, a tile path was timed 23 ps faster there
-# than in func. Capture times the same paths as func, and the flat guard
-# judges all three modes after each round.
+source $::env(FLOW_DIR)/vt_timing.tcl
 set ::env(SIGNOFF_MODE) func
 
 load_stage $::env(START) {SS FF} 1
 foreach at {SS FF} {
   read_spef -corner $at $::env(START_SPEF)
 }
+vt_port_budgets $level
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-# The top's dispatch outputs are timed against 420 ps, as in the flow's last
-# repair (eco.tcl), because flat timing takes their reference up to 40 ps
-# earlier than the top's own constraints do. The flat guard judges them
-# after each round all the same.
-if {$level eq "rename_top"} {
-  set reference [at_mean_arrival clk]
-  set ports [get_ports disp_*]
-  if {![llength $ports]} {
-    error "vt: no output matches disp_*"
-  }
-  set_output_delay {*}$reference -max 420 $ports
-  puts "vt: [llength $ports] outputs disp_* timed against 420 ps"
-}
 
 # Worst slack of the level in ps, setup at SS and hold at SS and FF, in func
 proc worst {way} {
@@ -50,14 +33,28 @@ proc slack {pin way} {
   return $value
 }
 
+# The guard is at least the level's worst setup at sign-off in 1.1, since
+# an endpoint that the stage slows to its guard must not end below that at
+# sign-off, which reads every path seen so far better than the stage does
+# (6.8 ps on the tile's worst, 12 ps on the top's). On the tile a guard of
+# its start alone (22.3 ps) took copy_allocations_before[7] to 28.86 ps at
+# sign-off, under 1.1's 29.11 ps.
 set start_setup [worst max]
 set start_hold [worst min]
-set guard [expr {max(20.0, $start_setup)}]
+set guard [expr {max(20.0, $start_setup, $::env(SIGNOFF_SETUP_PS))}]
 set hold_floor 15.0
 puts [format "vt: start setup %.3f ps, hold %.3f ps, setup guard %.3f ps, hold floor %.1f ps" \
   $start_setup $start_hold $guard $hold_floor]
 set file [open $::env(BUILD)/vt_guard.txt w]
 puts $file [format %.3f $guard]
+close $file
+
+# Setup endpoints under the guard at the start, for the end check
+set file [open $::env(BUILD)/vt_start_endpoints.txt w]
+foreach path_end [find_timing_paths -path_delay max -slack_max $guard -group_path_count 1000000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  puts $file [format "%s %.3f" [get_full_name [[$path_end path] pin]] [expr {[$path_end slack] * 1e12}]]
+}
 close $file
 set start_slew [sta::max_slew_violation_count]
 set start_capacitance [sta::max_capacitance_violation_count]
