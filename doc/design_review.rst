@@ -499,8 +499,10 @@ specification.
        and keeps +20.7 ps, which a fixed 20 ps guard allows, so the stage
        ends below its start, or sign-off falls to about +27.5 ps, under its
        goal.
-     - Each level's guard is the larger of 20 ps and its worst setup slack
-       at the start in the stage's own timing.
+     - Each level's guard is the largest of 20 ps, its worst setup slack
+       at the start in the stage's own timing, and its worst setup at
+       sign-off in 1.1, since a guard of the start alone let sign-off read
+       a tile path at 28.86 ps (``runs/vt.rst``).
      - The start and end slacks in the stage's log (``runs/vt.rst``), and
        the ``setup_slack_ns`` goal of each level's whole run.
    * - R38

@@ -984,8 +984,11 @@ A cell may change only to another flavor of the same cell and drive
 only in the threshold implant layers, so no cell moves, no wire changes and
 the extracted parasitics stay those of the start. The clock network keeps
 its masters: the tree's buffers and inverters, the clock gates and muxes,
-the shift-clock divider and the forwarded scan clocks. Every other cell is
-a candidate, flops, lockup latches and hold buffers included. Swaps are
+the shift-clock divider and the forwarded scan clocks. Registers and
+latches keep their flavor as well, because a flavor moves a register's clock
+pin load, the trees' arrivals move with it, and so does the register whose
+arrival the top's port budgets take as their reference (``runs/vt.rst``).
+Every other cell is a candidate, hold buffers included. Swaps are
 ranked by leakage saved per ps of delay added, both from the slow-corner
 Liberty, SLVT to LVT first. LVT to RVT comes after, since at SS it costs
 about two and a half times the delay for a tenth more saving (``BUFx2``
@@ -993,23 +996,26 @@ about two and a half times the delay for a tenth more saving (``BUFx2``
 
 The recovery is a stage of its own at each level, run by make from the
 routed database as make rebuilds it: the tile of 1.0 first, then the ECO
-top of 1.1 with the recovered tile's views. The stage times the layout
-flow's merged mode, which holds every path of func, capture and shift, at
-SS for setup and at SS and FF for hold, with the sign-off constraints, OCV
-and uncertainty. It keeps a swap only when every endpoint that the swap
-can slow keeps at least the guard, or its slack before where that was
-less, every hold slack keeps 15 ps or its value before, and no slew,
-capacitance or fanout limit is broken. The guard is the larger of 20 ps and
-the level's worst setup slack at the start in the stage's own timing, so
-the stage cannot end below its start, and it fails if it does. Passes
-repeat until one finds no swap left.
+top of 1.1 with the recovered tile's views. The stage times func at SS for
+setup and at SS and FF for hold, with the sign-off constraints, OCV and
+uncertainty. The layout flow's merged mode is no superset of func, and
+capture times the same paths as func. It keeps a swap only when every
+endpoint that the swap can slow keeps at least the guard, or its slack
+before where that was less, every hold slack keeps 15 ps or its value
+before, and no slew, capacitance or fanout limit is broken. The guard is
+the largest of 20 ps, the level's worst setup slack at the start in the
+stage's own timing, and the level's worst setup at sign-off in 1.1, so the
+stage cannot end below its start and no path it slows should end below
+1.1's figure at sign-off. The stage fails if it ends below its start.
+Passes repeat until one finds no swap left.
 
 Single-level timing is not enough at the boundaries (review items R38 and
 R39), so each round of the stage is followed by flat timing of the whole
-block, the tile's netlist under every ``u_tile_k``, at SS and FF. An
-endpoint that falls below the guard, or below its slack before where that
-was lower, holds the swapped cells on and beside its path at their old
-flavor, and the stage runs again from the start with those cells held. The
+block, the tile's netlist under every ``u_tile_k``, in func, capture and
+shift at SS and FF. An endpoint that falls below the guard, or below its
+slack before where that was lower, holds the swapped cells on and beside
+its path, and for setup every cell of its fan-in cone, at their old flavor,
+and the stage runs again from the start with those cells held. The
 top's stage also times its dispatch outputs against 420 ps, as the flow's
 last repair does, because flat timing takes their reference up to 40 ps
 earlier. The tile is accepted only when flat timing with it reads no worse
@@ -1023,7 +1029,11 @@ ports, logic, clock tree, placement, pins, pin order, outline and every
 routing and via layer of the start, goals that hold cells added, removed
 and moved and nets rerouted at 0, and the worst setup and hold and the
 power at least as good as 1.1's. A fault at each level swaps one SLVT cell
-on the worst setup path to RVT and must fail. The tile's design runs the
+on the worst setup path to RVT and must fail. Sign-off's slack still
+passes with one such swap, and a goal cannot be named as the check that
+catches a fault, so the own end check of the recovery catches it: the
+level, read from its DEF, in the stage's own timing against the stage's
+start. The tile's design runs the
 tile in place inside the patched top RTL, because the locked 1.1 bench
 fails on the 1.0 top by design (review item R41).
 

@@ -85,27 +85,30 @@ rounds on the top, each round swapping other cells of the same cone.
 Tile (vt-tile-1)
 ----------------
 
-Round 1 kept 1,863 swaps from SLVT to LVT and 3,096 from LVT to RVT. Its
-flat guard found 38 endpoints in func and capture at SS below the guard,
-the dispatch outputs and ``copy_allocations_before`` among them, and held
-368 cells. Round 2 kept 1,650 and 3,011 swaps, and its flat guard held
-nothing. The recovery took 387 s, and each pass at most 84 s.
+Run vt-tile-1 is ``make vt-tile`` on the stage of commit c9924b8, with a
+guard of 29.106 ps. It took three rounds and 455 s. Round 1 kept 1,769
+swaps from SLVT to LVT and 2,975 from LVT to RVT; its flat guard found 57
+endpoints in func and capture at SS below the guard, ``copy_allocations_before``
+and the dispatch outputs among them, and held 1,668 cells. Round 2 held 753
+more for 3 endpoints, and round 3 kept 1,471 and 2,767 swaps and held
+nothing more. Each pass took at most 83 s.
 
 .. code-block:: text
 
-   vt: start setup 22.316 ps, hold 8.230 ps, setup guard 22.316 ps, hold floor 15.0 ps
-   vt: 368 cells held by the flat guard
-   vt: 5913 SLVT and LVT cells are candidates, 2 in the clock network and 382 registers stay
-   vt: pass 1 (SLVT to LVT): 1648 swaps, worst setup 22.316 ps, hold 8.230 ps, 32 s
-   vt: pass 4 (LVT to RVT): 2998 swaps, worst setup 22.316 ps, hold 8.230 ps, 84 s
+   vt: start setup 22.316 ps, hold 8.230 ps, setup guard 29.106 ps, hold floor 15.0 ps
+   vt: 2421 cells held by the flat guard
+   vt: 5374 SLVT and LVT cells are candidates, 2 in the clock network and 382 registers stay
+   vt: pass 1 (SLVT to LVT): 1471 swaps, worst setup 22.316 ps, hold 8.230 ps, 24 s
+   vt: pass 3 (LVT to RVT): 2753 swaps, worst setup 22.316 ps, hold 8.230 ps, 75 s
    vt: end setup 22.316 ps (start 22.316), hold 8.230 ps (start 8.230)
    vt: slew, capacitance and fanout violations 0 0 0 (start 0 0 0)
-   vt: round 2 holds under flat timing, 368 cells held
+   vt: round 3 holds under flat timing, 2421 cells held
 
-3,614 cells changed flavor. Flat timing with the recovered tile inside the
+3,255 cells changed flavor. Flat timing with the recovered tile inside the
 ECO top (``make vt-tile-flat``) passed every mode and corner against 1.1's
-floors: setup 8.1 ps in func and capture at SS, hold 5.5 ps at FF, as in
-1.1.
+floors, with 8.1 ps of setup in func and capture at SS and 5.5 ps of hold
+at FF, as in 1.1, and the end check passed (``make check-vt-end-tile``:
+none of the 11 endpoints under the guard at the start slower).
 
 .. list-table:: Tile before and after (``scripts/vt/leakage_sum.py``)
    :header-rows: 1
@@ -115,19 +118,19 @@ floors: setup 8.1 ps in func and capture at SS, hold 5.5 ps at FF, as in
      - 1.2 (vt-tile-1)
    * - SLVT cells
      - 2,274 (6.95%)
-     - 624 (1.91%)
+     - 803 (2.45%)
    * - LVT cells
      - 4,391
-     - 3,030
+     - 3,095
    * - RVT cells
      - 26,065
-     - 29,076
+     - 28,832
    * - leakage at SS from Liberty
      - 328.5 uW
-     - 161.3 uW
+     - 177.3 uW
    * - leakage at TT from Liberty
      - 45.26 uW
-     - 17.93 uW
+     - 20.57 uW
    * - worst setup, stage's own func timing
      - 22.316 ps
      - 22.316 ps
@@ -142,10 +145,16 @@ With ``FORCE_SWAP=remap3422``, an SLVT ``XOR2x1`` on the tile's worst setup
 path (``grp_cluster[6]`` to ``producer_local[4]``), and the held list of
 vt-tile-1, the stage gave that cell RVT after its passes and stopped with
 exit status 1 (run vt-force-1, on the stage of commit 96224b0, log
-``build/vt_force/rename_tile/stage.log``):
+``build/vt_force/rename_tile/stage.log``). The end check of commit c9924b8
+failed on the same cell planted in a copy of vt-tile-1's DEF (run
+vt-force-2, exit status 1), which is the tile's ``[[fault]]``:
 
 .. code-block:: text
 
    vt: planted swap of remap3422 from XOR2x1_ASAP7_75t_SL to XOR2x1_ASAP7_75t_R
    vt: end setup 4.625 ps (start 22.316), hold 8.230 ps (start 8.230)
    Error: vt_swap.tcl, 405 vt: the level ends worse than it started
+
+   vt end check rename_tile: setup 4.771 ps (start 22.316), hold 8.230 ps (start 8.230), 2 of 11 endpoints under the guard slower: FAIL, worse than its start
+     producer_local[4]$_SDFF_PP0_/D 4.771 ps (start 22.364)
+     producer_local[7]$_SDFF_PP0_/D 10.291 ps (start 27.883)

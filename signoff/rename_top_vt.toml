@@ -156,6 +156,11 @@ max = 0
 figure = "nets_rerouted"
 max = 0
 
+# Cells given another flavor, from the recovered run vt-top-1
+[[goal]]
+figure = "cells_resized"
+max = 18921
+
 # Release 1.1's figures in runs/signoff.csv, and its power from run vt-power-1
 [[goal]]
 figure = "setup_slack_ns"
