@@ -639,3 +639,29 @@ R36           ``faults`` of the ECO's whole run of release-2:     closed
 
 Row R26's deviation is removed in release 1.1, and row R10 stays open as
 in 1.0.
+
+Release 1.2
+-----------
+
+Rows R37 to R41 are covered on the development build of commit c9924b8
+(``runs/vt.rst``). Release 1.2 has no release run yet, so none of them is
+closed on a release commit.
+
+============  ==================================================  ============
+rows          run                                                 state
+============  ==================================================  ============
+R37           the stage's logs of vt-tile-1 and vt-top-1 (end     covered; the
+              no worse than the start at either level), the       top's whole
+              tile's ``setup_slack_ns`` goal in                   run is not
+              signoff-vt-tile-1 (29.2 ps) and the top's in        made
+              signoff-vt-top-p1 (17.95 ps)
+R38, R39      the flat guard of every round, ``make               covered
+              vt-tile-flat`` before the top's recovery and
+              ``make own-checks-vt`` (own-vt-1): flat setup
+              +8.6 ps, hold +5.5 ps in every mode
+R40           the swaps by kind in both stages' logs and the      covered
+              top's SLVT share, 5.33% (vt-top-1)
+R41           ``bench`` and ``gatesim`` of signoff-vt-tile-1      covered
+              with the tile in place in the patched top, and the
+              tile's bench check in CI (ci-3)
+============  ==================================================  ============

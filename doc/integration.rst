@@ -140,6 +140,39 @@ The port budgets leave the outside 430 ps for the decode inputs and
 ``dec_ready``, 500 ps for commit, restore and release, and 380 ps for the
 dispatch outputs.
 
+Changes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 gives cells of both levels a higher threshold flavor on the
+routed layouts of 1.1 and changes nothing else (``runs/vt.rst``). For the
+chip:
+
+* Function, ports, pins, pin order, outline, bumps, placement, clock trees
+  and every wire are those of 1.1, so both LEF abstracts keep their content
+  and the chip's floorplan needs nothing new.
+* The tile's and the top's netlists, Liberty models at SS, TT and FF, SPEF,
+  DEF and GDS are new files, written from the recovered levels in
+  ``build/rename_tile_vt`` and ``build/rename_top_vt``, and ``make
+  handoff`` takes them from there (``make handoff-1.1`` writes the hand-off
+  of 1.1). The GDS differs only in the cells' threshold implant layers.
+* Timing against 1.1 on the development build: the tile at sign-off reads
+  setup +29.2 ps (1.1: +29.1) and hold +8.1 ps (unchanged), the top in its
+  partial run setup +17.95 ps (1.1: +17.56) and hold +4.417 ps (unchanged),
+  and flat timing of the block setup +8.6 ps (1.1: +8.1) and hold +5.5 ps
+  (unchanged). The port budgets, their reference registers and the skew
+  (24.0 ps in a tile, 50.3 ps over the block) are those of 1.1, since no
+  register and no clock cell changed flavor.
+* Leakage: at TT on the workload each tile leaks 0.0196 mW (1.1: 0.0431)
+  and the top's own cells 0.0994 mW (1.1: 0.343), 0.256 mW for the block
+  (1.1: 0.688). At SS, summed from Liberty, the block leaks 2.20 mW (1.1:
+  4.95 mW). Power on the workload falls from 4.69 to 4.66 mW a tile and from
+  44.54 to 44.01 mW for the block.
+* SLVT cells are 2.45% of the tile and 5.33% of the top's cells (1.1: 6.95%
+  and 24.12%).
+
+Release 1.2 is not released yet: ``make release`` has not been run on it,
+and the top's whole sign-off run is still to be made.
+
 Changes in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -72,3 +72,16 @@ signoff-eco-1,2026-12-23,a6eea5d,rename_top,signoff,17.6,0,4.4,,0,71954,10176.2,
 ci-2,2026-12-23,a6eea5d,both,ci,,,,,,,,".ci/run on a clean clone with an empty home folder: ci: 11 passed, 0 failed in 22 min 27 s (beside the tile's whole run)"
 release-2,2026-12-23,7c47089,rename_tile,release,22.3,0,8.2,6 tracks,0,32730,5589.1,make release of 1.1 on a clean clone; tile DEF GDS and netlist the same bytes as release-1 (2f45293f3c53); whole run under --release SIGNOFF PASS with 28 checks (setup +29.1 ps; hold +8.1 ps; 4.69 mW)
 release-2,2026-12-23,7c47089,rename_top,release,7.8,0,5.5,M4 168 / M6 34 in the spine,0,71954,10176.2,make release of 1.1 on a clean clone; ECO top DEF the same bytes as eco-2 (23cd512cbfac); whole run of rename_top_eco under --release SIGNOFF PASS with 32 checks (setup +17.6 ps; hold +4.4 ps; 44.54 mW; frozen 6/3/23; four faults caught); 2 h 33 min in all
+vt-power-1,2026-12-23,6d0f118,both,power,,,,,,,,"signoff --only power on the 1.1 layouts: tile 4.6949 mW (leakage 0.04309), ECO top 44.5433 mW (leakage 0.34277); runs/vt_start.rst"
+vt-leakage-1,2026-12-23,6d0f118,both,leakage,,,,,,104684,,"Liberty leakage of the 1.1 DEFs: tile 328.5 uW at SS (45.26 at TT), top 2321.6 uW (363.1); block 4949.9 uW at SS; SLVT 6.95% and 24.12%"
+vt-slack-1,2026-12-23,6d0f118,both,slack by flavor,8.1,0,,,,,,"SLVT and LVT cells by worst setup slack at SS in func, capture and shift, port paths flat; 16687 top SLVT cells over 30 ps"
+signoff-vt-tile-0,2026-12-23,96224b0,rename_tile,signoff,28.9,0,8.1,,0,32730,5589.1,"whole run of rename_tile_vt on the tile recovered with a guard of its start (22.3 ps): SIGNOFF FAIL on goals (setup 0.028862 under 0.029106) and faults (fails = goals not allowed)"
+vt-tile-1,2026-12-23,c9924b8,rename_tile,vt recovery,22.3,0,8.2,,0,32730,5589.1,"make vt-tile: three rounds in 455 s; 3255 cells to another flavor; SLVT 6.95% to 2.45%; Liberty leakage 328.5 to 177.3 uW at SS; flat floors met (8.1 / 5.5 ps)"
+vt-top-1,2026-12-23,c9924b8,rename_top,vt recovery,-0.4,0,5.5,,0,71954,10176.2,"make vt-top on vt-tile-1: two rounds in 1327 s; 18921 cells to another flavor; SLVT 24.12% to 5.33%; Liberty leakage 2321.6 to 780.5 uW at SS; stage timing with disp_* at 420 ps"
+vt-force-1,2026-12-23,96224b0,rename_tile,vt recovery,4.6,,8.2,,,,,"FORCE_SWAP=remap3422 (SLVT XOR2x1 on the worst path) to RVT after the passes: the stage stops, end 4.625 ps against start 22.316 ps, exit 1"
+vt-force-2,2026-12-23,c9924b8,rename_tile,end check,4.8,,8.2,,,,,"remap3422 planted RVT in a copy of vt-tile-1's DEF: make check-vt-end-tile's check FAILs, 4.771 ps against 22.316 ps"
+vt-force-3,2026-12-23,c9924b8,rename_top,end check,-11.3,,5.5,,,,,"_69035_ planted RVT in a copy of vt-top-1's DEF: the top's end check FAILs, -11.305 ps against -0.500 ps; group_src2[24] 8.208 to -11.305 ps"
+signoff-vt-tile-1,2026-12-23,c9924b8,rename_tile,signoff,29.2,0,8.1,,0,32730,5589.1,"whole run of rename_tile_vt with --record on vt-tile-1 (DEF d02362c1d652): SIGNOFF PASS with 29 checks; frozen 0 added / removed / moved / rerouted, 3255 resized; fault caught by the end check; 4.66 mW, leakage 0.01962 mW"
+own-vt-1,2026-12-23,c9924b8,both,own checks,8.6,0,5.5,,,,,"make own-checks-vt on vt-tile-1 and vt-top-1: PASS; flat setup 8.6 ps and hold 5.5 ps against 1.1's floors; skew 24.0 / 50.3 ps; SLVT 2.45% / 5.33%; shift drop 0.402% tile, 1.334% / 1.352% top"
+ci-3,2026-12-23,12dc336,both,ci,,,,,,,,".ci/run on a clean clone with an empty home folder: ci: 12 passed, 1 failed in 45 min 28 s (check-route-vt: no router report for the recovered tile, fixed after)"
+signoff-vt-top-p1,2026-12-23,c9924b8,rename_top,signoff,17.95,0,4.4,,,71954,10176.2,"signoff --only frozen,slack,power,goals of rename_top_vt on vt-top-1 (DEF 67b63ca2c5a6): frozen, slack and power pass; goals 9 of 10 (the locked bench goal is not measured without the bench); 44.01 mW, leakage 0.0994 mW"

@@ -26,6 +26,36 @@ rename_tile,setup_slack_ns,0.029106
 rename_tile,synth_cells,27863
 rename_tile,timed_endpoints,46878
 rename_tile,wire_length_um,265331
+rename_tile_vt,bench_branches_0_renamed_per_cycle,8
+rename_tile_vt,bench_branches_1_renamed_per_cycle,8
+rename_tile_vt,bench_branches_2_renamed_per_cycle,6.4
+rename_tile_vt,bench_branches_3_renamed_per_cycle,8
+rename_tile_vt,bench_branches_4_renamed_per_cycle,8
+rename_tile_vt,bench_branches_5_renamed_per_cycle,6.4
+rename_tile_vt,bench_branches_6_renamed_per_cycle,5.333
+rename_tile_vt,bench_branches_7_renamed_per_cycle,4.571
+rename_tile_vt,bench_branches_8_renamed_per_cycle,4
+rename_tile_vt,bench_cycles,1508
+rename_tile_vt,bench_dead_mix_end_ns,7387.04
+rename_tile_vt,bench_dead_mix_renamed_per_cycle,8
+rename_tile_vt,bench_dead_mix_start_ns,7101.44
+rename_tile_vt,bench_mixed_renamed_per_cycle,8
+rename_tile_vt,bench_renamed_per_cycle,8
+rename_tile_vt,bench_workload_end_ns,426.972
+rename_tile_vt,bench_workload_start_ns,141.372
+rename_tile_vt,cell_area_um2,5589.08
+rename_tile_vt,core_area_um2,7377.41
+rename_tile_vt,die_area_um2,7769.32
+rename_tile_vt,excepted_endpoints,1814
+rename_tile_vt,exceptions,14
+rename_tile_vt,hold_slack_ns,0.008087
+rename_tile_vt,max_delays_ns,0.952
+rename_tile_vt,period_ns,0.952
+rename_tile_vt,power_mw,4.66026
+rename_tile_vt,setup_slack_ns,0.029202
+rename_tile_vt,synth_cells,27863
+rename_tile_vt,timed_endpoints,46878
+rename_tile_vt,wire_length_um,265331
 rename_top,bench_branches_0_renamed_per_cycle,8
 rename_top,bench_branches_1_renamed_per_cycle,8
 rename_top,bench_branches_2_renamed_per_cycle,6.4

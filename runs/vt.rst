@@ -138,6 +138,74 @@ none of the 11 endpoints under the guard at the start slower).
      - 8.230 ps
      - 8.230 ps
 
+Top (vt-top-1)
+--------------
+
+Run vt-top-1 is ``make vt-top`` on the same commit, timed with the
+recovered tile's views, and took two rounds and 1,327 s. The stage's own
+timing starts at -0.500 ps, because it times the dispatch outputs against
+420 ps where the top's constraints and sign-off take 380 ps, so the guard is
+20 ps. Round 1 kept 13,524 swaps from SLVT to LVT and 13,162 from LVT to
+RVT. Its flat guard found 5 endpoints in func and capture at SS below the
+guard, all tile registers fed by the top's copy allocation
+(``u_tile_7/copy_allocations_before[10]`` at 7.2 ps, ``allocates[7]`` in
+``u_tile_0`` and ``u_tile_7``), and held 641 cells of their cones. Round 2
+held nothing more.
+
+.. code-block:: text
+
+   vt: 1536 outputs disp_* timed against 420 ps
+   vt: start setup -0.500 ps, hold 5.488 ps, setup guard 20.000 ps, hold floor 15.0 ps
+   vt: 641 cells held by the flat guard
+   vt: 28177 SLVT and LVT cells are candidates, 10 in the clock network and 1017 registers stay
+   vt: pass 1 (SLVT to LVT): 13516 swaps, worst setup -0.467 ps, hold 5.488 ps, 241 s
+   vt: pass 4 (LVT to RVT): 13131 swaps, worst setup -0.434 ps, hold 5.488 ps, 330 s
+   vt: end setup -0.434 ps (start -0.500), hold 5.488 ps (start 5.488)
+   vt: slew, capacitance and fanout violations 0 0 0 (start 0 0 0)
+   vt: round 2 holds under flat timing, 641 cells held
+
+18,921 cells changed flavor, and the top's SLVT share fell from 24.12% to
+5.33%, well under the 20% target, so no further attempt was needed. The end
+check passed (``make check-vt-end-top``: none of the 86 endpoints under the
+guard at the start slower).
+
+.. list-table:: Top before and after (``scripts/vt/leakage_sum.py``)
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (vt-leakage-1)
+     - 1.2 (vt-top-1)
+   * - SLVT cells
+     - 17,358 (24.12%)
+     - 3,834 (5.33%)
+   * - LVT cells
+     - 12,383
+     - 12,745
+   * - RVT cells
+     - 42,213
+     - 55,375
+   * - leakage at SS from Liberty
+     - 2,321.6 uW
+     - 780.5 uW
+   * - leakage at TT from Liberty
+     - 363.1 uW
+     - 103.8 uW
+   * - worst setup, stage's own func timing
+     - -0.500 ps
+     - -0.434 ps
+   * - worst hold, stage's own timing
+     - 5.488 ps
+     - 5.488 ps
+
+The planted fault of the top, ``_69035_`` (``OR2x6``, SLVT) on 1.1's worst
+setup path at sign-off (``dec_valid`` to ``u_input.group_src2[24]``) given
+RVT in a copy of vt-top-1's DEF, fails the end check (run vt-force-3):
+
+.. code-block:: text
+
+   vt end check rename_top: setup -11.305 ps (start -0.500), hold 5.488 ps (start 5.488), 6 of 86 endpoints under the guard slower: FAIL, worse than its start
+     u_input.group_src2[24]$_DFFE_PP_/D -11.305 ps (start 8.208)
+
 The stage stops on a bad input
 ------------------------------
 
@@ -158,3 +226,55 @@ vt-force-2, exit status 1), which is the tile's ``[[fault]]``:
    vt end check rename_tile: setup 4.771 ps (start 22.316), hold 8.230 ps (start 8.230), 2 of 11 endpoints under the guard slower: FAIL, worse than its start
      producer_local[4]$_SDFF_PP0_/D 4.771 ps (start 22.364)
      producer_local[7]$_SDFF_PP0_/D 10.291 ps (start 27.883)
+
+Sign-off on the development build
+----------------------------------
+
+The tile's whole run signoff-vt-tile-1 (``signoff run
+signoff/rename_tile_vt.toml --record`` on vt-tile-1, DEF sha256
+d02362c1d652, 36 min) ends in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  frozen       25 of 25 items passed, 123 s
+   PASS  slack        45 of 45 items passed, 828 s
+   PASS  bench        17 of 17 items passed, 1177 s
+   PASS  gatesim      24 of 24 items passed, 1876 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 14 s
+   SIGNOFF PASS rename_tile_vt: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+
+Its figures against 1.1's whole run: setup +29.202 ps (29.106), hold
++8.087 ps (8.087), 4.660 mW (4.695), leakage 0.01962 mW (0.04309), and 0
+cells added, removed or moved, 0 nets rerouted and 3,255 cells resized.
+
+The top's whole run was not made in this session. Its partial run
+signoff-vt-top-p1 (``--only frozen,slack,power,goals`` on vt-top-1, DEF
+67b63ca2c5a6, with the tile's report of signoff-vt-tile-1) passed
+``frozen`` (25 items), ``slack`` (63 items) and ``power``, and read setup
++17.952 ps (1.1: 17.559), hold +4.417 ps (4.417), 44.01 mW (44.54) and
+leakage 0.0994 mW (0.3428). Its ``goals`` check met every goal but the
+locked ``bench_renamed_per_cycle``, which it could not measure without the
+bench:
+
+.. code-block:: text
+
+   PASS  frozen       25 of 25 items passed, 230 s
+   PASS  power        4 of 4 items passed, 1298 s
+   PASS  slack        63 of 63 items passed, 1906 s
+   ERROR goals        9 of 10 items passed, 0 s
+           error bench_renamed_per_cycle: this run measured no figure bench_renamed_per_cycle
+
+The own checks of the recovered pair (own-vt-1, ``make own-checks-vt``)
+pass: flat setup +8.6 ps and hold +5.5 ps in every mode against 1.1's
+floors, skew 24.0 ps in a tile and 50.3 ps over the block in every mode
+and shift phase, SLVT 2.45% and 5.33%, hold buffers 1.31% and 3.04%, and
+shift drop 0.402% in the tile and 1.334% (VDD) and 1.352% (VSS) in the top.
+
+Not run on 1.2 yet: the top's whole run, ``make release``, the netlist
+simulations of the recovered pair (``make gatesim-vt``; the tile's
+``gatesim`` item ran in its whole run), the workload IR reports
+(``make reports-ir-vt``, which needs the top's whole run) and the hand-off
+read-back. The rehearsal of CI on commit 12dc336 (ci-3) failed the
+routed-level check of the recovered tile, which found no router report;
+it now reads the start's report, since no wire changes.

@@ -144,12 +144,18 @@ if {$mode eq "func"} {
   result routed [expr {[llength $unrouted] == 0}] "[llength $unrouted] unrouted nets [lrange $unrouted 0 4]"
 
   # Router check at the end of the route
-  set report [open [need_file $build/6_final_drc.rpt]]
+  # A level whose wires are those of another, as after a change of cell
+  # flavors, is judged by that level's router report.
+  set drc_report $build/6_final_drc.rpt
+  if {[info exists ::env(CHECK_DRC_REPORT)]} {
+    set drc_report $::env(CHECK_DRC_REPORT)
+  }
+  set report [open [need_file $drc_report]]
   set text [read $report]
   close $report
   set markers [regexp -all -line {^\s*violation type:} $text]
   if {$markers == 0 && [string trim $text] ne ""} {
-    error "cannot read the router report $build/6_final_drc.rpt"
+    error "cannot read the router report $drc_report"
   }
   result drc [expr {$markers == 0}] "$markers router violations"
 

@@ -25,7 +25,15 @@ define vt_recover
 endef
 
 VT_STAGE_SCRIPTS := $(FLOW)/kit.tcl $(FLOW)/stage.tcl $(FLOW)/vt_swap.tcl $(FLOW)/vt_timing.tcl \
-  $(FLOW)/vt_flat_guard.tcl scripts/own/own.tcl scripts/vt/recover.sh scripts/vt.mk
+  $(FLOW)/vt_flat_guard.tcl scripts/own/own.tcl scripts/vt/recover.sh
+
+# A stage stamp that holds the level's variables as well. Arguments:
+# variables.
+define vt_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(LATE_PNR) ROUNDS=$(VT_ROUNDS) $(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+endef
 
 # Tile
 # Each level's guard is at least its worst setup at sign-off in 1.1
@@ -35,7 +43,7 @@ VT_TILE_VARIABLES = LEVEL=rename_tile SIGNOFF_SETUP_PS=29.106 SDC=$(TILE_SDC) ST
 
 $(VT_TILE)/6_final.sha: FORCE $(TILE)/6_final.odb $(TILE)/6_final.v $(TILE)/6_final.spef $(TILE_SDC) $(TOP_SDC) \
     $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.spef $(VT_TABLE) $(VT_STAGE_SCRIPTS)
-	$(late_stamp)
+	$(call vt_stamp,$(VT_TILE_VARIABLES))
 
 $(VT_TILE)/6_final.odb $(VT_TILE)/6_final.def $(VT_TILE)/6_final.v $(VT_TILE)/6_final.spef \
     $(VT_TILE)/vt_swaps.txt &: $(VT_TILE)/6_final.sha
@@ -77,7 +85,7 @@ VT_TOP_VARIABLES = LEVEL=rename_top SIGNOFF_SETUP_PS=17.559 SDC=$(TOP_SDC) START
 $(VT_TOP)/6_final.sha: FORCE $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.spef $(TOP_SDC) \
     $(VT_TILE)/6_final.v $(VT_TILE)/6_final.spef $(foreach corner,SS FF,$(VT_VIEWS)/rename_tile_$(corner).lib) \
     $(VT_TABLE) $(VT_STAGE_SCRIPTS)
-	$(late_stamp)
+	$(call vt_stamp,$(VT_TOP_VARIABLES))
 
 $(VT_TOP)/6_final.odb $(VT_TOP)/6_final.def $(VT_TOP)/6_final.v $(VT_TOP)/6_final.spef \
     $(VT_TOP)/vt_swaps.txt &: $(VT_TOP)/6_final.sha
@@ -123,15 +131,21 @@ equivalence-vt: $(VT_TILE)/6_final.equiv $(VT_TOP)/6_final.equiv
 
 # Checks of the recovered levels
 # The routed-level check reads the stitch's chain ends from the placement
-# logs of 1.0, since the recovery moves no flop and stitches nothing.
+# logs of 1.0, since the recovery moves no flop and stitches nothing, and
+# the router's report of the start, since no wire changes ([frozen] layers
+# of the sign-off runs).
 .PHONY: check-route-vt $(foreach mode,$(MODES),check-route-vt-tile-$(mode) check-route-vt-top-$(mode))
 check-route-vt: $(foreach mode,$(MODES),check-route-vt-tile-$(mode) check-route-vt-top-$(mode))
 
-$(foreach mode,$(MODES),check-route-vt-tile-$(mode)): check-route-vt-tile-%: $(VT_TILE)/6_final.odb $(TILE)/2_place.log
-	$(call check_route,rename_tile_vt,$*,$(TILE_SDC),CHECK_STITCH_LOG=$(TILE)/2_place.log)
+$(foreach mode,$(MODES),check-route-vt-tile-$(mode)): check-route-vt-tile-%: $(VT_TILE)/6_final.odb $(TILE)/2_place.log \
+    $(TILE)/6_final_drc.rpt
+	$(call check_route,rename_tile_vt,$*,$(TILE_SDC),CHECK_STITCH_LOG=$(TILE)/2_place.log \
+	  CHECK_DRC_REPORT=$(TILE)/6_final_drc.rpt)
 
-$(foreach mode,$(MODES),check-route-vt-top-$(mode)): check-route-vt-top-%: $(VT_TOP)/6_final.odb $(TOP)/2_place.log
-	$(call check_route,rename_top_vt,$*,$(TOP_SDC),TILE_VIEWS=$(VT_VIEWS) CHECK_STITCH_LOG=$(TOP)/2_place.log)
+$(foreach mode,$(MODES),check-route-vt-top-$(mode)): check-route-vt-top-%: $(VT_TOP)/6_final.odb $(TOP)/2_place.log \
+    $(TOP_ECO)/6_final_drc.rpt
+	$(call check_route,rename_top_vt,$*,$(TOP_SDC),TILE_VIEWS=$(VT_VIEWS) CHECK_STITCH_LOG=$(TOP)/2_place.log \
+	  CHECK_DRC_REPORT=$(TOP_ECO)/6_final_drc.rpt)
 
 # Own checks and netlist simulations of the recovered pair, each in a
 # folder of its own. Flat timing must also read no worse than 1.1's.
