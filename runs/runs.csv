@@ -85,3 +85,4 @@ signoff-vt-tile-1,2026-12-23,c9924b8,rename_tile,signoff,29.2,0,8.1,,0,32730,558
 own-vt-1,2026-12-23,c9924b8,both,own checks,8.6,0,5.5,,,,,"make own-checks-vt on vt-tile-1 and vt-top-1: PASS; flat setup 8.6 ps and hold 5.5 ps against 1.1's floors; skew 24.0 / 50.3 ps; SLVT 2.45% / 5.33%; shift drop 0.402% tile, 1.334% / 1.352% top"
 ci-3,2026-12-23,12dc336,both,ci,,,,,,,,".ci/run on a clean clone with an empty home folder: ci: 12 passed, 1 failed in 45 min 28 s (check-route-vt: no router report for the recovered tile, fixed after)"
 signoff-vt-top-p1,2026-12-23,c9924b8,rename_top,signoff,17.95,0,4.4,,,71954,10176.2,"signoff --only frozen,slack,power,goals of rename_top_vt on vt-top-1 (DEF 67b63ca2c5a6): frozen, slack and power pass; goals 9 of 10 (the locked bench goal is not measured without the bench); 44.01 mW, leakage 0.0994 mW"
+vt-2,2026-12-23,3796be0,both,vt recovery,,,,,0,,,"make vt after the stamp change: tile DEF d02362c1d652 and top DEF 67b63ca2c5a6 rebuilt bit for bit; end checks, check-route-vt in every mode and equivalence-vt pass"

@@ -271,10 +271,17 @@ floors, skew 24.0 ps in a tile and 50.3 ps over the block in every mode
 and shift phase, SLVT 2.45% and 5.33%, hold buffers 1.31% and 3.04%, and
 shift drop 0.402% in the tile and 1.334% (VDD) and 1.352% (VSS) in the top.
 
+On commit 3796be0 ``make vt`` rebuilt both levels bit for bit (tile DEF
+d02362c1d652, top DEF 67b63ca2c5a6), both end checks passed, the
+routed-level check passed in every mode at both levels (``make
+check-route-vt``), and both recovered netlists were proved equal to their
+level's synthesis (``make equivalence-vt``).
+
 Not run on 1.2 yet: the top's whole run, ``make release``, the netlist
 simulations of the recovered pair (``make gatesim-vt``; the tile's
 ``gatesim`` item ran in its whole run), the workload IR reports
 (``make reports-ir-vt``, which needs the top's whole run) and the hand-off
 read-back. The rehearsal of CI on commit 12dc336 (ci-3) failed the
 routed-level check of the recovered tile, which found no router report;
-it now reads the start's report, since no wire changes.
+it now reads the start's report, since no wire changes, and passes on the
+development build. CI was not rehearsed again.
