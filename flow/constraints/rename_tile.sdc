@@ -128,8 +128,10 @@ if {$shifting} {
 
 # Scan ports in func and capture
 # The tester holds scan_in and ignores scan_out outside shift, but the scan
-# flops' unconditional setup and hold arcs still time them. The top gives
-# its scan ports 100 ps on clk and keeps 200 ps for the wires to the tile.
+# flops' unconditional setup and hold arcs still time them. The top treats
+# its scan ports as static there, with a 2 ns bound and no hold check, so
+# this budget is tighter than the top needs and only keeps the tile's
+# paths to them short.
 if {$functional} {
   budget $core input 300 [get_ports scan_in] 0 $second
   budget $core output 300 [get_ports scan_out] 0 $second

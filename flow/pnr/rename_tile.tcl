@@ -24,7 +24,9 @@ set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_max_skew 40
 set cts_max_slew 45
 # Hold: a margin for the 4 to 6 ps that flat timing finds worse inside a
-# block, and a cap on the buffers under the 7% of cell area allowed
+# block. The repair's buffer cap counts instances, 20% of those in the
+# block, and does not bound area. The target of hold buffers under 7% of
+# cell area is checked only at sign-off, by make own-shares.
 set hold_margin 8
 set hold_buffer_percent 20
 

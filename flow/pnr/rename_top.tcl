@@ -39,6 +39,9 @@ set cts_max_skew 40
 set cts_max_slew 45
 set hold_margin 5
 set divider_registers {u_shift_divider.*}
+# The repair's buffer cap counts instances, 20% of those in the top, and
+# does not bound area. The target of hold buffers under 7% of cell area is
+# checked only at sign-off, by make own-shares.
 set hold_buffer_percent 20
 
 # Forwarded shift clocks: port, its clock and the phase it forwards
