@@ -573,3 +573,4 @@ include scripts/own.mk
 include scripts/reports.mk
 include scripts/eco.mk
 include scripts/vt.mk
+include scripts/test_mode.mk

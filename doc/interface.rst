@@ -586,10 +586,22 @@ all       0x01 ``CTRL``   RW      0x1     [0] count: counters run; [1] clear: wr
 1 to 8    0x06            RO      0       tags freed by commit
 1 to 8    0x07            RO      0       restores
 1 to 8    0x08 ``FREE``   RO      61, 60  tags in the free list now
+0         0x0b ``TEST``   RO      none    [0] mode: the level of ``test_mode``, 0 in
+                                          func and 1 in capture
 ========  ==============  ======  ======  ============================================
 
 A write to a read-only register completes with status done and changes
-nothing. A stall cycle is one in which the held group was cut; it counts
+nothing.
+
+The ring reports the block's test mode in ``TEST`` and cannot set it. The
+mode is chosen by ``test_mode`` and ``scan_en`` alone (see "Clocks, modes and
+test"), because every ring register is a scan flop, and a mode held in one
+would change as its chain shifts. ``TEST`` holds no state, so it has no
+reset value of its own: a read returns the level of ``test_mode`` at the
+``clk`` edge that carries out the access. It reads 0 in func and 1 in
+capture. In shift ``clk`` and ``ring_clk`` are held low, so no access is
+made. The tile nodes have no ``TEST`` and answer its address with status
+0x05. A stall cycle is one in which the held group was cut; it counts
 under the rule that cut it.
 
 Clocks, modes and test

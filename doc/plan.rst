@@ -370,9 +370,12 @@ nine nodes, node 0 in the top and node ``k+1`` in tile ``k``, from west to
 east and back through the top. A frame is 11 bytes, with the node and
 register address, write data, read data and a status byte that the addressed
 node inserts. The frame and the register map are in interface sections
-"Register ring" and "Registers". Node 0 holds the copy cap ``CAP``, ``CTRL``
-and the top's counters, and every tile node holds its own counters and its
-``FREE`` count.
+"Register ring" and "Registers". Node 0 holds the copy cap ``CAP``, ``CTRL``,
+the top's counters and ``TEST``, and every tile node holds its own counters
+and its ``FREE`` count. ``TEST`` reports the block's test mode, the level of
+``test_mode``, and cannot set it. The mode stays with the ``test_mode`` and
+``scan_en`` pins because the ring registers are scan flops, and a mode held
+in one would change as its chain shifts.
 
 Every register lives in the ``clk`` domain, and the node reaches it through a
 request and acknowledge handshake with two-flop synchronizers. A read is
