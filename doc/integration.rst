@@ -28,8 +28,9 @@ may run at any time, because the divider is held in reset unless
 ``test_mode`` and ``scan_en`` are both high. In shift, ``clk`` and
 ``ring_clk`` must be held low, and outside shift ``scan_clk`` stays low.
 
-The block's clock trees must hold 60 ps of skew inside a tile and 120 ps over
-the block, and are not built yet. Its port budgets count from the mean
+The block's clock trees hold the skew to 24.0 ps inside a tile and 50.3 ps
+over the block, against limits of 60 ps and 120 ps (``README.rst``, "Targets
+and results"). Its port budgets count from the mean
 arrival of the clock at its registers, so the chip balances its own clock
 against the block's insertion delay, which the timing views carry.
 
@@ -45,12 +46,17 @@ edges of its clock. The synchronizer, the register that carries the reset to
 each tile and the synchronous reset itself take three.
 
 At power-up, assert both resets with the clocks running, ``test_mode`` and
-``scan_en`` low, and release them in either order. ``dec_ready`` rises at
-least two cycles after ``rst_n`` is released. Ring accesses are refused
-(status bit 1) until the core domain is out of reset. Either reset may also
-be applied alone at any time, with the outcome given in interface section
-"Requests that meet". After a scan test, apply both resets before functional
-use, because shift leaves every scan flop in an arbitrary state.
+``scan_en`` low, and release them in either order. ``dec_ready`` is low
+while the core reset is active and for two cycles after it ends, and rises at
+the third ``clk`` edge after ``rst_n`` rises (one edge later when ``rst_n``
+rises inside the synchronizer's recovery window), unless something else holds
+it. Ring accesses are refused (status bit 1) while the core domain is in
+reset. An access whose request point comes within four ``ring_clk`` edges
+after ``rst_n`` falls or rises may be done or refused, and one done then may
+have landed before the reset or after it. Either reset may also be applied
+alone at any time, with the outcome given in interface section "Requests
+that meet". After a scan test, apply both resets before functional use,
+because shift leaves every scan flop in an arbitrary state.
 
 
 Test
@@ -125,13 +131,21 @@ for the blocks around it.
 * Retire adds one to ``cmt_count`` of every cluster set in a committing
   instruction's ``disp_op_old_map``, at most four a cluster a cycle, in
   program order.
-* The branch unit releases a checkpoint when its branch resolves correctly
-  and restores it when the branch mispredicts, never both. It never releases
-  a checkpoint that a restore freed, and after a restore it restores only
-  older checkpoints.
-* A released checkpoint can be taken again in the next cycle. Groups with
-  two branches keep 8 a cycle at 16 checkpoints when each branch is
-  released within 4 cycles of its dispatch (plan, "Rate").
+* The branch unit releases each branch (``k``, ``g``, ``s``) once when it
+  resolves correctly, or restores it when it mispredicts, never both. A
+  checkpoint is freed only when its mask is empty, so a part with branches
+  at slots 2 and 5 keeps its checkpoint until both bits are cleared, by
+  releases or by a restore.
+* After a restore, a restore of an earlier branch of the same part or of an
+  older checkpoint is allowed and moves the state back further.
+* A release or restore for a branch that a restore squashed is dropped,
+  provided it arrives before the next live restore and no later than the
+  first release of a branch with the same checkpoint and the other
+  generation.
+* A checkpoint that a release presented in cycle ``t`` frees can be taken
+  by a part that RN2 accepts from ``t+2`` on. Groups with two branches keep
+  8 a cycle at 16 checkpoints when each branch is released within 11 cycles
+  of its dispatch (plan, "Rate").
 * Cluster ``k``'s dispatch outputs and ``cmt_count`` bits sit under tile
   ``k``, so the wires to dispatch and from retire should arrive spread along
   the edge, not at its centre.
@@ -183,7 +197,8 @@ Release 1.1 changes the top only, by a functional ECO of its routed layout
   branch (a free checkpoint, a cleared slot, the other generation, or a
   branch released in an earlier cycle), so decode loses no cycle to it.
 * After a live restore presented in cycle ``t``, ``dec_ready`` is high in
-  ``t+1`` and low in ``t+2``. A group transferred in ``t+1`` is renamed
+  ``t+1`` unless a group went into the skid or ``CTRL.hold`` was set in
+  ``t``, and low in ``t+2``. A group transferred in ``t+1`` is renamed
   after the restore and can reach dispatch 5 cycles later, in ``t+6``; in
   1.0 the first group could be transferred in ``t+3``. A group transferred
   in ``t`` is still dropped when the restore is live.
@@ -267,8 +282,8 @@ Power
 -----
 
 The block's only feed is a VDD and VSS bump array at 50 um pitch, centred
-on the die of 598.158 x 195.750 um. It has 11 columns at
-x = 49.079 + 50 i um and 3 rows at y = 47.875 + 50 j um, with VDD where
+on the die of 598.374 x 196.290 um. It has 11 columns at
+x = 49.187 + 50 i um and 3 rows at y = 48.145 + 50 j um, with VDD where
 i + j is even for columns 0 to 5 and where it is odd for columns 6 to 10
 (16 VDD, 17 VSS), so each row ends on different nets. Each bump's pad must
 join, through V9, only the M9 straps of its own net under it. The drop

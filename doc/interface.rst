@@ -68,32 +68,35 @@ port                width  dir   meaning
 
 A transfer happens in a cycle with ``dec_valid`` and ``dec_ready`` both high.
 A group with no valid slot is taken and has no effect. ``dec_ready`` is low
-while the core reset is active and for at least two cycles after it ends,
-in the second cycle after a restore of a live branch is presented, in the
-cycle after one with ``CTRL.hold`` set, and in the cycle after the skid
-fills. A restore that names no live branch leaves ``dec_ready`` as it was.
+while the core reset is active and for two cycles after it ends, and rises
+at the third ``clk`` edge after ``rst_n`` rises (one edge later when
+``rst_n`` rises inside the synchronizer's recovery window), unless something
+else holds it. It is also low in the second cycle after a restore of a live
+branch is presented, in the cycle after one with ``CTRL.hold`` set, and in
+the cycle after the skid fills. A restore that names no live branch leaves
+``dec_ready`` as it was.
 
 Decode ready
 ~~~~~~~~~~~~
 
 A transferred group goes into the group register (RN0). RN0 moves on in a
 cycle in which it is empty or RN2 finishes the group that it holds, and RN2
-then takes RN0's group for the next cycle. A group transferred while RN0
-cannot move on waits in a skid of one group, and ``dec_ready`` is a
-register, so it falls one cycle after the skid fills. From its first rise
-after a core reset, ``dec_ready`` in cycle ``n + 1`` is high exactly when, in
-cycle ``n``, the skid is empty at the end of the cycle, ``CTRL.hold`` is clear
-and ``n`` is not the RS0 cycle of a live restore (the cycle after the
-restore is presented).
+takes RN0's group for the next cycle when it finishes its own. A group
+transferred while RN0 cannot move on waits in a skid of one group, and
+``dec_ready`` is a register, so it falls one cycle after the skid fills.
+From its first rise after a core reset, ``dec_ready`` in cycle ``n + 1`` is
+high exactly when, in cycle ``n``, the skid is empty at the end of the cycle,
+``CTRL.hold`` is clear and ``n`` is not the RS0 cycle of a live restore (the
+cycle after the restore is presented).
 
 RN0 and the skid change at the end of cycle ``n`` as follows.
 
 =============================  ================================================
 in cycle ``n``                 at the end of cycle ``n``
 =============================  ================================================
-RN0 moves on                   RN2 takes RN0's group. RN0 takes the skid's
-                               group, or else a group transferred in ``n``,
-                               and the skid is empty.
+RN0 moves on                   RN2 takes RN0's group if it finishes its own.
+                               RN0 takes the skid's group, or else a group
+                               transferred in ``n``, and the skid is empty.
 RN0 cannot move on             RN0 keeps its group, and a group transferred in
                                ``n`` goes into the skid.
 RS0 cycle of a live restore    What RN0 and the skid held is dropped. A group
@@ -223,8 +226,9 @@ The top accepts the valid instructions of the held group in slot order, and
 stops before the first instruction that would
 
 1. need a fifth copy in this part,
-2. bring the part's copies above the copy cap (never applied to the first
-   valid instruction of the held group, which needs at most two copies),
+2. leave the part's copies, its own included, above the copy cap, even with
+   no copy of its own (never applied to the first valid instruction of the
+   held group, which needs at most two copies),
 3. be a fifth operation of one cluster in this part,
 4. be the first branch of this part while no checkpoint is free, or
 5. allocate in a tile whose free count, less the part's earlier allocations
@@ -233,6 +237,10 @@ stops before the first instruction that would
 The rest stays in the top and is offered to the same rules in the next cycle,
 with the map as updated by the accepted part. The free count of rule 5 is the
 top's and never exceeds what the tile can allocate when the part reaches it.
+
+For example, with ``CAP`` = 1 and a first valid instruction that needs two
+copies, the part ends after that instruction, and the next one waits for the
+next cycle even when it needs no copy.
 
 Checkpoints
 ~~~~~~~~~~~
@@ -284,11 +292,12 @@ transfer, whole group accepted at once     dispatch outputs in cycle t+5
 restore of a live branch presented         the top holds the restored state at
                                            the end of t+2 and every tile at the
                                            end of t+3; ``dec_ready`` is high in
-                                           t+1 and low in t+2; from t+1 on, no
-                                           dispatch valid is set until the first
-                                           operation of a group transferred
-                                           after the restore; a group
-                                           transferred in t+1 is kept and
+                                           t+1 unless a group went into the skid
+                                           or ``CTRL.hold`` was set in t, and low
+                                           in t+2; from t+1 on, no dispatch valid
+                                           is set until the first operation of a
+                                           group transferred after the restore; a
+                                           group transferred in t+1 is kept and
                                            reaches the dispatch outputs in t+6,
                                            or in t+7 when it went into the skid
 restore that names no live branch          no effect; ``dec_ready`` and every
@@ -357,12 +366,23 @@ copy-cap write in mid-traffic             takes effect from the first part that
                                           acknowledged on the ring
 core reset (``rst_n``) alone              the core domain returns to its reset
                                           state: maps, free lists, checkpoints,
-                                          counters, ``CAP`` = 4, ``CTRL``; no
-                                          group, commit, restore or release is
-                                          taken until ``dec_ready`` rises; ring
-                                          accesses are refused (status bit 1)
-                                          and a pending one is cancelled; the
-                                          ring keeps passing frames
+                                          counters, ``CAP`` = 4, ``CTRL``; the
+                                          dispatch valid bits are low from the
+                                          second ``clk`` edge after ``rst_n``
+                                          falls; no group, commit, restore or
+                                          release is taken until ``dec_ready``
+                                          rises; ring accesses are refused
+                                          (status bit 1) and a pending one is
+                                          cancelled; the ring keeps passing
+                                          frames. A node sees ``rst_n`` through
+                                          a synchronizer, so an access whose
+                                          request point (after byte 1 of a
+                                          read, byte 5 of a write) comes within
+                                          four ``ring_clk`` edges after
+                                          ``rst_n`` falls or rises may be done
+                                          or refused, and one done then may
+                                          have landed before the reset or after
+                                          it
 ring reset (``ring_rst_n``) alone         the ring nodes clear; ``ring_out_*``
                                           is 0 from the third ``ring_clk``
                                           edge of the reset on, and
@@ -403,8 +423,11 @@ Contract with dispatch and retire
   a restore dropped ever shows a valid bit.
 * Each branch is either released once or restored. A release or restore
   for a branch that a restore squashed may still arrive afterwards and is
-  dropped, provided its checkpoint has not been taken twice since. One
-  generation bit tells apart one reuse only.
+  dropped, provided it arrives before the next live restore and no later
+  than the first release of a branch with the same checkpoint and the other
+  generation. One generation bit tells apart one reuse only, and a part that
+  a live restore drops before dispatch takes a checkpoint that the ports
+  never show.
 
 Tile ports
 ----------
@@ -544,10 +567,10 @@ byte   content
 =====  =========================================================================
 
 Status bits: [0] done, [1] refused because the core domain is in reset, [2]
-no register at this address, [3] refused because an earlier access to this
-node is still pending. A frame for a node that does not exist comes back with
-status 0. A start bit always begins a new frame, and frames may follow each
-other without a gap.
+no register at this address (set with [0], and a read returns 0), [3] refused
+because an earlier access to this node is still pending. A frame for a node
+that does not exist comes back with status 0. A start bit always begins a new
+frame, and frames may follow each other without a gap.
 
 Every register lives in the ``clk`` domain. The node asks for a read after
 byte 1 and for a write after byte 5, through a request and acknowledge
@@ -591,7 +614,13 @@ all       0x01 ``CTRL``   RW      0x1     [0] count: counters run; [1] clear: wr
 ========  ==============  ======  ======  ============================================
 
 A write to a read-only register completes with status done and changes
-nothing.
+nothing. A stall cycle is one in which the held group was cut; it counts
+under the lowest-numbered rule that the cut instruction breaks.
+
+Tile counters count every part that RN4 renames, those that a restore clears
+at the dispatch pins included, but not a restore's replay. Node 0 counts
+neither the part that RN2 discards in a live restore's RS0 cycle nor the
+replay.
 
 The ring reports the block's test mode in ``TEST`` and cannot set it. The
 mode is chosen by ``test_mode`` and ``scan_en`` alone (see "Clocks, modes and
@@ -601,8 +630,7 @@ reset value of its own: a read returns the level of ``test_mode`` at the
 ``clk`` edge that carries out the access. It reads 0 in func and 1 in
 capture. In shift ``clk`` and ``ring_clk`` are held low, so no access is
 made. The tile nodes have no ``TEST`` and answer its address with status
-0x05. A stall cycle is one in which the held group was cut; it counts
-under the rule that cut it.
+0x05.
 
 Clocks, modes and test
 ----------------------

@@ -201,6 +201,11 @@ and the next part would overwrite the checkpoint. The top therefore acts on
 a release or a restore only when it names a live branch: the checkpoint is
 live, its generation matches and the slot's bit is set. Everything else,
 restores of freed checkpoints included, has no effect (review item R26).
+The bit tells apart one reuse only, and a part that a live restore drops
+before dispatch also takes a checkpoint that the ports never show. A late
+release or restore is therefore dropped only when it arrives before the next
+live restore and no later than the first release of a branch with the same
+checkpoint and the other generation.
 
 A restore of branch (``k``, ``s``) reloads the saved state of ``k`` in the
 top and in every tile and then applies the saved updates of slots 0 to
@@ -301,8 +306,10 @@ cycle     what happens
 ``t+1``   RS0 knows early in the cycle whether the restore is live. A live one
           reloads the top at the end of the cycle, discards what RN2 renames
           in this cycle (review item R25) and empties RN1, and RN0 and the
-          skid lose what they held before. ``dec_ready`` is high, and a group
-          transferred in this cycle is kept (release 1.1, review item R32).
+          skid lose what they held before. ``dec_ready`` is high unless a
+          group went into the skid or ``CTRL.hold`` was set in ``t``, and a
+          group transferred in this cycle is kept (release 1.1, review item
+          R32).
 ``t+2``   The top applies the saved slots 0 to ``s`` through its map update.
           Every tile reloads at the end of the cycle and drops the part that
           reaches RN4 in it. ``dec_ready`` is low after a live restore.
@@ -406,9 +413,9 @@ asynchronous reset, so the clocks must run while a reset is held.
 Either reset can be applied alone. The outcome of each, and of an access in
 the first cycle after it ends, is given in interface section "Requests that
 meet". In short, a core reset returns maps, free lists, checkpoints, counters,
-``CAP`` and ``CTRL`` to their reset values, holds ``dec_ready`` low for at
-least two cycles after it ends and makes the ring refuse accesses, while the
-ring keeps passing frames. A ring reset clears the nodes and leaves the core
+``CAP`` and ``CTRL`` to their reset values, holds ``dec_ready`` low for two
+cycles after it ends and makes the ring refuse accesses, while the ring
+keeps passing frames. A ring reset clears the nodes and leaves the core
 domain running, and a request that the core domain has already seen completes
 there.
 
@@ -943,8 +950,8 @@ The judgement is split over two cycles. In the cycle of the pins the named
 checkpoint's kept mask and generation are selected into registers
 (``restore_id`` to ``restore_kept`` is the top's worst path), and in the
 next cycle RS0 selects the slot, so ``restore_live`` is ready early in that
-cycle, and the patch uses that: ``dec_ready`` loses its term for a presented restore
-and is high in ``t+1`` after every restore. In a live restore's first
+cycle, and the patch uses that: ``dec_ready`` loses its term for a presented restore,
+so no restore lowers it in ``t+1``. In a live restore's first
 cycle only what RN0 and the skid held before is cleared, and a group
 transferred in that cycle goes where a transfer always goes, into the group
 register when RN0 moves on and into the skid when it does not. ``dec_ready``
