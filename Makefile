@@ -203,11 +203,12 @@ $(TOP_VIEWS)/rename_top_%.lib: $(TOP_VIEWS)/views.sha
 
 # Hand-off
 # The views of both levels for chip integration, in build/handoff with a
-# manifest of their checksums. The levels are the recovered ones of release
-# 1.2; make handoff-1.1 and handoff-1.0 write the earlier hand-offs instead.
+# manifest of their checksums. The levels are those of release 1.3, the
+# recovered tile of 1.2 and the ECO top of 1.3; make handoff-1.2, handoff-1.1
+# and handoff-1.0 write the earlier hand-offs instead.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TILE ?= $(BUILD)/rename_tile_vt
-HANDOFF_TOP ?= $(BUILD)/rename_top_vt
+HANDOFF_TOP ?= $(BUILD)/rename_top_test_mode
 HANDOFF_MODES := func shift capture
 HANDOFF_CHECKS := $(BUILD)/handoff_checks
 TILE_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(VIEWS)/rename_tile_$(mode)_$(corner).sdc))
@@ -237,7 +238,7 @@ $(TOP_MODE_SDC): $(TOP_VIEWS)/rename_top_%.sdc: $(TOP)/6_final.odb $(TOP)/6_fina
 	$(call resolve_sdc,$*,$(TOP)/6_final.odb,$(TOP)/6_final.spef,$(TOP_SDC),TILE_VIEWS=$(VIEWS))
 
 # The router's database goes with a DEF, which open tools can read.
-.PHONY: handoff handoff-1.1 handoff-1.0
+.PHONY: handoff handoff-1.2 handoff-1.1 handoff-1.0
 handoff: $(foreach level,$(HANDOFF_TILE) $(HANDOFF_TOP),$(foreach kind,odb def gds v spef,$(level)/6_final.$(kind))) \
     $(HANDOFF_TILE)/views/rename_tile.lef $(HANDOFF_TOP)/views/rename_top.lef \
     $(foreach corner,$(CORNERS),$(HANDOFF_TILE)/views/rename_tile_$(corner).lib $(HANDOFF_TOP)/views/rename_top_$(corner).lib) \
@@ -253,6 +254,9 @@ handoff: $(foreach level,$(HANDOFF_TILE) $(HANDOFF_TOP),$(foreach kind,odb def g
 	  $(HANDOFF_TOP)/views/rename_top_$(corner).lib) $(HANDOFF)/
 	cp $(HANDOFF_TILE_MODE_SDC) $(HANDOFF_TOP_MODE_SDC) $(CONSTRAINTS)/chip_shift.sdc $(HANDOFF)/
 	scripts/handoff/manifest.sh write $(HANDOFF) "level rename_tile $(HANDOFF_TILE)" "level rename_top $(HANDOFF_TOP)"
+
+handoff-1.2:
+	@$(MAKE) --no-print-directory handoff HANDOFF_TOP=$(BUILD)/rename_top_vt
 
 handoff-1.1:
 	@$(MAKE) --no-print-directory handoff HANDOFF_TILE=$(TILE) HANDOFF_TOP=$(TOP_ECO)
@@ -367,11 +371,12 @@ check-handoff-gds:
 	done; \
 	exit $$failed
 
-# Sign-off of release 1.2: every level rebuilt as needed, the ECO of 1.1 and
-# the recovery included, the sign-off command on the recovered tile and then
-# the recovered top, and the project's own checks and simulations of the
-# recovered pair. The configurations of 1.1 and 1.0 judge layouts that are
-# no longer handed off, and run under make signoff-1.1 and signoff-1.0.
+# Sign-off of release 1.3: every level rebuilt as needed, the ECO of 1.1, the
+# recovery of 1.2 and the ECO of 1.3 included, the sign-off command on the
+# recovered tile and then the top of 1.3, and the project's own checks and
+# simulations of that pair. The configurations of 1.2, 1.1 and 1.0 judge
+# layouts that are no longer handed off, and run under make signoff-1.2,
+# signoff-1.1 and signoff-1.0.
 # signoff exits 0 on OPEN and PARTIAL too, so each run's last line must read
 # SIGNOFF PASS. Arguments: configuration name.
 define signoff_whole
@@ -381,8 +386,14 @@ define signoff_whole
 	  [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff/$(1).verdict | grep -q '^SIGNOFF PASS'
 endef
 
-.PHONY: signoff signoff-1.1 signoff-1.0
-signoff: layout eco vt handoff
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0
+signoff: layout eco vt test-mode handoff
+	$(call signoff_whole,rename_tile_vt)
+	$(call signoff_whole,rename_top_test_mode)
+	$(MAKE) own-checks-test-mode own-scan-clocks-test-mode gatesim-test-mode
+
+signoff-1.2: layout eco vt
+	$(MAKE) handoff-1.2
 	$(call signoff_whole,rename_tile_vt)
 	$(call signoff_whole,rename_top_vt)
 	$(MAKE) own-checks-vt own-scan-clocks-vt gatesim-vt

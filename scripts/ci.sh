@@ -46,8 +46,9 @@ wait_for() {
   done
 }
 
-# Patched copies of release 1.1, which the ECO's bench and synthesis read
-run_check eco-sources make eco-sources
+# Patched copies of releases 1.1 and 1.3, which the ECOs' benches and
+# synthesis read
+run_check eco-sources make eco-sources test-mode-sources
 wait_for eco-sources
 
 # Function checks of both levels (the bench passes, so coverage and
@@ -61,6 +62,10 @@ done
 run_check rename_top_eco.bench signoff_check "$out/rename_top_eco.bench.verdict" \
   signoff/rename_top_eco.toml --only lock,design,bench -j 4 --out "$out/signoff/rename_top_eco.bench"
 
+# The bench of 1.3 with its test of TEST
+run_check rename_top_test_mode.bench signoff_check "$out/rename_top_test_mode.bench.verdict" \
+  signoff/rename_top_test_mode.toml --only lock,design,bench -j 4 --out "$out/signoff/rename_top_test_mode.bench"
+
 # The locked bench of 1.1 on the tile in place in the patched top
 run_check rename_tile_vt.bench signoff_check "$out/rename_tile_vt.bench.verdict" \
   signoff/rename_tile_vt.toml --only lock,design,bench -j 4 --out "$out/signoff/rename_tile_vt.bench"
@@ -71,8 +76,8 @@ run_check ring-node bash tests/ring_node/run.sh
 # Flow at full size through detailed routing and GDS at both levels
 run_check layout bash -c 'make build/synth/rename_tile.v build/synth/rename_top.v && make layout'
 
-# Synthesis of the patched top, proved equal to the patched RTL
-run_check eco-synthesis make build/eco/synth/rename_top.equiv
+# Synthesis of the patched tops, proved equal to the patched RTL
+run_check eco-synthesis make build/eco/synth/rename_top.equiv build/test_mode/synth/rename_top.equiv
 wait_for layout eco-synthesis
 
 # The ECO stage on the routed top, with its GDS and views
@@ -90,14 +95,18 @@ wait_for eco
 run_check vt make vt
 wait_for vt
 
+# The ECO of release 1.3 on the recovered top, with its GDS and views
+run_check test-mode make test-mode
+wait_for test-mode
+
 # Floorplan and scan targets, the routed levels with the ECO's top and the
 # recovered pair, and equivalence of each level's last netlist with its RTL
 # One make runs them all, since two at once would race on the stage stamps.
 run_check checks make -j 3 check-layout check-route equivalence check-route-eco equivalence-eco \
-  check-route-vt equivalence-vt
+  check-route-vt equivalence-vt check-route-test-mode equivalence-test-mode
 
 wait_for ring-node checks rename_tile.early rename_top.early \
-  rename_tile.function rename_top.function rename_top_eco.bench rename_tile_vt.bench
+  rename_tile.function rename_top.function rename_top_eco.bench rename_tile_vt.bench rename_top_test_mode.bench
 
 echo
 if [ $failed -gt 0 ]; then

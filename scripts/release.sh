@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release run of the recovered tile and top from committed files
+# Release run of the recovered tile and the top of 1.3 from committed files
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
@@ -60,25 +60,30 @@ start_stage vt bash -c 'make vt && make equivalence-vt'
 wait_stage vt
 [ ${#failed[@]} -eq 0 ] || { echo "release: the recovery failed, nothing else was run"; exit 1; }
 
+# The ECO of 1.3 on the recovered top, with its synthesis and both proofs
+start_stage test-mode bash -c 'make test-mode-sources && make test-mode equivalence-test-mode'
+wait_stage test-mode
+[ ${#failed[@]} -eq 0 ] || { echo "release: the ECO of 1.3 failed, nothing else was run"; exit 1; }
+
 start_stage handoff make handoff
 wait_stage handoff
 
 # The tile's whole run beside the timing reports
 start_stage tile.signoff signoff_release rename_tile_vt
-start_stage reports make reports-vt
+start_stage reports make reports-test-mode
 wait_stage reports tile.signoff
 
 # The top's whole run, which reads the tile's report, beside the own checks
-# and the netlist simulations of the recovered pair
-start_stage top.signoff signoff_release rename_top_vt
-start_stage own-checks make own-checks-vt own-scan-clocks-vt
+# and the netlist simulations of the pair
+start_stage top.signoff signoff_release rename_top_test_mode
+start_stage own-checks make own-checks-test-mode own-scan-clocks-test-mode
 wait_stage own-checks
-start_stage gatesim make gatesim-vt
+start_stage gatesim make gatesim-test-mode
 wait_stage gatesim top.signoff
 
 # The IR reports take the workload's power from both whole runs. The
 # reports then join the hand-off, which is read back last.
-start_stage reports-ir make reports-ir-vt
+start_stage reports-ir make reports-ir-test-mode
 wait_stage reports-ir
 start_stage handoff-reports make handoff-reports
 wait_stage handoff-reports
