@@ -186,6 +186,29 @@ build/rename_tile_vt/6_final.equiv: build/rename_tile_vt/6_final.v $(SYNTH_DIR)/
 build/rename_top_vt/6_final.equiv: build/rename_top_vt/6_final.v $(ECO_SYNTH_DIR)/rename_top.equiv
 	$(call prove_routed,rename_top,$<,build/rename_top_vt/equiv.d,clk ring_clk test_clk,rename_tile,$(ECO_SYNTH_DIR))
 
+# Release 1.3
+# The top's copy with both releases' patches (build/test_mode/src, from make
+# test-mode-sources), synthesized and proved as release 1.1's, and the ECO's
+# routed netlist against it
+TEST_MODE_SYNTH_DIR := build/test_mode/synth
+
+$(TEST_MODE_SYNTH_DIR)/rename_top.sha: FORCE build/test_mode/src/patched.txt designs/rename_top_test_mode.json \
+    tools/synth.tcl flow/constraints/rename_top.sdc
+	@mkdir -p $(@D)
+	@set -o pipefail; \
+	{ echo "$(SYNTH)"; $(call design_files,rename_top_test_mode) | xargs -r sha256sum; \
+	  sha256sum $(filter-out FORCE build/test_mode/src/patched.txt,$^); } > $@.new.$$$$ || { rm -f $@.new.$$$$; exit 1; }; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+
+$(TEST_MODE_SYNTH_DIR)/rename_top.v: $(TEST_MODE_SYNTH_DIR)/rename_top.sha
+	$(call synthesize,rename_top,rename_tile,rename_top_test_mode)
+
+$(TEST_MODE_SYNTH_DIR)/rename_top.equiv: $(TEST_MODE_SYNTH_DIR)/rename_top.v
+	$(call prove_equal,rename_top,$<,$(TEST_MODE_SYNTH_DIR)/rename_top.equiv.d,clk ring_clk test_clk,rename_tile,,,,rename_top_test_mode)
+
+build/rename_top_test_mode/6_final.equiv: build/rename_top_test_mode/6_final.v $(TEST_MODE_SYNTH_DIR)/rename_top.equiv
+	$(call prove_routed,rename_top,$<,build/rename_top_test_mode/equiv.d,clk ring_clk test_clk,rename_tile,$(TEST_MODE_SYNTH_DIR))
+
 # Every tool that the flow calls must be on the path
 .PHONY: tool-check
 tool-check:
