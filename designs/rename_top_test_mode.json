@@ -1,7 +1,7 @@
 {
   "top": "rename_top",
-  "files": ["build/test_mode/src/rtl/rename_pkg.sv", "build/test_mode/src/rtl/common/*.sv", "build/test_mode/src/rtl/tile/*.sv",
-    "build/test_mode/src/rtl/top/*.sv"],
+  "files": ["build/test_mode/src/rtl/rename_pkg.sv", "build/test_mode/src/rtl/common/*.sv",
+    "build/test_mode/src/rtl/tile/*.sv", "build/test_mode/src/rtl/top/*.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 0.952, "target_ns": 0.952},
@@ -17,9 +17,9 @@
     "files": ["build/test_mode/src/model/*.sv", "build/test_mode/src/tb/*.sv"],
     "inc": [],
     "plusargs": [
-      "+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=directed", "+test=ring",
+      "+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=directed", "+test=ring,test_mode",
       "+test=reset_core,reset_ring", "+test=shift", "+test=checkpoints", "+test=mispredicts",
-      "+test=branches,mixed,dead_mix", "+test=generation,meetings,dead_restores", "+test=restores,slots,restore_transfer", "+test=test_mode"
+      "+test=branches,mixed,dead_mix", "+test=generation,meetings,dead_restores", "+test=restores,slots,restore_transfer"
     ]
   },
   "spec": "doc/plan.rst",

@@ -551,6 +551,28 @@ specification.
        1.1 top's design does.
      - The ``bench`` and ``gatesim`` items of the tile's whole run, and the
        tile's bench check in CI.
+   * - R42
+     - moderate
+     - The requirements list a test mode among what the register ring
+       carries, but no register of any node held or reported one. After both
+       resets, a write of 0xFFFFFFF9 to node 0's ``CTRL`` kept no bit above
+       ``[2]``, and every address of node 0 from 0x0b up, and of each tile
+       node from 0x09 up, answered status 0x05.
+     - Node 0 reports the block's test mode in ``TEST`` (0x0b, read-only,
+       bit 0 the level of ``test_mode``). The ring sets no mode, because its
+       registers are scan flops and a mode held in one would change as its
+       chain shifts. The change is release 1.3, an ECO of the routed top.
+     - ``+test=test_mode`` of the top's bench (release 1.3's bench patch),
+       which fails on the RTL of 1.2, and the two faults of
+       ``signoff/rename_top_test_mode.toml``.
+   * - R43
+     - minor
+     - The layout flow's hold-repair cap of 20% counts instances and bounds
+       no area, so a layout that needs heavy hold repair could pass CI with
+       hold buffers over the 7% of cell area allowed.
+     - The setting is described as what it is at both levels, and the 7% is
+       checked at sign-off by ``make own-shares``, which CI does not run.
+     - ``make own-shares`` in ``make signoff``, on the pair of each release.
 
 The reviews of R19 to R22 and of R27 to R31 also worked through and found
 sound the restore timing (the top reloads at t+1 and replays at t+2, the

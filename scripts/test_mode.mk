@@ -125,3 +125,26 @@ reports-test-mode:
 reports-ir-test-mode:
 	@$(MAKE) --no-print-directory reports-ir $(TEST_MODE_LEVEL_VARIABLES) TILE_SIGNOFF_RUN=$(BUILD)/signoff/rename_tile_vt \
 	  TOP_SIGNOFF_RUN=$(BUILD)/signoff/rename_top_test_mode
+
+# Pictures of the patched top: the whole routed top, and the area of the
+# edits with every added cell marked, drawn without signal wires
+TEST_MODE_PICTURE_AREA := 75 25 105 50
+$(TOP_TEST_MODE)/eco_cells.png: $(TOP_TEST_MODE)/6_final.def $(TOP_TEST_MODE)/eco_changes.txt $(VT_VIEWS)/rename_tile.lef \
+    $(FLOW)/picture_area.tcl scripts/mark_cells.py
+	awk '$$1 == "added" {print $$2}' $(TOP_TEST_MODE)/eco_changes.txt > $(TOP_TEST_MODE)/eco_cells.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(TOP_TEST_MODE)/eco_area.png PICTURE_WIDTH=1000 \
+	  PICTURE_AREA="$(TEST_MODE_PICTURE_AREA)" PICTURE_CELLS=$(TOP_TEST_MODE)/eco_cells.txt \
+	  PICTURE_BOXES=$(TOP_TEST_MODE)/eco_boxes.txt TILE_LEF=$(VT_VIEWS)/rename_tile.lef \
+	  $(OPENROAD) -no_splash -exit $(FLOW)/picture_area.tcl > $(TOP_TEST_MODE)/picture_eco.log 2>&1
+	python3 scripts/mark_cells.py $(TOP_TEST_MODE)/eco_area.png $@ "$(TEST_MODE_PICTURE_AREA)" $(TOP_TEST_MODE)/eco_boxes.txt
+
+.PHONY: images-test-mode
+images-test-mode: $(IMAGES)/rename_top_test_mode_routed.png $(IMAGES)/rename_top_test_mode_cells.png
+
+$(IMAGES)/rename_top_test_mode_routed.png: $(TOP_TEST_MODE)/6_final.png
+	@mkdir -p $(@D)
+	convert $< -resize 900x -strip $@
+
+$(IMAGES)/rename_top_test_mode_cells.png: $(TOP_TEST_MODE)/eco_cells.png
+	@mkdir -p $(@D)
+	convert $< -colors 64 -strip PNG8:$@

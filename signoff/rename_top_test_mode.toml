@@ -138,6 +138,20 @@ start = "build/rename_top_vt/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the read side of node 0 gains the decode of address 0x0b and the test_mode term, in new cells beside the registers that hold the read data; no cell of 1.2 moves or changes"
 
+# Bounds of the patch, from its first placed and routed version
+# (eco_changes.txt of run test-mode-1)
+[[goal]]
+figure = "cells_added"
+max = 6
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 17
+
 # Each half of the new read term undone in the patched copy
 [[fault]]
 patch = "eco/test_mode/faults/test_reads_zero.patch"
