@@ -154,6 +154,26 @@ The port budgets leave the outside 430 ps for the decode inputs and
 ``dec_ready``, 500 ps for commit, restore and release, and 380 ps for the
 dispatch outputs.
 
+Changes in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes the top only, by a functional ECO of the recovered top
+of 1.2 (``runs/test_mode.rst``). For the chip:
+
+* Node 0 of the register ring answers address 0x0b (``TEST``) with status
+  done and the level of ``test_mode`` in bit 0, where it answered status
+  0x05 before. Writes there complete and change nothing. No other address
+  of any node changes.
+* Ports, pins, pin order, outline, bumps, clock trees and the placement of
+  every cell of 1.2 are kept, so the top's LEF is unchanged in content.
+  Six cells are added beside node 0's read registers. The top's Liberty
+  models, netlist, SPEF, DEF, GDS and mode constraints are new files of
+  the ECO's build (``build/rename_top_test_mode``), and ``make handoff``
+  takes them from there (``make handoff-1.2`` writes the pair of 1.2).
+* The tile is the recovered tile of 1.2, and its views are the same bytes.
+* Timing, power and leakage are those of 1.2 at the ports. The new paths
+  have 251 ps of setup and 46 ps of hold in the stage's own timing.
+
 Changes in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -184,8 +204,8 @@ chip:
 * SLVT cells are 2.45% of the tile and 5.33% of the top's cells (1.1: 6.95%
   and 24.12%).
 
-Release 1.2 is not released yet: ``make release`` has not been run on it,
-and the top's whole sign-off run is still to be made.
+Release 1.2 was not released on its own. Its recovered tile is the tile of
+release 1.3, and its recovered top is the start of 1.3's ECO.
 
 Changes in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -252,8 +272,11 @@ node     where                cluster
 1 to 8   tiles 0 to 7         0 to 7
 =======  ===================  =========
 
-Node 0 holds the copy cap ``CAP`` and the ``CTRL.hold`` bit, which holds
-``dec_ready`` low. Every node holds its own event counters.
+Node 0 holds the copy cap ``CAP``, the ``CTRL.hold`` bit, which holds
+``dec_ready`` low, and ``TEST``, which reads the level of ``test_mode`` (0 in
+func, 1 in capture). The ring cannot set the test mode, which comes from the
+``test_mode`` and ``scan_en`` pins alone. Every node holds its own event
+counters.
 
 
 Pins
@@ -331,10 +354,10 @@ Hand-off views
 from the final routed layouts, ``make handoff-reports`` adds the timing and
 IR reports once they are written, and ``make check-handoff`` reads each
 file back. They are build outputs, not committed. ``make release`` writes
-the whole folder from a clean checkout, and the layouts in it are the ones
-signed off in the last release (``runs/release.rst``): the tile of 1.0 and,
-from release 1.1, the ECO's top. Setup is signed off at the slow corner (0.63 V, 100 C)
-and hold at the slow and fast corners, with the typical corner alongside.
+the whole folder from a clean checkout. The layouts in it are those of
+release 1.3, the recovered tile of 1.2 and the ECO top of 1.3. Setup is
+signed off at the slow corner (0.63 V, 100 C) and hold at the slow and fast
+corners, with the typical corner alongside.
 In the names below ``LEVEL`` is ``rename_tile`` or ``rename_top``, ``C`` a
 corner (SS, TT, FF) and ``M`` a mode (func, shift, capture).
 

@@ -1047,6 +1047,22 @@ start. The tile's design runs the
 tile in place inside the patched top RTL, because the locked 1.1 bench
 fails on the 1.0 top by design (review item R41).
 
+Release 1.3
+-----------
+
+Release 1.3 gives the register ring the block's test mode, as ``TEST`` at
+node 0 (review item R42, "Register ring" above). It is a functional ECO of
+the recovered top of 1.2, and the tile does not change. The RTL change is
+a patch of node 0's read side, applied after release 1.1's, and the bench's
+change is a patch of its own after the locked benches. Both registers that
+take node 0's read result load through a mux cell, so the stage puts the
+decode of 0x0b, and with ``test_mode`` for bit 0, into the data input of
+each mux. Nothing else in the top moves. The top's configuration
+``rename_top_test_mode`` keeps ports, pins, pin order, outline, clock tree
+and placement of 1.2, bounds the cells added and the nets rerouted, and has
+two RTL faults that the bench must catch. The tile is signed off again with
+``rename_tile_vt``.
+
 
 RTL freeze
 ----------

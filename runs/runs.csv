@@ -86,3 +86,11 @@ own-vt-1,2026-12-23,c9924b8,both,own checks,8.6,0,5.5,,,,,"make own-checks-vt on
 ci-3,2026-12-23,12dc336,both,ci,,,,,,,,".ci/run on a clean clone with an empty home folder: ci: 12 passed, 1 failed in 45 min 28 s (check-route-vt: no router report for the recovered tile, fixed after)"
 signoff-vt-top-p1,2026-12-23,c9924b8,rename_top,signoff,17.95,0,4.4,,,71954,10176.2,"signoff --only frozen,slack,power,goals of rename_top_vt on vt-top-1 (DEF 67b63ca2c5a6): frozen, slack and power pass; goals 9 of 10 (the locked bench goal is not measured without the bench); 44.01 mW, leakage 0.0994 mW"
 vt-2,2026-12-23,3796be0,both,vt recovery,,,,,0,,,"make vt after the stamp change: tile DEF d02362c1d652 and top DEF 67b63ca2c5a6 rebuilt bit for bit; end checks, check-route-vt in every mode and equivalence-vt pass"
+vt-3,2026-12-24,37a0b63,both,vt recovery,,,,,0,,,"make vt on an empty build, after comments of the hold cap and of a tile SDC budget changed: tile DEF d02362c1d652 and top DEF 67b63ca2c5a6 rebuilt bit for bit (as vt-2)"
+test-mode-1,2026-12-24,e7d1551,rename_top,ECO,6.1,0,5.5,,0,71960,10176.8,"ECO of release 1.3 on the top of vt-3: 6 cells added, 17 nets rerouted, no router violation; merged-mode setup and hold unchanged (6.14 / 5.49 ps); new paths +251.0 ps setup, +46.3 ps hold"
+check-route-tm-1,2026-12-24,e7d1551,rename_top,check,7.9,0,5.5,,0,,,"make check-route-test-mode on test-mode-1: all passed in func, capture and shift; setup SS 7.9 ps (shift 270.2), hold FF 5.5 ps"
+signoff-vt-tile-2,2026-12-24,8f9b078,rename_tile,signoff,29.2,0,8.1,,0,32730,5589.1,"whole run of rename_tile_vt with --record on vt-3 (DEF d02362c1d652): SIGNOFF PASS with 29 checks, every figure as signoff-vt-tile-1; the tile of release 1.3"
+own-tm-1,2026-12-24,e7d1551,both,own checks,8.6,0,5.5,,,,,"make own-checks-test-mode and own-scan-clocks-test-mode on vt-3 and test-mode-1: PASS; flat setup 8.6 ps, hold 5.5 ps; skew 24.0 / 50.3 ps; hold buffers 1.31% / 3.03%; SLVT 2.45% / 5.33%; shift drop 0.402% tile, 1.334% / 1.352% top"
+bench-tm-1,2026-12-24,9579f52,rename_top,bench,,,,,,,,"signoff --only lock,design,bench of rename_top_test_mode with 13 runs: every bench run passes, design fails on 13 runs (at most 12), so the TEST run joined the ring run; bench patch alone on the 1.1 RTL fails (TEST in func: status 05), both faults fail; +test=test_mode +seed=4 fails on 1.1 and 1.3 RTL alike (listed)"
+equiv-tm-1,2026-12-24,d28e83c,rename_top,equivalence,,,,,,41716,6619.1,"make equivalence-test-mode: synthesis of 1.3 equal to its RTL, ECO's routed netlist equal to that synthesis (exit 0); the 1.2 routed top against the 1.3 synthesis not proved (exit 2, no relation in 970 s)"
+ci-4,2026-12-24,d28e83c,both,ci,,,,,,,,".ci/run on a clean clone with an empty home folder, niced beside the top's whole run: ci: 15 passed, 0 failed in about 42 min; the top of 1.3 rebuilt bit for bit (DEF d15910cd9430)"
