@@ -687,3 +687,21 @@ R41           ``bench`` and ``gatesim`` of signoff-vt-tile-1      covered
               with the tile in place in the patched top, and the
               tile's bench check in CI (ci-3)
 ============  ==================================================  ============
+
+Release 1.3
+-----------
+
+Rows R42 and R43 are covered on the development build of commit d28e83c,
+rebuilt from committed files on an empty build folder (``runs/test_mode.rst``).
+Release 1.3 has no release run, so neither is closed on a release commit.
+
+============  ==================================================  ==========
+rows          run                                                 state
+============  ==================================================  ==========
+R42           ``bench`` and ``faults`` of the top's whole run     covered
+              signoff-tm-top-1: ``+test=ring,test_mode`` passes,
+              and both faults fail it; the bench patch alone
+              fails on the RTL of 1.2 (bench-tm-1)
+R43           ``make own-shares`` of own-tm-1: 1.31% in the tile  covered
+              and 3.03% in the top
+============  ==================================================  ==========

@@ -94,3 +94,5 @@ own-tm-1,2026-12-24,e7d1551,both,own checks,8.6,0,5.5,,,,,"make own-checks-test-
 bench-tm-1,2026-12-24,9579f52,rename_top,bench,,,,,,,,"signoff --only lock,design,bench of rename_top_test_mode with 13 runs: every bench run passes, design fails on 13 runs (at most 12), so the TEST run joined the ring run; bench patch alone on the 1.1 RTL fails (TEST in func: status 05), both faults fail; +test=test_mode +seed=4 fails on 1.1 and 1.3 RTL alike (listed)"
 equiv-tm-1,2026-12-24,d28e83c,rename_top,equivalence,,,,,,41716,6619.1,"make equivalence-test-mode: synthesis of 1.3 equal to its RTL, ECO's routed netlist equal to that synthesis (exit 0); the 1.2 routed top against the 1.3 synthesis not proved (exit 2, no relation in 970 s)"
 ci-4,2026-12-24,d28e83c,both,ci,,,,,,,,".ci/run on a clean clone with an empty home folder, niced beside the top's whole run: ci: 15 passed, 0 failed in about 42 min; the top of 1.3 rebuilt bit for bit (DEF d15910cd9430)"
+gatesim-tm-1,2026-12-24,30c3a6b,both,simulation,,,,,,,,"make gatesim-test-mode on vt-3 and test-mode-1: scan shift of the routed tile and of the routed top (94 chains) SCAN PASS, four-state reset simulation RESET PASS (55744 control bits, 0 errors)"
+signoff-tm-top-1,2026-12-24,d28e83c,rename_top,signoff,17.95,0,4.4,,0,71960,10177,"whole run of rename_top_test_mode with --record on test-mode-1 (DEF d15910cd9430), tiles from signoff-vt-tile-2: SIGNOFF PASS with 31 checks; frozen 0 changes, 6 added, 17 rerouted; both faults fail the bench; 44.01 mW, leakage 0.0994 mW; IR 0.456% / 0.413%; hold 4.415 ps (shift FF, held_read_data[16])"

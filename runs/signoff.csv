@@ -113,3 +113,33 @@ rename_top_eco,setup_slack_ns,0.017559
 rename_top_eco,synth_cells,41847
 rename_top_eco,timed_endpoints,80544
 rename_top_eco,wire_length_um,1.23346e+06
+rename_top_test_mode,bench_branches_0_renamed_per_cycle,8
+rename_top_test_mode,bench_branches_1_renamed_per_cycle,8
+rename_top_test_mode,bench_branches_2_renamed_per_cycle,6.4
+rename_top_test_mode,bench_branches_3_renamed_per_cycle,8
+rename_top_test_mode,bench_branches_4_renamed_per_cycle,8
+rename_top_test_mode,bench_branches_5_renamed_per_cycle,6.4
+rename_top_test_mode,bench_branches_6_renamed_per_cycle,5.333
+rename_top_test_mode,bench_branches_7_renamed_per_cycle,4.571
+rename_top_test_mode,bench_branches_8_renamed_per_cycle,4
+rename_top_test_mode,bench_cycles,1508
+rename_top_test_mode,bench_dead_mix_end_ns,7387.04
+rename_top_test_mode,bench_dead_mix_renamed_per_cycle,8
+rename_top_test_mode,bench_dead_mix_start_ns,7101.44
+rename_top_test_mode,bench_mixed_renamed_per_cycle,8
+rename_top_test_mode,bench_renamed_per_cycle,8
+rename_top_test_mode,bench_workload_end_ns,426.972
+rename_top_test_mode,bench_workload_start_ns,141.372
+rename_top_test_mode,cell_area_um2,10176.8
+rename_top_test_mode,core_area_um2,43786
+rename_top_test_mode,die_area_um2,117455
+rename_top_test_mode,excepted_endpoints,5182
+rename_top_test_mode,exceptions,25
+rename_top_test_mode,hold_slack_ns,0.004415
+rename_top_test_mode,max_delays_ns,19.202
+rename_top_test_mode,period_ns,0.952
+rename_top_test_mode,power_mw,44.0096
+rename_top_test_mode,setup_slack_ns,0.017952
+rename_top_test_mode,synth_cells,41708
+rename_top_test_mode,timed_endpoints,80544
+rename_top_test_mode,wire_length_um,1.23357e+06

@@ -1,11 +1,47 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the sign-off command's reports on the route-8, route-11, route-12 and route-12e layouts, of release-1, and of the ECO's top of release 1.1 (eco-2)
+Short excerpts of the sign-off command's reports on the route-8, route-11, route-12 and route-12e layouts, of release-1, of the ECO's top of release 1.1 (eco-2), and of both levels of release 1.3
 (README, "Status"). Whole runs were made with ``signoff run
 signoff/LEVEL.toml -j 5`` or ``-j 6``, with ``--record`` where a section says
 so, into ``build/signoff/LEVEL``, and partial runs with ``--only`` into folders of
 their own. The figures of a check are those of the run named above it.
+
+Release 1.3, whole runs signoff-vt-tile-2 and signoff-tm-top-1
+----------------------------------------------------------------
+
+Both levels of release 1.3 on the development build, rebuilt from committed
+files on an empty build folder (tile DEF d02362c1d652, top DEF
+d15910cd9430), each with ``signoff run signoff/LEVEL.toml -j 6 --record``
+into ``build/signoff/LEVEL``. The tile's run (``rename_tile_vt``, commit
+8f9b078) ended in SIGNOFF PASS with 29 checks and wrote the same figures as
+signoff-vt-tile-1. The top's run (``rename_top_test_mode``, commit
+d28e83c), with the tile's report beside it, ended as below:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 349 s
+   PASS  equiv        6 of 6 items passed, 354 s
+   PASS  bench        17 of 17 items passed, 365 s
+   PASS  lvs          7 of 7 items passed, 1368 s
+   PASS  power        4 of 4 items passed, 1849 s
+   PASS  slack        63 of 63 items passed, 2195 s
+   PASS  drc          3 of 3 items passed, 3282 s
+   PASS  mutants      2 of 2 items passed, 3326 s
+   PASS  ir           2 of 2 items passed, 3886 s
+   PASS  routing      6 of 6 items passed, 6095 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 717 s
+   SIGNOFF PASS rename_top_test_mode: 31 passed; not applicable: antenna, rebuilt, record
+
+   frozen  ports, pins, pin_order, outline, clock_tree, placement: 0 changes
+   goals   cells_added 6 (at most 6), cells_removed 0 (at most 0), nets_rerouted 17 (at most 17)
+   slack   setup/func/SS 0.017952 ns, restore_id[2] to u_checkpoints.restore_kept[1]$_DFF_P_/D
+   slack   hold/shift/FF 0.004415 ns, u_ring_node.held_read_data[16]$_DFFE_PP_/QN to u_ring_node.read_data[16]$_DFFE_PP_/D
+   power   total 44.01 mW on the run test=workload, mode func, corner TT; leakage 0.0994 mW
+   ir      drop/VDD 0.45557 % (at most 1.8); drop/VSS 0.41314 % (at most 1.8)
+   faults  test_reads_zero caught by bench:run/test=ring,test_mode: TEST in capture: read 0, expected 1
+           test_not_decoded caught by bench:run/test=ring,test_mode: node 0 TEST: 0, status 05, expected 0, status 01
 
 Release-1
 ---------

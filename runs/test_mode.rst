@@ -122,3 +122,30 @@ What the test leaves out, and one miss found on the way:
   or in the model's timing check, was not found. Seeds 1 to 40 of the
   ``random`` and ``reset_core`` runs and the other seeds of this run up to
   40 pass, and sign-off runs seed 1 only.
+
+Sign-off
+--------
+
+The top's whole run signoff-tm-top-1 (commit d28e83c, ``--record``) ended in
+SIGNOFF PASS with 31 checks, beside the tile's signoff-vt-tile-2 (SIGNOFF
+PASS, 29 checks, the same figures as 1.2). ``frozen`` found no change of
+ports, pins, pin order, outline, clock tree or placement, and the goals held
+the patch at 6 cells added, none removed and 17 nets rerouted.
+
+===============================  ===================  ===================
+figure at sign-off               1.2 (vt-top-p1)      1.3 (tm-top-1)
+===============================  ===================  ===================
+worst setup, func SS             +17.952 ps           +17.952 ps
+worst hold, shift FF             +4.417 ps            +4.415 ps
+power on the workload, TT        44.01 mW             44.01 mW
+leakage of the top, TT           0.0994 mW            0.0994 mW
+workload IR drop, VDD and VSS    not run              0.456%, 0.413%
+===============================  ===================  ===================
+
+The worst hold path is ``held_read_data[16]`` to ``read_data[16]`` in the
+ring node, beside the edits, in both releases. It lost 0.002 ps, and it
+still holds. The cause, likely the coupling of the wires rerouted next to
+it, was not traced. The own
+checks (own-tm-1), the scan shift and reset simulations (gatesim-tm-1) and
+CI on a clean clone (ci-4, which rebuilt the top's DEF d15910cd9430 and its
+GDS bit for bit) pass. ``make release`` was not run on 1.3.
