@@ -97,3 +97,4 @@ ci-4,2026-12-24,d28e83c,both,ci,,,,,,,,".ci/run on a clean clone with an empty h
 gatesim-tm-1,2026-12-24,30c3a6b,both,simulation,,,,,,,,"make gatesim-test-mode on vt-3 and test-mode-1: scan shift of the routed tile and of the routed top (94 chains) SCAN PASS, four-state reset simulation RESET PASS (55744 control bits, 0 errors)"
 signoff-tm-top-1,2026-12-24,d28e83c,rename_top,signoff,17.95,0,4.4,,0,71960,10177,"whole run of rename_top_test_mode with --record on test-mode-1 (DEF d15910cd9430), tiles from signoff-vt-tile-2: SIGNOFF PASS with 31 checks; frozen 0 changes, 6 added, 17 rerouted; both faults fail the bench; 44.01 mW, leakage 0.0994 mW; IR 0.456% / 0.413%; hold 4.415 ps (shift FF, held_read_data[16])"
 handoff-tm-1,2026-12-24,3853747,both,hand-off,,,,,,,,"make handoff, reports-test-mode, reports-ir-test-mode, handoff-reports and check-handoff on the pair of 1.3 (tile DEF d02362c1d652, top DEF d15910cd9430): every step exits 0 and check-handoff: PASS; workload drop 0.2551% tile, 0.4556% top"
+ci-5,2026-12-24,10a2cf0,both,ci,,,,,,,,".ci/run on a clean clone with an empty home folder, alone on the machine: ci: 15 passed, 0 failed in about 43 min"
