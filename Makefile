@@ -377,6 +377,11 @@ check-handoff-gds:
 # simulations of that pair. The configurations of 1.2, 1.1 and 1.0 judge
 # layouts that are no longer handed off, and run under make signoff-1.2,
 # signoff-1.1 and signoff-1.0.
+# The top's configuration of 1.3 reads the copy of the RTL and bench with both
+# releases' patches and its synthesis, which the ECO stage of 1.3 doesn't
+# read, so make signoff names them itself. scripts/check_signoff_inputs.py
+# (make check-signoff-inputs, run by make ci) checks that each sign-off
+# target makes every file its runs name before they start.
 # signoff exits 0 on OPEN and PARTIAL too, so each run's last line must read
 # SIGNOFF PASS. Arguments: configuration name.
 define signoff_whole
@@ -386,8 +391,8 @@ define signoff_whole
 	  [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff/$(1).verdict | grep -q '^SIGNOFF PASS'
 endef
 
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0
-signoff: layout eco vt test-mode handoff
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0 check-signoff-inputs
+signoff: layout eco vt test-mode test-mode-sources build/test_mode/synth/rename_top.v handoff
 	$(call signoff_whole,rename_tile_vt)
 	$(call signoff_whole,rename_top_test_mode)
 	$(MAKE) own-checks-test-mode own-scan-clocks-test-mode gatesim-test-mode
@@ -409,6 +414,9 @@ signoff-1.0: layout
 	$(call signoff_whole,rename_tile)
 	$(call signoff_whole,rename_top)
 	$(MAKE) own-checks own-scan-clocks gatesim
+
+check-signoff-inputs:
+	$(PYTHON) scripts/check_signoff_inputs.py signoff signoff-1.2 signoff-1.1 signoff-1.0
 
 # Release: both levels rebuilt from the RTL, the hand-off, both whole runs
 # under --release, the own checks and the netlist simulations, the timing and

@@ -46,6 +46,11 @@ wait_for() {
   done
 }
 
+# Each sign-off target makes every file that its runs name before they start
+# (a dry run of make, so it takes seconds)
+run_check signoff-inputs make check-signoff-inputs
+wait_for signoff-inputs
+
 # Patched copies of releases 1.1 and 1.3, which the ECOs' benches and
 # synthesis read
 run_check eco-sources make eco-sources test-mode-sources
