@@ -98,3 +98,7 @@ gatesim-tm-1,2026-12-24,30c3a6b,both,simulation,,,,,,,,"make gatesim-test-mode o
 signoff-tm-top-1,2026-12-24,d28e83c,rename_top,signoff,17.95,0,4.4,,0,71960,10177,"whole run of rename_top_test_mode with --record on test-mode-1 (DEF d15910cd9430), tiles from signoff-vt-tile-2: SIGNOFF PASS with 31 checks; frozen 0 changes, 6 added, 17 rerouted; both faults fail the bench; 44.01 mW, leakage 0.0994 mW; IR 0.456% / 0.413%; hold 4.415 ps (shift FF, held_read_data[16])"
 handoff-tm-1,2026-12-24,3853747,both,hand-off,,,,,,,,"make handoff, reports-test-mode, reports-ir-test-mode, handoff-reports and check-handoff on the pair of 1.3 (tile DEF d02362c1d652, top DEF d15910cd9430): every step exits 0 and check-handoff: PASS; workload drop 0.2551% tile, 0.4556% top"
 ci-5,2026-12-24,10a2cf0,both,ci,,,,,,,,".ci/run on a clean clone with an empty home folder, alone on the machine: ci: 15 passed, 0 failed in about 43 min"
+inputs-1,2026-12-25,250c2f8,both,check,,,,,,,,"scripts/check_signoff_inputs.py signoff on the Makefile of 82db44a: FAIL, 8 named files have no maker (build/test_mode/src copies of RTL, bench and model, build/test_mode/synth/rename_top.v); signoff-1.2, signoff-1.1 and signoff-1.0 PASS"
+inputs-2,2026-12-25,250c2f8,both,check,,,,,,,,"make check-signoff-inputs: PASS on signoff, signoff-1.2, signoff-1.1 and signoff-1.0"
+ci-6,2026-12-25,250c2f8,both,ci,,,,,,,,".ci/run on a clean clone with an empty home folder, niced beside make signoff on another clean clone: ci: 16 passed, 0 failed in 51 min; the top of 1.3 rebuilt bit for bit (DEF d15910cd9430, GDS e8e204b9148d)"
+signoff-clean-1,2026-12-25,250c2f8,both,signoff,17.95,0,4.4,,0,71960,10177,"make signoff on a clean clone with an empty build folder: exit 0 in 210 min 49 s; rename_tile_vt SIGNOFF PASS (30 passed), rename_top_test_mode SIGNOFF PASS (32 passed), setup 17.952 / hold 4.415 ps at the top and 29.202 / 8.087 ps at the tile; own checks PASS, SCAN PASS x2, RESET PASS; DEFs as signed off (d02362c1d652, d15910cd9430)"

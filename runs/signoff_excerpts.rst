@@ -43,6 +43,11 @@ d28e83c), with the tile's report beside it, ended as below:
    faults  test_reads_zero caught by bench:run/test=ring,test_mode: TEST in capture: read 0, expected 1
            test_not_decoded caught by bench:run/test=ring,test_mode: node 0 TEST: 0, status 05, expected 0, status 01
 
+``make signoff`` on a clean clone of commit 250c2f8 (signoff-clean-1) ran
+both whole runs again without ``--record``: SIGNOFF PASS with 30 checks on
+the tile and 32 on the top, every figure above unchanged; its excerpts are in
+``runs/signoff_inputs.rst``.
+
 Release-1
 ---------
 
